@@ -224,3 +224,15 @@ test: cases_check function ci
 	$(MAKE) -f scripts/gating/gating.mk gating_check gating_check_bad PYTHON=/usr/bin/python3 GATING_NETLIST=$(SYNTH)/isdbt_sync.v
 
 .PHONY: function cases_check test
+
+# Integration tables. The target writes into doc/ from the final database,
+# and INTEGRATION_RUN names the run that built it.
+INTEGRATION_DB ?= $(PNR)/8_final.odb
+INTEGRATION_RUN ?=
+
+integration_tables:
+	@test -f $(INTEGRATION_DB) || { echo "$(INTEGRATION_DB) is missing, run make final"; exit 1; }
+	INTEGRATION_DB=$(INTEGRATION_DB) INTEGRATION_RUN="$(INTEGRATION_RUN)" INTEGRATION_RST=doc/integration_pins.rst \
+	    INTEGRATION_HASH=$$(sha256sum $(INTEGRATION_DB) | cut -c1-12) $(OPENROAD) scripts/integration/pin_tables.tcl
+
+.PHONY: integration_tables
