@@ -225,8 +225,8 @@ test: cases_check function ci
 
 .PHONY: function cases_check test
 
-# Integration tables. The target writes into doc/ from the final database,
-# and INTEGRATION_RUN names the run that built it.
+# Integration tables. Both targets write into doc/ from the final database
+# and the routed netlist, and INTEGRATION_RUN names the run that built them.
 INTEGRATION_DB ?= $(PNR)/8_final.odb
 INTEGRATION_RUN ?=
 
@@ -235,4 +235,10 @@ integration_tables:
 	INTEGRATION_DB=$(INTEGRATION_DB) INTEGRATION_RUN="$(INTEGRATION_RUN)" INTEGRATION_RST=doc/integration_pins.rst \
 	    INTEGRATION_HASH=$$(sha256sum $(INTEGRATION_DB) | cut -c1-12) $(OPENROAD) scripts/integration/pin_tables.tcl
 
-.PHONY: integration_tables
+power_summary:
+	@test -f $(PNR)/8_final.v -a -f $(PNR)/8_final.spef || { echo "the routed netlist or its SPEF is missing, run make final"; exit 1; }
+	$(MAKE) -f scripts/power/power.mk power_check CHECKS_DIR=$(CHECKS) POWER_NETLIST=$(PNR)/8_final.v \
+	    POWER_SPEF=$(PNR)/8_final.spef POWER_OUT=$(CHECKS)/power/routed \
+	    POWER_SUMMARY=doc/power_summary.rst POWER_RUN="$(INTEGRATION_RUN)"
+
+.PHONY: integration_tables power_summary

@@ -22,6 +22,21 @@ SCOPE = "power_top/bench/dut"
 ENABLE = re.compile(r"^u_interp\.u_(data|pilot)_mem_(\d+)\.u_macro\.A_MEN$")
 
 
+def count_enabled(nets):
+    """Indices of the data and pilot macros whose A_MEN is ever high, and how many of each were found."""
+    enabled = {"data": [], "pilot": []}
+    found = {"data": 0, "pilot": 0}
+    for path, (_, high_time, toggles) in sorted(nets.items()):
+        match = ENABLE.match(path)
+        if not match:
+            continue
+        kind, index = match.group(1), int(match.group(2))
+        found[kind] += 1
+        if high_time > 0 or toggles > 1:
+            enabled[kind].append(index)
+    return enabled, found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--test", default="oneseg")
@@ -43,16 +58,7 @@ def main():
         print(f"macro enable check: cannot run: {problem}")
         sys.exit(2)
 
-    enabled = {"data": [], "pilot": []}
-    found = {"data": 0, "pilot": 0}
-    for path, (_, high_time, toggles) in sorted(nets.items()):
-        match = ENABLE.match(path)
-        if not match:
-            continue
-        kind, index = match.group(1), int(match.group(2))
-        found[kind] += 1
-        if high_time > 0 or toggles > 1:
-            enabled[kind].append(index)
+    enabled, found = count_enabled(nets)
     if found["data"] != DATA_MACROS or found["pilot"] != PILOT_MACROS:
         print(f"macro enable check: cannot run: A_MEN of {found['data']} data and {found['pilot']} "
               f"pilot macros in {saif}, expected {DATA_MACROS} and {PILOT_MACROS}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power per unit for the full-seg, one-segment and idle runs, and their ratios.
+"""Standard-cell, clock-tree and macro power for the full-seg, one-segment and idle runs, and their ratios.
 
 Exit status: 0 pass, 1 a limit missed or a testbench run failed, 2 the check could not run.
 """
@@ -7,6 +7,7 @@ Exit status: 0 pass, 1 a limit missed or a testbench run failed, 2 the check cou
 import argparse
 import collections
 import concurrent.futures
+import itertools
 import json
 import os
 import re
@@ -17,9 +18,12 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", "gating"))
+sys.path.insert(0, os.path.join(HERE, "..", "macro_enable"))
 
 import check_gating as gating  # noqa: E402
+import check_macro_enable as macro_enable  # noqa: E402
 import activity  # noqa: E402
+import cell_models  # noqa: E402
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 IDLE_LIMIT_PCT = 15.0
@@ -28,6 +32,7 @@ MIN_MAPPED_FLOPS_PCT = 95.0
 SIM_SCOPE = "power_top/bench/dut"
 MIN_ANNOTATED_PINS_PCT = 95.0
 ROLES = ("full", "oneseg", "idle")
+ROLE_NAMES = {"full": "full-seg", "oneseg": "one-segment", "idle": "idle"}
 
 
 class CannotRun(Exception):
@@ -289,7 +294,125 @@ def read_reports(out_dir, cell_units, macro_names):
     if "unannotated" not in counts:
         raise CannotRun(f"no annotation summary in {out_dir}")
     annotated = sum(value for key, value in counts.items() if key != "unannotated")
-    return units, macros, 100.0 * annotated / max(annotated + counts["unannotated"], 1)
+    group_power = {name: float(group["total"]) for name, group in groups.items()}
+    return units, macros, 100.0 * annotated / max(annotated + counts["unannotated"], 1), group_power
+
+
+# macros from their characterized access energy
+
+def sram_energy(path):
+    """Energy in J of a rising A_CLK edge for each state (A_MEN, A_WEN, A_REN), and leakage in W."""
+    with open(path) as handle:
+        text = handle.read()
+    if "1e-12 * J/toggle" not in text or not re.search(r'leakage_power_unit\s*:\s*"1nW"', text):
+        raise CannotRun(f"{path} does not give internal energy in pJ and leakage in nW")
+    clock = next((body for name, body in cell_models.groups(text, "pin") if name == "A_CLK"), None)
+    leakage = re.search(r"\bcell_leakage_power\s*:\s*([-0-9.eE+]+)", text)
+    if clock is None or leakage is None:
+        raise CannotRun(f"{path} has no A_CLK pin or no cell leakage")
+    energies = {}
+    for _, body in cell_models.groups(clock, "internal_power"):
+        when = cell_models.attribute(body, "when")
+        rise = re.search(r"rise_power\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"?([-0-9.eE+]+)", body)
+        if when is None or rise is None:
+            raise CannotRun(f"unread A_CLK internal power in {path}")
+        expression = when.replace("!", " not ").replace("&", " and ").replace("|", " or ")
+        for state in itertools.product((0, 1), repeat=3):
+            values = dict(zip(("A_MEN", "A_WEN", "A_REN"), state))
+            if eval(re.sub(r"\bA_\w+\b", lambda name: str(values[name.group(0)]), expression), {"__builtins__": {}}):
+                energies[state] = float(rise.group(1)) * 1e-12
+    if len(energies) != 8:
+        raise CannotRun(f"A_CLK internal power in {path} covers {len(energies)} of 8 states")
+    return energies, float(leakage.group(1)) * 1e-9
+
+
+def macro_power(saif, energies, leakage):
+    """Power in W of each macro from its reads and writes in one run."""
+    duration, timescale, nets = activity.read_saif(saif, SIM_SCOPE)
+    seconds = duration * timescale
+    if "clk" not in nets or nets["clk"][2] == 0:
+        raise CannotRun(f"no clk activity in {saif}")
+    period = 2.0 * seconds / nets["clk"][2]
+    high = collections.defaultdict(dict)
+    for path, (_, high_time, _) in nets.items():
+        match = re.match(r"^(.*\.u_macro)\.A_(MEN|WEN|REN)$", path)
+        if match:
+            high[match.group(1)][match.group(2)] = round(high_time * timescale / period)
+    macros = {}
+    for name, cycles in high.items():
+        if len(cycles) != 3:
+            raise CannotRun(f"{saif} lacks the enables of {name}")
+        # A_MEN is the OR of the two strobes, so cycles with both show as the excess over it
+        both = max(0, cycles["WEN"] + cycles["REN"] - cycles["MEN"])
+        reads = cycles["REN"] - both
+        writes = cycles["WEN"] - both
+        energy = reads * energies[(1, 0, 1)] + writes * energies[(1, 1, 0)] + both * energies[(1, 1, 1)]
+        macros[name] = (reads, writes, both, energy / seconds + leakage)
+    return macros, period
+
+
+def write_summary(args, roles, standard, clock, macros, enabled, failures, annotated, period):
+    tests = [roles[role] for role in ROLES]
+    full = standard[roles["full"]]
+    limits = {"full": "", "oneseg": f"at most {ONESEG_LIMIT_PCT:.0f}%", "idle": f"at most {IDLE_LIMIT_PCT:.0f}%"}
+
+    def cells(values, scale=1e3, digits=3):
+        return [f"{scale * values[test]:.{digits}f}" for test in tests]
+
+    rows = [
+        ["standard cells, logic"] + cells({test: standard[test] - clock[test] for test in tests}),
+        ["standard cells, clock tree"] + cells(clock),
+        ["standard cells, in all"] + cells(standard),
+        ["macros"] + cells(macros),
+        ["block"] + cells({test: standard[test] + macros[test] for test in tests}),
+        ["standard cells against full-seg"] + [f"{100.0 * standard[test] / full:.1f}%" for test in tests],
+        ["limit"] + [limits[role] or "none" for role in ROLES],
+        ["testbench run"] + [f"``{test}``" for test in tests],
+        ["pins annotated"] + [f"{annotated[test]:.1f}%" for test in tests],
+    ]
+    header = ["mW (estimate)"] + [ROLE_NAMES[role] for role in ROLES]
+    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    source = f"``{os.path.basename(args.netlist)}``"
+    if args.spef:
+        source += f" with its extracted parasitics (``{os.path.basename(args.spef)}``)"
+    else:
+        source += " without parasitics"
+    run = f"{args.run_name}'s " if args.run_name else ""
+    if args.activity == "gate":
+        origin = "The activity of each workload comes from a zero-delay simulation of the netlist"
+    else:
+        origin = "The activity of each workload is the RTL's register activity mapped onto the netlist"
+    text = [
+        ".. Generated by make power_summary (scripts/power/check_power.py).",
+        ".. Edit the script and run the target again, never this file.",
+        "",
+        f"Power of {run}routed netlist {source} at the typical corner (1.20 V, 25 C), with"
+        f" ``clk`` at {1e9 * period:.3f} ns. {origin}, so glitches are left out, and every figure is"
+        " an estimate. The clock tree is every cell whose outputs are all in a clock network"
+        " (tree buffers, balancing delay cells and clock gates), and register clock pins count"
+        " as logic. Macro power is each macro's characterized A_CLK energy for a read or a"
+        " write, times its reads and writes in the run, plus its leakage.",
+        "",
+        rule, line(header), rule,
+    ]
+    text += [line(row) for row in rows]
+    text += [rule, ""]
+    for kind, limit in (("data", macro_enable.DATA_LIMIT), ("pilot", macro_enable.PILOT_LIMIT)):
+        names = ", ".join(f"``u_interp.u_{kind}_mem_{index}``" for index in sorted(enabled[kind])) or "none"
+        text.append(f"{kind.capitalize()} macros enabled in the one-segment run: {len(enabled[kind])}"
+                    f" (at most {limit}), {names}.")
+        text.append("")
+    if failures:
+        text += ["The check failed on the following:", ""] + [f"* {failure}" for failure in failures] + [""]
+    else:
+        text += ["Every limit above is met.", ""]
+    with open(args.summary, "w") as handle:
+        handle.write("\n".join(text))
 
 
 def main():
@@ -306,6 +429,8 @@ def main():
                         help="take the SAIF files already in the activity folder")
     parser.add_argument("--out", default="build/checks/power/synth")
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--summary", help="reStructuredText table of the power per workload")
+    parser.add_argument("--run-name", default="", help="the run that built the netlist, for the summary")
     args = parser.parse_args()
     activity_dir = args.activity_dir or os.path.join(args.out, "activity")
 
@@ -376,10 +501,24 @@ def main():
         for test, (run_dir, _) in mapped.items():
             macro_names = {name for name, (kind, _, _) in kinds.items() if kind == "macro"}
             results[test] = read_reports(run_dir, units, macro_names)
-        for test, (_, _, annotated_pct) in results.items():
+        for test, (_, _, annotated_pct, _) in results.items():
             if args.activity == "gate" and annotated_pct < MIN_ANNOTATED_PINS_PCT:
                 raise CannotRun(f"only {annotated_pct:.1f}% of pins annotated in run {test} "
                                 f"(at least {MIN_ANNOTATED_PINS_PCT:.0f}% needed)")
+
+        # OpenSTA weighs each A_CLK energy by the product of the enable pins'
+        # static probabilities, which undercounts accesses because A_MEN is high
+        # exactly when a strobe is. The macros are costed from their counted
+        # reads and writes instead.
+        energies, leakage = sram_energy(liberty_files()[1])
+        macro_runs = {}
+        for test in tests:
+            macro_runs[test] = macro_power(saifs[test], energies, leakage)
+        _, _, oneseg_nets = activity.read_saif(saifs[roles["oneseg"]], SIM_SCOPE)
+        enabled, found = macro_enable.count_enabled(oneseg_nets)
+        if found["data"] != macro_enable.DATA_MACROS or found["pilot"] != macro_enable.PILOT_MACROS:
+            raise CannotRun(f"A_MEN of {found['data']} data and {found['pilot']} pilot macros in the "
+                            f"one-segment run, expected {macro_enable.DATA_MACROS} and {macro_enable.PILOT_MACROS}")
     except (CannotRun, gating.CannotRun, activity.CannotRun) as problem:
         for failure in failures:
             print(f"power check: {failure}")
@@ -399,9 +538,24 @@ def main():
     for unit in units:
         lines.append(f"{unit:<12}" + "".join(f"{1e3 * results[test][0][unit]:>22.4f}" for test in columns))
     standard = {test: sum(results[test][0].values()) for test in columns}
+    clock = {test: results[test][3]["Clock"] for test in columns}
+    macros = {test: sum(power for *_, power in macro_runs[test][0].values()) for test in columns}
     lines.append(f"{'cells':<12}" + "".join(f"{1e3 * standard[test]:>22.4f}" for test in columns))
-    lines.append(f"{'macros':<12}" + "".join(f"{1e3 * results[test][1]:>22.4f}" for test in columns))
+    lines.append(f"{'clock tree':<12}" + "".join(f"{1e3 * clock[test]:>22.4f}" for test in columns))
+    lines.append(f"{'macros':<12}" + "".join(f"{1e3 * macros[test]:>22.4f}" for test in columns))
+    lines.append(f"{'macros, sta':<12}" + "".join(f"{1e3 * results[test][1]:>22.4f}" for test in columns))
     lines.append(f"{'annotated':<12}" + "".join(f"{results[test][2]:>21.1f}%" for test in columns))
+    lines += ["", "macro accesses (reads, writes, both) and power in mW, from the Liberty access energy", ""]
+    for name in sorted(macro_runs[columns[0]][0]):
+        row = ""
+        for test in columns:
+            reads, writes, both, power = macro_runs[test][0].get(name, (0, 0, 0, 0.0))
+            row += f"{f'{reads} {writes} {both} {1e3 * power:.4f}':>30}"
+        lines.append(f"{name:<36}" + row)
+    lines.append("")
+    for kind in ("data", "pilot"):
+        names = ", ".join(f"u_interp.u_{kind}_mem_{index}" for index in sorted(enabled[kind])) or "none"
+        lines.append(f"{kind} macros with A_MEN asserted in the one-segment run: {names}")
     report = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "power_units.txt"), "w") as handle:
         handle.write(report)
@@ -418,11 +572,25 @@ def main():
     print(f"FIGURE idle_stdcell_power_mw {1e3 * standard[roles['idle']]:.4f} (estimate)")
     print(f"FIGURE idle_power_ratio_pct {idle_pct:.1f} (estimate, limit at most {IDLE_LIMIT_PCT:.0f})")
     print(f"FIGURE oneseg_power_ratio_pct {oneseg_pct:.1f} (estimate, limit at most {ONESEG_LIMIT_PCT:.0f})")
+    print(f"FIGURE full_clock_power_mw {1e3 * clock[roles['full']]:.4f} (estimate)")
+    print(f"FIGURE full_macro_power_mw {1e3 * macros[roles['full']]:.4f} (estimate)")
+    print(f"FIGURE oneseg_data_macros_enabled {len(enabled['data'])} (limit at most {macro_enable.DATA_LIMIT})")
+    print(f"FIGURE oneseg_pilot_macros_enabled {len(enabled['pilot'])} (limit at most {macro_enable.PILOT_LIMIT})")
     if idle_pct > IDLE_LIMIT_PCT:
         failures.append(f"idle standard-cell power is {idle_pct:.1f}% of full-seg, above {IDLE_LIMIT_PCT:.0f}%")
     if oneseg_pct > ONESEG_LIMIT_PCT:
         failures.append(f"one-segment standard-cell power is {oneseg_pct:.1f}% of full-seg, "
                         f"above {ONESEG_LIMIT_PCT:.0f}%")
+    if len(enabled["data"]) > macro_enable.DATA_LIMIT:
+        failures.append(f"{len(enabled['data'])} data macros enabled in the one-segment run, "
+                        f"above {macro_enable.DATA_LIMIT}")
+    if len(enabled["pilot"]) > macro_enable.PILOT_LIMIT:
+        failures.append(f"{len(enabled['pilot'])} pilot macros enabled in the one-segment run, "
+                        f"above {macro_enable.PILOT_LIMIT}")
+    if args.summary:
+        write_summary(args, roles, standard, clock, macros, enabled, failures,
+                      {test: results[test][2] for test in columns}, macro_runs[roles["full"]][1])
+        print(f"summary written to {args.summary}")
     for failure in failures:
         print(f"power check: {failure}")
     print("POWER CHECK FAIL" if failures else "POWER CHECK PASS")

@@ -3,13 +3,16 @@ PYTHON ?= python3
 POWER_NETLIST ?= build/synth/isdbt_sync.v
 POWER_SPEF ?=
 POWER_OUT ?= $(CHECKS_DIR)/power/synth
+POWER_SUMMARY ?=
+POWER_RUN ?=
+POWER_ARGS ?=
 
 .PHONY: power_check power_check_bad
 
 # the routed run: make power_check POWER_NETLIST=<final netlist> POWER_SPEF=<spef> POWER_OUT=$(CHECKS_DIR)/power/routed
 power_check:
 	$(PYTHON) scripts/power/check_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-		--out $(POWER_OUT)
+		--out $(POWER_OUT) $(if $(POWER_SUMMARY),--summary $(POWER_SUMMARY) --run-name "$(POWER_RUN)") $(POWER_ARGS)
 
 # The full-seg run given as the idle and one-segment runs too must fail both
 # ratios (exit status 1), and a missing parasitics file must stop the check

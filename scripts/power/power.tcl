@@ -15,6 +15,6 @@ read_saif -scope dut $::env(POWER_SAIF)
 report_activity_annotation > $::env(POWER_OUT)/annotation.txt
 
 report_power > $::env(POWER_OUT)/power.txt
-report_power -format json > $::env(POWER_OUT)/power.json
+report_power -format json -digits 6 > $::env(POWER_OUT)/power.json
 report_power -instances [get_cells *] -format json > $::env(POWER_OUT)/instances.json
 puts "power report written"
