@@ -31,6 +31,12 @@ reason = "the macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, i
 [power]
 mode = "func"
 workload = "test=workload"
+# OpenSTA weighs the macros' A_CLK access energy by independent pin
+# probabilities and gives the 16 macros 0.137 mW on the workload, against
+# 1.011 mW from their counted reads and writes (run 12, doc/power_summary.rst).
+# The difference, 0.055 mW a macro, is added so that the IR drop sees the
+# macros' characterized power.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.055
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
