@@ -1180,6 +1180,50 @@ routed area in it would still fill 61.6%, so channel B meets its ceiling only
 with less area from the tree and the repairs. The north band gives up what
 they take.
 
+Static IR drop
+--------------
+
+The specification's limit is a static drop of at most 2% of the supply on
+each rail at 1.25 times the full-seg power. Static drop is the resistance of
+the grid times the current drawn through it, and the grid is a linear network,
+so with the current spread over the block as in the workload every drop
+scales with the block's power. At the workload's own power the limit is
+therefore 2% / 1.25 = 1.6% per rail, which is the locked sign-off limit
+(``ir_drop_pct``). At the typical supply of 1.20 V that is 19.2 mV, against
+24 mV at 1.25 times the power.
+
+The current is that of the full-seg workload (``+test=workload``) at the
+typical corner. The standard cells draw the power of the routed netlist with
+its extracted parasitics. A macro draws the energy of its characterized
+Liberty at every rising A_CLK edge with A_MEN high, 68.8967 pJ for a read and
+80.016 pJ for a write, and a leakage of 396.031 nW. OpenSTA weighs each of
+these energies by the static probabilities of A_MEN, A_WEN and A_REN taken as
+independent. Because A_MEN is high exactly when one of the two strobes is,
+that product counts only a small part of the accesses. On run 12's routed
+netlist the 16 macros draw 1.011 mW from their counted reads and writes in
+the workload, of a block total of 6.450 mW, while OpenSTA gives them
+0.137 mW (estimates at the typical corner, ``doc/power_summary.rst``). The
+sign-off configuration therefore adds the difference, 0.055 mW a macro, to
+every macro instance (``macro_mw`` in its ``[power]`` table). The access
+counts come from the testbench alone, so the figure does not change with the
+layout.
+
+The drop is measured from the six TopMetal1 taps of each rail, taken as ideal
+sources. The chip's straps up to the taps add a drop of their own, which the
+chip budgets separately (``doc/integration.rst``, section Supply).
+
+======  ==============  ================================================
+rail    limit           drop on the final database
+======  ==============  ================================================
+VDD     1.6% (19.2 mV)  not yet measured, to be taken from the ``ir``
+                        check (``ir_drop_pct``, ``ir_drop_mv``) of the
+                        sign-off run on the final database
+VSS     1.6% (19.2 mV)  not yet measured, from the same check
+======  ==============  ================================================
+
+Run 12's sign-off, with the macros at OpenSTA's own figure, gave 0.174%
+(2.09 mV) on VDD and 0.187% (2.25 mV) on VSS.
+
 RTL freeze
 ----------
 
