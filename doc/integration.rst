@@ -90,8 +90,7 @@ In ``shift`` both clock ports carry the tester's 25 MHz clock and are timed
 as one clock. The block pads the root of its ``tuner_clk`` tree to the mean
 latency of ``clk``, so the chip must drive both ports from the same shift
 clock with equal arrival at the block's edge. Any skew between the two ports
-adds directly to the hold of the chain crossings from ``tuner_clk`` to
-``clk``.
+adds directly to the hold of every path between the two clocks in ``shift``.
 
 Resets
 ------
@@ -197,8 +196,9 @@ north, FFT neighbor        0.122 ns      0.340 ns      0.108 ns      0.466 ns
 east, equalizer            1.323 ns      2.683 ns      0.114 ns      0.575 ns
 =========================  ============  ============  ============  ============
 
-The north input with the least slack is ``fft_bin_valid``, which opens the
-clock gate of the bin capture registers.
+The north input with the least slack is ``fft_bin_valid``, which reaches the
+enable of the clock gate of the ``fft_bin_re`` and ``fft_bin_im`` capture
+registers (``u_fft.u_data_gate``).
 
 North link
 ----------
