@@ -49,8 +49,8 @@ The tuner pins run from the foot of the second macro row to the north end of
 the west edge, and the equalizer pins lie along the channel between the third
 and fourth rows, so both groups move when a row or a channel moves. The north
 and south pins, the supply taps and the macro columns follow the core width
-alone. The tables must be generated again
-from the database that is handed over.
+alone. The tables must be generated again from the database that is handed
+over.
 
 .. include:: integration_pins.rst
 
