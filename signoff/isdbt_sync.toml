@@ -16,6 +16,15 @@ gds = "$build/pnr/8_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# hand-off views, committed from make views
+[[rebuilt]]
+committed = "views/isdbt_sync.lef"
+built = "$build/views/isdbt_sync.lef"
+
+[[rebuilt]]
+committed = "views/isdbt_sync_*.lib"
+built = "$build/views/isdbt_sync_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/isdbt_sync.sdc"]
