@@ -74,6 +74,10 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
         fail "$library.lib has no $supply pin"
     }
 }
+
+# write_timing_model leaves the semicolon off the area
+regsub {(\n\s*area : [0-9.]+) *\n} $text "\\1;\n" text
+
 set file [open $views_dir/$library.lib w]
 puts -nonewline $file $text
 close $file

@@ -47,7 +47,7 @@ if {[[$block findInst u_block] getMaster] ne $master || ![$master isBlock]} {
     fail lef "u_block is not linked to the abstract's block $top"
 }
 
-# pins, each on the layer that the pin placement gives its edge
+# signal pins on the pin layers, supplies on TopMetal1
 set signals {}
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
