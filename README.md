@@ -93,7 +93,18 @@ GDS, runs `signoff run signoff/isdbt_sync.toml` and then the own checks
 (`make own_checks`: utilization, scan shift and capture, clock gating, reset,
 macro enables and routed power). It took about four hours in run 12, with
 the flow at 8 threads (`THREADS`) and the command at 10 jobs (`SIGNOFF_JOBS`).
+It also builds the hand-off views (`make views`: GDS, LEF abstract, Liberty
+models per corner, netlists with and without supplies, SPEF per corner and
+the SDC of each mode in `build/views`), and `make views_check`, part of the
+own checks, reads each of them back. The LEF abstract and Liberty models are
+committed in `views/`, and sign-off holds them equal to the ones just built.
+
+From the final database, `make integration_tables` writes the pin and supply
+tables of `doc/integration_pins.rst`, and `make power_summary` writes
+`doc/power_summary.rst` from the full-seg, one-segment and idle runs on the
+routed netlist with its SPEF.
 
 Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports,
-registers and word formats) and `doc/design_review.rst`. Runs are recorded in
+registers and word formats), `doc/integration.rst` (notes for chip
+integration) and `doc/design_review.rst`. Runs are recorded in
 `runs/`.
