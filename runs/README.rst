@@ -39,6 +39,9 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 17   same                         GR, raw       -1.988    -316.3    -0.771     106
 18   unit regions                 global route  -1.706    -187.1    -0.190     0                   0.736
 19   route repair (run 12)        repaired      -0.800    -12.27    -0.101
+21   gap adjustments (run 15)     GR, raw       -3.93               -0.57      756
+22   channel A adjustments        GR, raw       -2.52               -1.05      1,852
+23   lighter vertical layers      GR, raw       -1.61               -0.86      449
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -55,3 +58,5 @@ root trials), ``09_route_repair.rst`` the route repair on global-route
 estimates (run 19), ``10_regions.rst`` the unit regions (run 18), and
 ``12_closure_run.rst`` the estimates against extraction, the placement of
 the fixed outline (run 17) and the closure run (run 15).
+``16_gap_routing.rst`` records the global route trials through the column
+gaps (runs 21 to 23).
