@@ -130,6 +130,29 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
     puts "clock slew round $round: $slow_pins pins over $clock_slew_target ns, $resized drivers resized, $buffered gates buffered"
 }
 
+# port registers to the mean arrival
+# The routed wires move arrivals away from the tree stage's estimate, so a
+# port register that now arrives early takes a delay cell on its clock pin.
+report_clock_arrivals 7_route_eco_routed
+set balanced 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set early {}
+    foreach {pin late early_arrival offset} [port_register_offsets] {
+        if {$offset < -$port_skew_target} {
+            lappend early $pin
+        }
+    }
+    if {![llength $early]} break
+    foreach pin $early {
+        set name route_balance_$balanced
+        insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins $pin] \
+            -buffer_name $name -net_name ${name}_net
+        incr balanced
+    }
+}
+puts "port register delay cells: $balanced"
+report_clock_arrivals 7_route_eco_balanced
+
 # repair on extracted parasitics
 repair_design
 repair_timing -setup -setup_margin $setup_margin
