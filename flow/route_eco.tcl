@@ -10,9 +10,12 @@ set clock_slew_rounds 2
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set hold_rounds 3
 set antenna_rounds 3
-# Each antenna round routes the whole block again, and the shorts that the
-# main route leaves keep it to its last pass, so the rounds stop earlier.
-set antenna_route_iterations 8
+# The router's passes after the repair and after each antenna round start
+# from a routed block. Shorts over the macros that global routing forced
+# there never clear and keep every route to its last pass, so these routes
+# stop earlier than the main one.
+set eco_route_iterations 10
+set antenna_route_iterations 6
 
 load_stage 7_route
 read_constraints 1
@@ -245,7 +248,7 @@ puts "nets routed again: [dict size $rerouted]"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/7_route_eco_congestion.rpt
 
-detailed_route -output_drc $report_dir/7_route_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report_dir/7_route_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 
 # antennas on the final wires
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
