@@ -343,6 +343,33 @@ module pilot_extractor (
         end
     end
 
+    // final-sum operands
+    // The selected entry is registered in its FSUM cycle and added in the
+    // next, so the 13:1 read mux and the add are timed as separate paths. The
+    // last entry lands in the first NORM cycle, which the T pass needs anyway.
+
+    reg  [23:0] entry_re;
+    reg  [23:0] entry_im;
+    reg         entry_valid;
+    wire        entry_read_clk;
+
+    clock_gate u_entry_read_gate (
+        .clk         (root_clk),
+        .enable      (phase == PHASE_FSUM),
+        .test_enable (scan_en),
+        .gated_clk   (entry_read_clk)
+    );
+
+    always @(posedge entry_read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_re <= 24'd0;
+            entry_im <= 24'd0;
+        end else begin
+            entry_re <= read_re;
+            entry_im <= read_im;
+        end
+    end
+
     // T operands, each entry sum shifted down by 8
 
     clock_gate u_entry_operand_gate (
@@ -437,9 +464,9 @@ module pilot_extractor (
         y_operand = 31'd0;
         x_negate = 1'b0;
         y_negate = 1'b0;
-        if ((phase == PHASE_FSUM) & used[sel]) begin
-            x_operand = {{7{read_re[23]}}, read_re};
-            y_operand = {{7{read_im[23]}}, read_im};
+        if (entry_valid) begin
+            x_operand = {{7{entry_re[23]}}, entry_re};
+            y_operand = {{7{entry_im[23]}}, entry_im};
         end
         if (mac_valid & ~mac_to_y) begin
             x_operand = mac_term;
@@ -524,6 +551,7 @@ module pilot_extractor (
             x <= 31'sd0;
             y <= 31'sd0;
             z <= 16'd0;
+            entry_valid <= 1'b0;
             mac_valid <= 1'b0;
             mac_to_y <= 1'b0;
             mac_negate <= 1'b0;
@@ -533,6 +561,7 @@ module pilot_extractor (
             x_carry <= 1'b0;
             y_carry <= 1'b0;
         end else begin
+            entry_valid <= (phase == PHASE_FSUM) & used[sel];
             mac_valid <= (phase == PHASE_TSUM) & ~load_step & cur_used & prev_used;
             mac_to_y <= (count >= 5'd5);
             mac_negate <= (count >= 5'd7);
