@@ -198,12 +198,22 @@ module sync_loops (
 
     wire signed [29:0] timing_sum;
     wire signed [28:0] freq_sum;
-    wire        [28:0] freq_add;
+    wire signed [28:0] freq_reacquired;
+    wire        [27:0] freq_tracked;
+    wire        [27:0] freq_residual;
+
+    assign timing_sum = timing_integral - timing_step;
+
+    // Both frequency sums are formed and saturated, and acq_valid picks one
+    // at the register. acq_valid comes from u_corr, too far away to start
+    // the carry chain.
+    assign freq_sum = {freq_integral[27], freq_integral} + {{5{freq_step[23]}}, freq_step};
+    assign freq_tracked = (freq_sum[28] != freq_sum[27]) ? {freq_sum[28], {27{~freq_sum[28]}}} : freq_sum[27:0];
 
     // a reacquisition measures the residual of samples already derotated, so it adds
-    assign timing_sum = timing_integral - timing_step;
-    assign freq_add = acq_valid ? {acq_freq[19], acq_freq, 8'd0} : {{5{freq_step[23]}}, freq_step};
-    assign freq_sum = {freq_integral[27], freq_integral} + freq_add;
+    assign freq_reacquired = {freq_integral[27], freq_integral} + {acq_freq[19], acq_freq, 8'd0};
+    assign freq_residual = (freq_reacquired[28] != freq_reacquired[27])
+                         ? {freq_reacquired[28], {27{~freq_reacquired[28]}}} : freq_reacquired[27:0];
 
     clock_gate u_filter_gate (
         .clk         (root_clk),
@@ -224,11 +234,7 @@ module sync_loops (
             end else begin
                 timing_integral <= timing_sum[25:0];
             end
-            if (freq_sum[28] != freq_sum[27]) begin
-                freq_integral <= freq_sum[28] ? {1'b1, 27'd0} : {1'b0, {27{1'b1}}};
-            end else begin
-                freq_integral <= freq_sum[27:0];
-            end
+            freq_integral <= acq_valid ? freq_residual : freq_tracked;
         end
     end
 
