@@ -890,6 +890,14 @@ inverted operands and adds their low 12 bits, and the second adds the high
 while ``fft_bin_ready`` is held low, so this latency does not count in the
 carrier path's cycles per symbol.
 
+The F pass selects one entry per cycle. The selected sums (``entry_re``,
+``entry_im``) are registered in that cycle, behind a gate opened only in the F
+pass, and added into x and y in the next, so the 13:1 read and the add are
+timed as separate paths. The last entry is therefore added in the first
+normalization cycle and its carry in the second. The T pass needs both
+cycles for its last product, so the register adds no cycle to the timing
+given above.
+
 Loops
 ~~~~~
 
@@ -944,7 +952,9 @@ E_f = ``freq_err`` and K = 432 in full-seg and 532 in one-segment reception:
 ``freq_word`` (each saturated) in the next cycle, whatever ``loops_enable``
 is, and cancels an update in progress. The correlator measures samples that
 the current ``freq_word`` already derotates, so a reacquisition gives the
-residual, which must be added rather than loaded. After reset both are zero,
+residual, which must be added rather than loaded. Both sums of I_f are
+formed and saturated side by side, and ``acq_valid`` only selects one at the
+register, because it comes from u_corr across the block. After reset both are zero,
 so the first acquisition loads ``acq_freq``. ``ratio_offset`` keeps its value through a reacquisition, because
 the sampling-clock offset does not change with it. Every integrator and
 output is zero after reset.
