@@ -39,6 +39,10 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 17   same                         GR, raw       -1.988    -316.3    -0.771     106
 18   unit regions                 global route  -1.706    -187.1    -0.190     0                   0.736
 19   route repair (run 12)        repaired      -0.800    -12.27    -0.101
+20   Horner split, lighter GR     placement     -0.460    -3.009    -0.701                        0.739
+20   same                         clock tree    -0.827    -8.842    -0.659                        0.829
+20   same                         GR, raw       -9.074    -756.9    -1.962     1,450
+20   same                         global route  -11.759   -1,285    -6.751     1,450               0.861       52,024
 21   gap adjustments (run 15)     GR, raw       -3.93               -0.57      756
 22   channel A adjustments        GR, raw       -2.52               -1.05      1,852
 23   lighter vertical layers      GR, raw       -1.61               -0.86      449
@@ -59,4 +63,6 @@ estimates (run 19), ``10_regions.rst`` the unit regions (run 18), and
 ``12_closure_run.rst`` the estimates against extraction, the placement of
 the fixed outline (run 17) and the closure run (run 15).
 ``16_gap_routing.rst`` records the global route trials through the column
-gaps (runs 21 to 23).
+gaps (runs 21 to 23), ``15_pilot_read.rst`` the pilot extractor's
+registered entry read, and ``18_closure_run_20.rst`` run 20, stopped after
+global routing.

@@ -1,0 +1,90 @@
+Closure run 20
+==============
+
+Run 20 took the main flow at commit 19d0a9f (the Horner split in the
+resampler and the lighter vertical adjustments of runs/16_gap_routing.rst)
+from an empty build folder at 8 threads, with ``make cts`` and then ``make
+gds``. It was stopped after global routing, before the detailed router
+started, because the global route ended with 1,450 overflow and setup near
+-12 ns. Detailed routing on such a route only repeats run 15's shorts.
+
+Results
+-------
+
+Slack is the flow's estimate at the slow corner for setup and the fast corner
+for hold. Area is placed standard-cell area without the macros. Run 15 is the
+same flow before the Horner split and with the placement adjustments.
+
+==========================  ===============  ===============
+figure                      run 15           run 20
+==========================  ===============  ===============
+placement setup (ns)        -0.552 / -3.22   -0.460 / -3.01
+placement hold (ns)         -0.700           -0.701
+tree setup (ns)             -0.775 / -7.07   -0.827 / -8.84
+tree hold (ns)              -0.295           -0.659
+hold buffers at the tree    1,067            2,032
+tree area (mm2)             0.837            0.829
+GR overflow                 810              1,450
+Metal4 overflow             175              854
+nets over the macros        35               56
+GR setup, raw (ns)          -2.523           -9.074
+GR setup, after repair      -1.565 / -318    -11.759 / -1,285
+GR hold, after repair       -0.323           -6.751
+GR area (mm2)               0.856            0.861
+GR stage time (s)           2,902            7,103
+==========================  ===============  ===============
+
+At global route the floorplan check puts the regions at 57.8% (time domain),
+57.3% (bin interface), 59.1% (channel A), 66.5% (channel B, over the 60%
+ceiling) and 56.8% (channel C), block 54.2%, 52,024 cells. Port registers
+read -0.367 to +0.213 ns from the mean clk arrival of 4.569 ns, and tuner_clk
+averages 5.021 ns.
+
+Cause
+-----
+
+Run 20 places more of u_interp and its repair buffers across the macro rows
+than run 15. Nets whose pins lie in two bands east of x = 876 um number 519
+at placement and 577 after the tree, against 455 and 503 in run 15. The
+placer counts a straight line over the macros, while the route has to reach
+a column gap. u_interp's ``stage_1`` and ``stage_2`` registers stand in the
+north band over column E, clocked from channel A, and repair buffers in
+channel B drive loads in channel A. The east gap overflows, 56 nets are
+routed over the east macros (vertical overflow over E1 and E2, x = 2000 to
+2500 um), and the other crossing nets take long detours. A two-pin net
+from channel B to above row 3 at x = 830 um carried 642 fF on its route::
+
+     2    0.642    9.587    6.183   15.214 ^ _53684_/Y (sg13g2_o21ai_1)
+
+After the repairs, the antenna rounds and their jumpers, the last estimate
+still has such nets. The worst path ends at a 966 fF net driven by a
+two-input NOR, and the paths after it through u_interp's time interpolation
+give each small gate 60 to 140 fF of wire::
+
+    Startpoint: u_interp.u_select_gate.enable$_DFF_PN0_
+    Endpoint: u_interp.data_addr[3]$_DFFE_PN0P_
+         7    0.454    2.338    1.945    8.267 v place21047/X (sg13g2_buf_1)
+         1    0.966   12.267    6.831   16.602 ^ _48204_/Y (sg13g2_nor2_1)
+                                       -11.759   slack (VIOLATED)
+
+The hold buffers doubled at the tree. Most of the new ones stand at u_interp
+registers (50 in run 15, 335 here) and at u_fft and u_pilot, and about 540 in
+both runs at the macros' data inputs, whose Liberty hold is 0.386 ns at the
+fast corner while the macros are clocked about 0.3 ns after the registers
+that launch into them.
+
+The congestion map (``18_congestion.png``) shows the whole north band over
+columns C and E, channel A, and both gaps at rows 2 and 3 near capacity.
+
+Next
+----
+
+Cells have to stay on the side of a row where their connections are, and
+the clock trunk and branch buffers too, before routing can converge. Both
+are tried on their own branches from run 20's placement. The pilot
+extractor's entry read is now registered (runs/15_pilot_read.rst), which
+takes its 8.7 ns path apart, and run 24 takes that RTL through the flow.
+
+Not run: detailed routing, the route repair, the final stage, sign-off and
+the own checks, so no miss in signoff/pending is cleared or changed by this
+run.
