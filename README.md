@@ -56,27 +56,33 @@ of the final database.
 Not signed off. The RTL is frozen (doc/specification.rst, section RTL
 freeze), and each change since names the report that called for it: the
 pilot extractor's rotation over two cycles, the resampler's own copy of
-`oneseg` (runs/11_oneseg_copy.rst) and the three-tap resampler's Horner
-steps over two more cycles (runs/13_horner_split.rst). The last sign-off is
-run 12's, which ended SIGNOFF FAIL, and every miss stands in signoff/pending
-with its figure.
+`oneseg` (runs/11_oneseg_copy.rst), the three-tap resampler's Horner steps
+over two more cycles (runs/13_horner_split.rst), and the pilot extractor's
+registered entry read with the loops' two-sum frequency integral
+(runs/15_pilot_read.rst). The last sign-off is run 12's, which ended SIGNOFF
+FAIL, and every miss stands in signoff/pending with its figure.
 
-Run 15 (runs/12_closure_run.rst) took the closure changes from an empty
-build folder: the fixed outline with back-to-back macros spaced by the NWell
-rule, a Metal4 obstruction over every macro, estimates at sign-off's RC
-corners, the clock structure of runs/08_clock_structure.rst and the route
-repair of runs/09_route_repair.rst. It reached detailed routing. Its route
-repair, final stage and sign-off were not run, so no miss of signoff/pending
-is cleared yet by measurement. The Horner split came after run 15 and has
-passed the function checks only.
+Runs 15 and 20 (runs/12_closure_run.rst, runs/18_closure_run_20.rst) took
+the closure changes from an empty build folder: the fixed outline with
+back-to-back macros spaced by the NWell rule, a Metal4 obstruction over every
+macro, estimates at sign-off's RC corners and the clock structure of
+runs/08_clock_structure.rst. Neither reached a final database. Run 15 stopped
+in detailed routing with over 300 shorts over the east macros. Run 20, with
+lighter vertical adjustments in global routing (runs/16_gap_routing.rst),
+was stopped after global routing at 1,450 overflow and -11.8 ns of setup
+(estimate), so no miss of signoff/pending is cleared yet by measurement.
 
-The misses that decide the next work are setup in u_pilot and u_farrow
-(-1.565 ns at run 15's global route), global routing that still sends nets
-over the east macros at the mouth of channel A, where the detailed router
-then leaves over 300 shorts against the new obstruction, channel B and the
-time domain above 60% utilization, and the idle power ratio, which the new
-clock structure brings to 17.3% on run 15's global-route netlist before wire
-is counted (one-segment 61.3%, inside its limit).
+The miss that decides the next work is placement across the macro rows. The
+placer and the tree builder count straight lines over the macros, so cells,
+repair buffers and clock buffers land on the far side of a row from their
+connections, and their nets must detour through the 80 um column gaps, which
+overflow. Setup at global route then follows the detours. Channel B stays
+above 60% utilization, and the idle power ratio is 17.3% on run 15's
+global-route netlist before wire is counted (one-segment 61.3%, inside its
+limit).
+
+The committed LEF abstract and Liberty models in `views/` come from run 12's
+final database, which is not signed off.
 
 ## Using the repository
 
