@@ -17,7 +17,9 @@ Sign-off figures are still those of the first full pass (run 12, from
 `make signoff` on the routed database, runs/07_full_pass.rst). Run 15
 (commit c1dfe36, runs/12_closure_run.rst) is the first run with the closure
 changes. It reached detailed routing, and its figures are the flow's own
-estimates at the stage named. Earlier figures name their run.
+estimates at the stage named. Run 20 (commit 19d0a9f,
+runs/18_closure_run_20.rst) stopped after global routing. Earlier figures
+name their run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,7 +30,7 @@ estimates at the stage named. Earlier figures name their run.
 | mutants caught, all and control | 85% and 70% | 26 of 30 and 14 of 20 | run 12, sign-off mutants |
 | testbench runs, time of all runs | under 40 s | 146 s, open | run 12, sign-off bench |
 | placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 46,340 placed, 51,468 routed; 53,502 at global route in run 15 | run 12; run 15 |
-| setup WNS, slow corner, func | at least 0 | -1.701 ns, 239 endpoints, open; -1.565 ns at global route in run 15 (estimate at maximum RC) | run 12, sign-off slack; run 15 |
+| setup WNS, slow corner, func | at least 0 | -1.701 ns, 239 endpoints, open; -1.565 ns at global route in run 15 and -11.759 ns in run 20 (estimates at maximum RC) | run 12, sign-off slack; runs 15 and 20 |
 | hold WNS, fast corner, func | at least 0 | met at every corner | run 12, sign-off slack |
 | hold WNS in shift | at least 0 | -0.621 ns (slow corner), 66 endpoints, open | run 12, sign-off slack |
 | slew and capacitance | Liberty and SDC limits | 177 slew and 120 capacitance pins over (slow corner), open | run 12, sign-off electrical |
@@ -38,7 +40,7 @@ estimates at the stage named. Earlier figures name their run.
 | static IR drop | at most 1.6% | 0.187% (2.25 mV) | run 12, sign-off ir |
 | power on the workload, typical corner | none | 5.48 mW, of which the clock network 3.38 mW | run 12, sign-off power |
 | DRC and LVS | no violation | 5,580 DRC (680 M4.b, 4,900 NW.b1) and 1 LVS short, open; back-to-back macros now 1.86 um apart, not yet checked | run 12, sign-off drc, lvs |
-| block utilization | 50 to 60% per region, 53% at freeze | block 52.9%; regions 47.1 to 63.8%, three outside, open; run 15 at global route: block 54.0%, bin interface 48.1%, channel B 65.4%, time domain 60.1% | run 12, run 15, scripts/check_floorplan.tcl |
+| block utilization | 50 to 60% per region, 53% at freeze | block 52.9%; regions 47.1 to 63.8%, three outside, open; run 15 at global route: block 54.0%, bin interface 48.1%, channel B 65.4%, time domain 60.1%; run 20 at global route: block 54.2%, channel B 66.5%, the other regions inside | run 12, runs 15 and 20, scripts/check_floorplan.tcl |
 | flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | run 12, scripts/gating |
 | always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 12, scripts/gating |
 | idle standard-cell power / full-seg | at most 15% | 41.7% (estimate), open; 17.3% on run 15's global-route netlist without wire (estimate) | run 12, run 15, scripts/power |
