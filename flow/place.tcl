@@ -1,4 +1,17 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] row_refine.tcl]
+
+# row refinement
+# A move must save 40 um of estimated wire. A moved cell lands up to 20 um
+# deep in its new band before legalization, which changes each of its nets
+# (two on most cells) by as much, so smaller gains are within the estimate.
+set row_refine_max_pins 10
+set row_refine_min_gain 40.0
+set row_refine_band_fill 0.65
+set row_refine_depth 20.0
+set row_refine_shift 100.0
+set row_refine_passes 4
+set row_refine_group_space 20.0
 
 load_stage 4_global_place
 read_constraints
@@ -44,6 +57,10 @@ foreach inst [$block getInsts] {
     incr moved_ties
 }
 puts "macro tie cells beside their pins: $moved_ties"
+
+report_row_crossings global_place
+refine_rows global_place
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 # buffer_ports leaves out inputs under case analysis
@@ -56,6 +73,7 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets test_mode] \
 unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_mode]
+refine_rows repair_design
 detailed_placement
 estimate_parasitics -placement
 report_stage 5_place_repair_design
@@ -69,6 +87,7 @@ if {[remove_buffer_chains]} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $place_setup_margin -skip_buffering
 }
+refine_rows repair_timing
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -76,5 +95,6 @@ global_connect
 
 estimate_parasitics -placement
 report_stage 5_place
+report_row_crossings 5_place
 
 save_stage 5_place
