@@ -1,7 +1,6 @@
-# Macro rows, bands between them and the passages through them, in dbu.
-# Rows whose macros stand back to back are one group, since no cell fits
-# between them, and a net crosses the group where every row it spans is
-# free.
+# macro row groups and their passages, in dbu
+# Back-to-back rows form one group, because no cell fits between them. A net
+# crosses a group only where every row that it spans is free.
 proc macro_row_groups {block} {
     global row_refine_group_space
     set dbu [$block getDbUnitsPerMicron]
@@ -109,8 +108,8 @@ proc band_of {y bands} {
     return -1
 }
 
-# Passages of a group for a net box: those free in every row the box spans.
-# Returns the passages, or nothing when the box crosses no row.
+# whether a net box spans a row of the group, and the passages free in
+# every row it spans
 proc crossed_passages {group y0 y1} {
     set passages {}
     set crossed 0
@@ -165,8 +164,7 @@ proc crossing_cost {points} {
     return $cost
 }
 
-# Pin position as the router sees it: a macro pin just outside the edge
-# it lies on, a cell pin at the cell centre.
+# pin positions, macro pins just outside their edge
 proc pin_point {iterm} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
@@ -180,6 +178,10 @@ proc pin_point {iterm} {
         }
         return [list $x $y]
     }
+    return [inst_centre $inst]
+}
+
+proc inst_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -198,17 +200,10 @@ proc is_clock_net {net} {
             return 1
         }
     }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in {clk tuner_clk}} {
-            return 1
-        }
-    }
     return 0
 }
 
-# Nets whose pins lie in more than one band, for the whole block and for
-# those with every pin east of the first column (the traffic of the column
-# gaps), and per group by the passage nearest to the net.
+# nets across bands, per row group and nearest passage
 proc report_row_crossings {name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -321,9 +316,8 @@ proc report_row_crossings {name} {
     }
 }
 
-# Move cells across a macro row to the band where their nets are cheaper by
-# crossing_cost, greedily and best gain first. Every accepted move lowers the
-# total cost, so the passes end.
+# cells across macro rows, best gain first
+# Every accepted move lowers the summed cost of the nets, so the passes end.
 proc refine_rows {name} {
     global row_refine_max_pins row_refine_min_gain row_refine_band_fill \
         row_refine_depth row_refine_shift row_refine_passes halo_y
@@ -369,7 +363,7 @@ proc refine_rows {name} {
             }
         }
         if {$movable} {
-            set position($inst) [pin_point [lindex [$inst getITerms] 0]]
+            set position($inst) [inst_centre $inst]
             lappend cells $inst
         }
     }
@@ -446,9 +440,7 @@ proc refine_rows {name} {
     return $moved
 }
 
-# Best move of a cell into the band across the group above or below it,
-# as gain, band, x and y of the centre. The cell keeps its x or goes part
-# way towards its connections in the new band.
+# best move across the row group above or below a cell
 proc best_row_move {inst groups bands core depth halo shift} {
     upvar #0 row_refine_position position row_refine_net_pins net_pins row_refine_cell_nets cell_nets
     lassign $position($inst) x y
