@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] row_refine.tcl]
 
 # clock structure
 # The trunk from the clk port reaches only the unit root gates, the gates
@@ -492,7 +493,9 @@ report_clock_arrivals 6_cts_balanced
 # repaired again first.
 estimate_parasitics -placement
 report_stage 6_cts_unrepaired
+report_row_crossings 6_cts_tree
 repair_design
+refine_rows cts_repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
@@ -501,6 +504,7 @@ if {[remove_buffer_chains]} {
     repair_timing -setup -setup_margin $place_setup_margin -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin
+refine_rows cts_repair_timing
 detailed_placement
 
 # Hold buffers and their legalization cost setup on shared paths, which
@@ -513,5 +517,6 @@ global_connect
 
 estimate_parasitics -placement
 report_stage 6_cts
+report_row_crossings 6_cts
 
 save_stage 6_cts

@@ -1,18 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] row_refine.tcl]
 
-# row refinement
-# A move must save 40 um of estimated wire. A moved cell lands up to 20 um
-# deep in its new band before legalization, which changes each of its nets
-# (two on most cells) by as much, so smaller gains are within the estimate.
-set row_refine_max_pins 10
-set row_refine_min_gain 40.0
-set row_refine_band_fill 0.65
-set row_refine_depth 20.0
-set row_refine_shift 100.0
-set row_refine_passes 4
-set row_refine_group_space 20.0
-
 load_stage 4_global_place
 read_constraints
 set block [ord::get_db_block]

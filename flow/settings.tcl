@@ -102,6 +102,17 @@ set setup_margin 0.0
 # them. The resizer puts the best buffer spacing at 1,156 um of Metal3.
 set max_wire_length 1200
 set hold_margin 0.03
+# Row refinement moves a cell across a macro row when that saves 40 um of
+# estimated wire. A moved cell lands up to 20 um deep in its new band before
+# legalization, which changes each of its nets (two on most cells) by as
+# much, so smaller gains are within the estimate.
+set row_refine_max_pins 10
+set row_refine_min_gain 40.0
+set row_refine_band_fill 0.65
+set row_refine_depth 20.0
+set row_refine_shift 100.0
+set row_refine_passes 4
+set row_refine_group_space 20.0
 
 # clock tree
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters take at
