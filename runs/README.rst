@@ -46,6 +46,9 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 21   gap adjustments (run 15)     GR, raw       -3.93               -0.57      756
 22   channel A adjustments        GR, raw       -2.52               -1.05      1,852
 23   lighter vertical layers      GR, raw       -1.61               -0.86      449
+24   registered pilot entry read  placement     -0.616    -35.74    -0.714                        0.741
+26   row refinement (run 20)      placement     -0.460    -7.164    -0.701
+26   same                         placed GR     -2.549    -214.4               55
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -64,5 +67,8 @@ estimates (run 19), ``10_regions.rst`` the unit regions (run 18), and
 the fixed outline (run 17) and the closure run (run 15).
 ``16_gap_routing.rst`` records the global route trials through the column
 gaps (runs 21 to 23), ``15_pilot_read.rst`` the pilot extractor's
-registered entry read, and ``18_closure_run_20.rst`` run 20, stopped after
-global routing.
+registered entry read, ``17_row_refinement.rst`` the row refinement of
+placement (run 26, on run 20's global placement), and
+``18_closure_run_20.rst`` run 20, stopped after global routing. Run 24
+took the registered entry read through placement and was stopped at the
+tree for run 25, which adds the row refinement.
