@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] common.tcl]
 # Balancing delay goes below each gate, so that it stops with the gate.
 set trunk_buffer sg13g2_buf_8
 set trunk_fanout 5
+# Trunk loads more than this far apart in x get buffers of their own.
+set trunk_cluster_gap 400.0
 set branch_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set branch_delay_floor 0.06
 set leaf_drive_buffer sg13g2_buf_4
@@ -36,18 +38,6 @@ proc output_net {inst} {
         }
     }
     return NULL
-}
-
-proc load_centroid {iterms} {
-    set x 0.0
-    set y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] - load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-    }
-    set count [llength $iterms]
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 proc input_loads {net} {
@@ -89,77 +79,281 @@ proc latest_arrival {iterms} {
     return $late
 }
 
+# clock bands
+# The macro rows block Metal1 to Metal4, so a clock net crosses a row only in
+# a column gap or where column W is empty. Every clock cell is kept in the
+# band that holds most of its loads: the north band (with the empty part of
+# column W), channel A, channel B or channel C.
+set geometry [floorplan_geometry]
+set row_y [dict get $geometry row]
+set gap_x [dict get $geometry gaps]
+set west_edge [expr {[dict get $geometry column C] - $column_gap / 2}]
+set macro_boxes {}
+set west_floor 0.0
+foreach inst [find_macros .] {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    lappend macro_boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]
+    if {$x0 / double($dbu) < $west_edge} {
+        set west_floor [expr {max($west_floor, $y1 / double($dbu))}]
+    }
+}
+set band_ranges [dict create \
+    north [list [expr {[dict get $row_y 1] + $sram_height}] [lindex [dict get $geometry core] 3]] \
+    A [list [expr {[dict get $row_y 2] + $sram_height}] [dict get $row_y 1]] \
+    B [list [expr {[dict get $row_y 4] + $sram_height}] [dict get $row_y 3]] \
+    C [list [expr {[dict get $row_y 6] + $sram_height}] [dict get $row_y 5]]]
+
+# Points in a column gap count with the nearer channel.
+proc clock_band {x y} {
+    global row_y sram_height west_edge west_floor
+    if {$x < $west_edge && $y > $west_floor} {
+        return north
+    }
+    if {$y > [dict get $row_y 1] + $sram_height / 2} {
+        return north
+    }
+    if {$y > [dict get $row_y 2]} {
+        return A
+    }
+    if {$y > [dict get $row_y 4]} {
+        return B
+    }
+    return C
+}
+
+proc band_point {band x y} {
+    global macro_boxes band_ranges halo_x halo_y
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $halo_x && $x < $x1 + $halo_x && $y > $y0 - $halo_y && $y < $y1 + $halo_y} {
+            lassign [dict get $band_ranges $band] low high
+            return [list $x [expr {min(max($y, $low + $halo_y + 2), $high - $halo_y - 2)}]]
+        }
+    }
+    return [list $x $y]
+}
+
+proc pin_point {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] - x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc inst_point {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# band with the most loads and the centroid of its loads, in um
+proc band_centroid {iterms {prefer ""}} {
+    set groups [dict create]
+    foreach iterm $iterms {
+        lassign [pin_point $iterm] x y
+        dict lappend groups [clock_band $x $y] [list $x $y]
+    }
+    set best $prefer
+    set count [expr {[dict exists $groups $prefer] ? [llength [dict get $groups $prefer]] : 0}]
+    dict for {band points} $groups {
+        if {[llength $points] > $count} {
+            set best $band
+            set count [llength $points]
+        }
+    }
+    set x 0.0
+    set y 0.0
+    foreach point [dict get $groups $best] {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list $best {*}[band_point $best [expr {$x / $count}] [expr {$y / $count}]]]
+}
+
+proc place_at {inst x y} {
+    global dbu
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Loads sorted by x and cut where they lie far apart, then into groups of at
+# most the trunk fanout. Each load is {x y iterm}.
+proc trunk_groups {loads} {
+    global trunk_fanout trunk_cluster_gap
+    if {![llength $loads]} {
+        return {}
+    }
+    set clusters {}
+    set cluster {}
+    foreach load [lsort -real -index 0 $loads] {
+        if {[llength $cluster] && [lindex $load 0] - [lindex $cluster end 0] > $trunk_cluster_gap} {
+            lappend clusters $cluster
+            set cluster {}
+        }
+        lappend cluster $load
+    }
+    lappend clusters $cluster
+    set groups {}
+    foreach cluster $clusters {
+        set count [expr {int(ceil([llength $cluster] / double($trunk_fanout)))}]
+        set size [expr {int(ceil([llength $cluster] / double($count)))}]
+        for {set first 0} {$first < [llength $cluster]} {incr first $size} {
+            lappend groups [lrange $cluster $first [expr {$first + $size - 1}]]
+        }
+    }
+    return $groups
+}
+
+proc insert_trunk_buffer {name loads} {
+    global trunk_buffer
+    set pins {}
+    set iterms {}
+    foreach load $loads {
+        lappend iterms [lindex $load 2]
+        lappend pins [get_pins [pin_name [lindex $load 2]]]
+    }
+    lassign [band_centroid $iterms] - x y
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -buffer_name $name \
+        -net_name ${name}_net -location [list $x $y]]
+    return [get_pins [get_full_name $buffer]/A]
+}
+
+# Clock cells built below the trunk follow their loads' band, leaf first, so
+# that a net crosses a macro row once at most, where its loads need it.
+proc keep_in_band {} {
+    set moved 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(clkbuf_|clock_split_|clock_delay_|clock_drive)} [$inst getName]]
+                && [lsearch -exact $::root_gates $inst] < 0} continue
+            set net [output_net $inst]
+            if {$net eq "NULL" || ![llength [input_loads $net]]} continue
+            set band [clock_band {*}[inst_point $inst]]
+            lassign [band_centroid [input_loads $net] $band] load_band x y
+            if {$load_band eq $band} continue
+            place_at $inst $x $y
+            incr count
+        }
+        incr moved $count
+        if {!$count} break
+    }
+    puts "clock cells moved to their loads' band: $moved"
+}
+
 # root gates to their branches
 # The placer leaves root gates near the enable logic or the trunk, up to
-# 400 um from the branch that their output drives, which gave 1.4 ns slew on
-# GCLK. Each is moved to the centroid of its loads and legalized later.
+# 900 um from the branch that their output drives. Each is moved to the
+# centroid of its loads in the band that holds most of them.
 set clock_net [$block findNet clk]
+set root_gates {}
 foreach iterm [input_loads $clock_net] {
     set gate [$iterm getInst]
     if {![is_clock_gate $gate]} continue
     set loads [input_loads [output_net $gate]]
     if {![llength $loads]} continue
-    lassign [load_centroid $loads] x y
-    lassign [[$gate findITerm CLK] getAvgXY] - old_x old_y
-    set master [$gate getMaster]
-    $gate setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-    $gate setPlacementStatus PLACED
-    puts [format "root gate %-40s moved %.0f um" [$gate getName] \
-        [expr {(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+    lappend root_gates $gate
+    lassign [band_centroid $loads] band x y
+    lassign [pin_point [$gate findITerm CLK]] old_x old_y
+    place_at $gate $x $y
+    puts [format "root gate %-40s moved %.0f um to band %s" [$gate getName] \
+        [expr {abs($x - $old_x) + abs($y - $old_y)}] $band]
 }
 
-# always-clocked registers behind one buffer
-set register_pins {}
+# always-clocked registers, one buffer a band
+set register_groups [dict create]
 foreach iterm [input_loads $clock_net] {
     if {![is_clock_gate [$iterm getInst]]} {
-        lappend register_pins $iterm
+        dict lappend register_groups [clock_band {*}[pin_point $iterm]] [list {*}[pin_point $iterm] $iterm]
     }
 }
-lassign [load_centroid $register_pins] x y
-set pins {}
-foreach iterm $register_pins {
-    lappend pins [get_pins [pin_name $iterm]]
+set regs_buffers {}
+dict for {band loads} $register_groups {
+    foreach group [trunk_groups $loads] {
+        set name clock_regs_[llength $regs_buffers]
+        lappend regs_buffers [[sta::sta_to_db_pin [insert_trunk_buffer $name $group]] getInst]
+    }
 }
-set regs_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_buffer -load_pins $pins \
-    -buffer_name clock_regs -net_name clk_regs -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]]
-set regs_net [output_net $regs_buffer]
 
 # trunk
-# Trunk loads are split by position among buffers of at most 8 loads, each
-# placed at its loads' centroid, under one root buffer inside the core below
-# the clk port.
-set loads {}
+# North band loads hang on buffers below the root. A load in a channel is
+# reached through the column gap nearest to it, with one buffer in every
+# channel on the way, so that no trunk net crosses a row outside a gap.
+set band_loads [dict create]
 foreach iterm [input_loads $clock_net] {
-    lassign [$iterm getAvgXY] - x y
-    lappend loads [list $x $y $iterm]
+    lassign [pin_point $iterm] x y
+    dict lappend band_loads [clock_band $x $y] [list $x $y $iterm]
 }
-set loads [lsort -integer -index 0 $loads]
-set groups [expr {int(ceil([llength $loads] / double($trunk_fanout)))}]
-set size [expr {int(ceil([llength $loads] / double($groups)))}]
-for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set iterms {}
-    set pins {}
-    foreach member $members {
-        lappend iterms [lindex $member 2]
-        lappend pins [get_pins [pin_name [lindex $member 2]]]
+set passage_loads [dict create]
+set deepest [dict create]
+set levels {north A B C}
+foreach band [lrange $levels 1 end] {
+    if {![dict exists $band_loads $band]} continue
+    foreach load [dict get $band_loads $band] {
+        set gap 0
+        foreach x $gap_x {
+            if {abs([lindex $load 0] - $x) < abs([lindex $load 0] - [lindex $gap_x $gap])} {
+                set gap [lsearch $gap_x $x]
+            }
+        }
+        dict lappend passage_loads $band,$gap $load
+        set level [lsearch $levels $band]
+        if {![dict exists $deepest $gap] || [dict get $deepest $gap] < $level} {
+            dict set deepest $gap $level
+        }
     }
-    lassign [load_centroid $iterms] x y
-    insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -buffer_name clock_trunk_$group \
-        -net_name clock_trunk_${group}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+dict for {gap level} $deepest {
+    set below {}
+    for {} {$level > 0} {incr level -1} {
+        set band [lindex $levels $level]
+        set loads [expr {[dict exists $passage_loads $band,$gap] ? [dict get $passage_loads $band,$gap] : {}}]
+        set groups [trunk_groups $loads]
+        set pins $below
+        if {[llength $groups] == 1 && [llength $loads] + [llength $below] <= $trunk_fanout} {
+            foreach load $loads {
+                lappend pins [get_pins [pin_name [lindex $load 2]]]
+            }
+        } else {
+            set index 0
+            foreach group $groups {
+                lappend pins [insert_trunk_buffer clock_trunk_${band}_${gap}_$index $group]
+                incr index
+            }
+        }
+        lassign [dict get $band_ranges $band] low high
+        set name clock_passage_${band}_$gap
+        set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -buffer_name $name \
+            -net_name ${name}_net -location [list [lindex $gap_x $gap] [expr {($low + $high) / 2}]]]
+        set below [list [get_pins [get_full_name $buffer]/A]]
+    }
+}
+if {[dict exists $band_loads north]} {
+    set index 0
+    foreach group [trunk_groups [dict get $band_loads north]] {
+        insert_trunk_buffer clock_trunk_north_$index $group
+        incr index
+    }
 }
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set y [expr {min([$port_box yMin], [$core yMax]) - 20 * $dbu}]
-insert_buffer -buffer_cell $trunk_buffer -net [get_nets clk] -buffer_name clock_root \
-    -net_name clock_root_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+set root [insert_buffer -buffer_cell $trunk_buffer -net [get_nets clk] -buffer_name clock_root \
+    -net_name clock_root_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+foreach iterm [input_loads [output_net [sta::sta_to_db_inst $root]]] {
+    puts "trunk [pin_name $iterm] at [format {(%.0f %.0f)} {*}[pin_point $iterm]]"
+}
 
 # branch trees
 # Each gate's output, the always-clocked net and the tuner_clk tree get a
 # tree of their own. Delay buffers are off, because the builder would put
 # them ahead of the gates, where they run in every cycle.
-set branch_nets [list [$regs_net getName] tuner_clk]
+set branch_nets tuner_clk
+foreach buffer $regs_buffers {
+    lappend branch_nets [[output_net $buffer] getName]
+}
 foreach inst [$block getInsts] {
     if {[is_clock_gate $inst]} {
         lappend branch_nets [[output_net $inst] getName]
@@ -200,6 +394,7 @@ foreach net [$block getNets] {
     }
 }
 puts "clock fanout splits: $split"
+keep_in_band
 estimate_parasitics -placement
 
 # branch balance
@@ -296,7 +491,9 @@ foreach clock {clk tuner_clk} {
     puts [format "%s: balance target %.3f ns" $clock $target]
     set drivers [gate_levels $root_net 1]
     if {$clock eq "clk"} {
-        lappend drivers [list 1 $regs_buffer]
+        foreach buffer $regs_buffers {
+            lappend drivers [list 1 $buffer]
+        }
     }
     set drivers [lsort -integer -index 0 $drivers]
     foreach driver $drivers {
@@ -384,6 +581,7 @@ dict for {cell delay} $delay_cell_ns {
 }
 puts "branch delay cells: $delay_count"
 
+keep_in_band
 detailed_placement
 estimate_parasitics -placement
 
