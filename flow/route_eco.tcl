@@ -10,9 +10,12 @@ set clock_slew_rounds 2
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set hold_rounds 3
 set antenna_rounds 3
-# Each antenna round routes the whole block again, and the shorts that the
-# main route leaves keep it to its last pass, so the rounds stop earlier.
-set antenna_route_iterations 8
+# The router's passes after the repair and after each antenna round start
+# from a routed block. Shorts over the macros that global routing forced
+# there never clear and keep every route to its last pass, so these routes
+# stop earlier than the main one.
+set eco_route_iterations 10
+set antenna_route_iterations 6
 
 load_stage 7_route
 read_constraints 1
@@ -21,6 +24,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # routing grid of the global route stage
+set route_layer_adjustments {Metal2 0.1 Metal3 0.25 Metal4 0.0 Metal5 0.1}
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -129,6 +133,29 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
     puts "clock slew round $round: $slow_pins pins over $clock_slew_target ns, $resized drivers resized, $buffered gates buffered"
 }
 
+# port registers to the mean arrival
+# The routed wires move arrivals away from the tree stage's estimate, so a
+# port register that now arrives early takes a delay cell on its clock pin.
+report_clock_arrivals 7_route_eco_routed
+set balanced 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set early {}
+    foreach {pin late early_arrival offset} [port_register_offsets] {
+        if {$offset < -$port_skew_target} {
+            lappend early $pin
+        }
+    }
+    if {![llength $early]} break
+    foreach pin $early {
+        set name route_balance_$balanced
+        insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins $pin] \
+            -buffer_name $name -net_name ${name}_net
+        incr balanced
+    }
+}
+puts "port register delay cells: $balanced"
+report_clock_arrivals 7_route_eco_balanced
+
 # repair on extracted parasitics
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -221,7 +248,7 @@ puts "nets routed again: [dict size $rerouted]"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/7_route_eco_congestion.rpt
 
-detailed_route -output_drc $report_dir/7_route_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report_dir/7_route_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 
 # antennas on the final wires
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
