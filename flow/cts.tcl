@@ -226,8 +226,7 @@ proc keep_in_band {} {
     for {set pass 0} {$pass < 4} {incr pass} {
         set count 0
         foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^(clkbuf_|clock_split_|clock_delay_|clock_drive)} [$inst getName]]
-                && [lsearch -exact $::root_gates $inst] < 0} continue
+            if {![regexp {^(clkbuf_|clock_split_|clock_delay_|clock_drive)} [$inst getName]]} continue
             set net [output_net $inst]
             if {$net eq "NULL" || ![llength [input_loads $net]]} continue
             set band [clock_band {*}[inst_point $inst]]
@@ -247,16 +246,16 @@ proc keep_in_band {} {
 # 900 um from the branch that their output drives. Each is moved to the
 # centroid of its loads in the band that holds most of them.
 set clock_net [$block findNet clk]
-set root_gates {}
+set root_gates [dict create]
 foreach iterm [input_loads $clock_net] {
     set gate [$iterm getInst]
     if {![is_clock_gate $gate]} continue
     set loads [input_loads [output_net $gate]]
     if {![llength $loads]} continue
-    lappend root_gates $gate
     lassign [band_centroid $loads] band x y
     lassign [pin_point [$gate findITerm CLK]] old_x old_y
     place_at $gate $x $y
+    dict set root_gates $gate [list $x $y]
     puts [format "root gate %-40s moved %.0f um to band %s" [$gate getName] \
         [expr {abs($x - $old_x) + abs($y - $old_y)}] $band]
 }
@@ -367,6 +366,12 @@ clock_tree_synthesis -clk_nets [join $branch_nets " "] -buf_list $cts_buffers -r
     -apply_ndr none -repair_clock_nets -delay_buffer_derate 0 -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# The tree builder moves each gate to the sinks of its net, which took
+# u_pilot's root gate across row 3 from the trunk buffer placed for it.
+dict for {gate point} $root_gates {
+    place_at $gate {*}$point
+}
 
 # The tree builder leaves the first buffer of some small gated nets with up
 # to 16 sinks. Each such net's sinks are split by position among buffers of
