@@ -1040,11 +1040,19 @@ Clock structure
 The clk network has a trunk, which runs in every cycle, and branches below
 the gates, which run only while their gate is open. The trunk reaches only
 the 14 gates that clk drives directly (the eleven unit root gates, u_fft's
-capture and data gates and the FIFO's synchronizer gate) and one buffer for
-the always-clocked registers. A root buffer is placed at the clk port, and
-three trunk buffers, each placed at the centroid of its five or six loads,
-fan out from it. Every root gate is placed at the centroid of its own loads, so
-that its output net stays short.
+capture and data gates and the FIFO's synchronizer gate) and the buffers of
+the always-clocked registers, one for each group of them.
+
+The macros block Metal1 to Metal4, so a clock net can cross a macro row only
+in a column gap or where column W is empty. The tree is therefore built by
+band: the north band (with the empty slots W1 and W2), channel A, channel B
+and channel C. A root buffer is placed at the clk port, and trunk buffers
+for the north band hang on it, each at the centroid of up to five
+neighbouring loads. A load in a channel is reached through the column gap
+nearest to it, with one buffer in each channel on the way down the gap.
+Every root gate is placed at the centroid of its loads in the band that
+holds most of them, and every buffer and delay cell below the gates is kept
+in the band of most of its own loads.
 
 Every gate's output, the always-clocked registers and tuner_clk get a tree
 of their own, with at most 8 sinks a buffer because the kit's Liberty fanout
@@ -1062,6 +1070,16 @@ its clock pin.
 tuner_clk has its own tree. In shift both clock ports carry the tester's
 clock, so the tuner_clk root is padded with delay cells to the mean latency
 of clk.
+
+Port budgets count from the mean clock arrival, so the registers on port
+paths are balanced to the clk mean. The tree stage balances on placement
+parasitics. On routed parasitics the branches that are mostly wire become
+faster and the branches built of delay cells do not, so the global-route
+stage balances again after its repairs: every port register to within
+0.2 ns of the mean, against the 300 ps of the port-skew limit, and the
+tuner_clk mean to within 0.15 ns of the clk mean. A late port register loses
+delay cells of its own branch where no gate below them then misses its
+gating check, and an early one gets a delay cell at its clock pin.
 
 The clk cells of the tree stage are counted below, with the cells that
 draw power in the idle run (tree-stage netlist without parasitics, estimate).
