@@ -6,6 +6,7 @@ set routed_tuner_skew 0.15
 set routed_balance_rounds 3
 set routed_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set routed_gate_margin 0.0
+set nominal_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_1 0.13}
 set skew_path_count 20
 
 load_stage 6_cts
@@ -136,7 +137,6 @@ report_clock_arrivals 7_global_route_repaired
 # The tuner_clk root delay cells are taken out or made smaller, largest
 # first, or one is added, until the means are within the target. Delays are
 # the cells' slow corner figures with a light load.
-set nominal_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_1 0.13}
 for {set round 0} {$round < $routed_balance_rounds} {incr round} {
     lassign [mean_arrivals clk] core_late
     lassign [mean_arrivals tuner_clk] tuner_late
