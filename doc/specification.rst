@@ -1075,11 +1075,8 @@ Port budgets count from the mean clock arrival, so the registers on port
 paths are balanced to the clk mean. The tree stage balances on placement
 parasitics. On routed parasitics the branches that are mostly wire become
 faster and the branches built of delay cells do not, so the global-route
-stage balances again after its repairs: every port register to within
-0.2 ns of the mean, against the 300 ps of the port-skew limit, and the
-tuner_clk mean to within 0.15 ns of the clk mean. A late port register loses
-delay cells of its own branch where no gate below them then misses its
-gating check, and an early one gets a delay cell at its clock pin.
+stage takes tuner_clk root delay cells out or makes them smaller until the
+tuner_clk mean is within 0.15 ns of the clk mean.
 
 The clk cells of the tree stage are counted below, with the cells that
 draw power in the idle run (tree-stage netlist without parasitics, estimate).

@@ -1,11 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # clock balance on routed estimates
-set routed_port_skew 0.2
 set routed_tuner_skew 0.15
 set routed_balance_rounds 3
-set routed_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
-set routed_gate_margin 0.0
 set nominal_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_1 0.13}
 set skew_path_count 20
 
@@ -63,66 +60,6 @@ proc cell_delay {inst} {
     return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
 }
 
-proc is_delay_cell {inst} {
-    global routed_delay_cells
-    return [expr {[regexp {^(clock_delay_|clock_enable_delay_|clock_balance_|tuner_clk_delay_)} [$inst getName]]
-        && [lsearch $routed_delay_cells [[$inst getMaster] getName]] >= 0}]
-}
-
-proc clock_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# clock cells from a clock pin up to the root, nearest first
-proc clock_path {iterm} {
-    set path {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        lappend path $inst
-        set input [clock_input $inst]
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    return $path
-}
-
-# clock pins and gates below a clock cell
-proc clock_cone {inst} {
-    set pins {}
-    set gates {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {![$load isInputSignal]} continue
-            set below [$load getInst]
-            set master [[$below getMaster] getName]
-            if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} {
-                lassign [clock_cone $below] more_pins more_gates
-                lappend pins {*}$more_pins
-                lappend gates {*}$more_gates
-            } elseif {[string match sg13g2_*lgcp_* $master]} {
-                lappend gates $below
-                lassign [clock_cone $below] more_pins more_gates
-                lappend pins {*}$more_pins
-                lappend gates {*}$more_gates
-            } else {
-                lappend pins [string map {\\ {}} [$below getName]]/[[$load getMTerm] getName]
-            }
-        }
-    }
-    return [list $pins $gates]
-}
-
-# Edits go in on the placement estimate, because insert_buffer stops with
-# EST-0104 (inconsistent parasitics state) on the global-route one.
 proc update_routes {} {
     global_route -start_incremental
     detailed_placement
@@ -135,27 +72,17 @@ report_clock_arrivals 7_global_route_repaired
 
 # tuner_clk to the clk mean
 # The tuner_clk root delay cells are taken out or made smaller, largest
-# first, or one is added, until the means are within the target. Delays are
-# the cells' slow corner figures with a light load.
+# first, until the means are within the target. Delays are the cells' slow
+# corner figures with a light load.
 for {set round 0} {$round < $routed_balance_rounds} {incr round} {
     lassign [mean_arrivals clk] core_late
     lassign [mean_arrivals tuner_clk] tuner_late
     set difference [expr {$tuner_late - $core_late}]
     puts [format "tuner_clk round %d: %+.3f ns from the clk mean" $round $difference]
     if {abs($difference) <= $routed_tuner_skew} break
-    if {$difference < 0} {
-        set best ""
-        foreach {master delay} $nominal_delays {
-            if {$best eq "" || abs($difference + $delay) < abs($difference + [dict get $nominal_delays $best])} {
-                set best $master
-            }
-        }
-        set name tuner_clk_delay_routed_$round
-        estimate_parasitics -placement
-        insert_buffer -buffer_cell $best -net [get_nets tuner_clk] -buffer_name $name -net_name ${name}_net
-        update_routes
-        continue
-    }
+    # Adding a cell here and routing it again crashed the incremental
+    # router, so an early tuner_clk is left to the route repair.
+    if {$difference < 0} break
     set cells {}
     foreach inst [$block getInsts] {
         if {[string match tuner_clk_delay_* [$inst getName]]} {
@@ -191,77 +118,9 @@ for {set round 0} {$round < $routed_balance_rounds} {incr round} {
     update_routes
 }
 
-# port registers to the clk mean
-# Early registers get a delay cell on their clock pin. Late ones lose delay
-# cells of their own branch, nearest first, where no port register below the
-# cell becomes early and no gate below it loses its enable check.
-set register_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-    dict set register_pins [get_full_name $pin] $pin
-}
-for {set round 0} {$round < $routed_balance_rounds} {incr round} {
-    set offsets [dict create]
-    foreach {pin late early offset} [port_register_offsets] {
-        dict set offsets $pin $offset
-    }
-    set early {}
-    set late {}
-    dict for {pin offset} $offsets {
-        if {$offset < -$routed_port_skew} {
-            lappend early $pin
-        } elseif {$offset > $routed_port_skew} {
-            lappend late $pin
-        }
-    }
-    puts "port register round $round: [llength $early] early, [llength $late] late"
-    if {![llength $early] && ![llength $late]} break
-
-    set removed {}
-    foreach pin [lsort $late] {
-        foreach inst [clock_path [sta::sta_to_db_pin [dict get $register_pins $pin]]] {
-            if {[dict get $offsets $pin] <= $routed_port_skew} break
-            if {![is_delay_cell $inst] || [$inst getName] in $removed} continue
-            set delay [cell_delay $inst]
-            lassign [clock_cone $inst] pins gates
-            set fits 1
-            foreach below $pins {
-                if {[dict exists $offsets $below] && [dict get $offsets $below] - $delay < -$routed_port_skew} {
-                    set fits 0
-                }
-            }
-            foreach gate $gates {
-                if {[get_property [get_pins [$gate getName]/GATE] slack_max] - $delay < $routed_gate_margin} {
-                    set fits 0
-                }
-            }
-            if {!$fits} continue
-            lappend removed [$inst getName]
-            foreach below $pins {
-                if {[dict exists $offsets $below]} {
-                    dict set offsets $below [expr {[dict get $offsets $below] - $delay}]
-                }
-            }
-        }
-    }
-    estimate_parasitics -placement
-    if {[llength $removed]} {
-        remove_buffers {*}$removed
-    }
-
-    set added 0
-    foreach pin $early {
-        set name clock_balance_routed_${round}_$added
-        insert_buffer -buffer_cell $cts_delay_cell -load_pins [dict get $register_pins $pin] \
-            -buffer_name $name -net_name ${name}_net
-        incr added
-    }
-    puts "port register round $round: [llength $removed] delay cells removed, $added added"
-    if {![llength $removed] && !$added} break
-    update_routes
-}
 report_clock_arrivals 7_global_route_balanced
 
-# The balance changed hold and setup on the port paths and the crossings.
+# The balance changed hold and setup on the crossings between the clocks.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

@@ -75,14 +75,14 @@ trees of 34 gate nets were not built and the balance target rose to
 Balance on routed estimates
 ---------------------------
 
-``flow/global_route.tcl`` balances the clock again after its repairs and
-before the antennas. The tuner_clk root delay cells are removed or made
-smaller until the two means are within 0.15 ns. A port register more than
-0.2 ns late loses delay cells on its own clock path, nearest first, where no
-port register below the cell then becomes early and every gate below it keeps
-its gating check. One more than 0.2 ns early gets a delay cell at its clock
-pin. Setup and hold are then repaired again. The stage also writes the clock
-skew of the worst setup paths to ``reports/7_global_route_skew.txt``.
+``flow/global_route.tcl`` balances tuner_clk again after its repairs and
+before the antennas. Its root delay cells are removed or made smaller until
+the two means are within 0.15 ns, and setup and hold are then repaired
+again. The stage also writes the clock skew of the worst setup paths to
+``reports/7_global_route_skew.txt``. A second step moved port registers more
+than 0.2 ns from the mean, by a delay cell at the clock pin of an early one
+and by removing delay cells of a late one's own branch where no gate below
+them lost its gating check. It could not be run and is left out (below).
 
 Results
 -------
@@ -138,18 +138,26 @@ and one root delay cell made smaller brought it to 0.096 ns::
     [ERROR EST-0104] inconsistent parasitics state
 
 The port registers were from -0.554 to +0.041 ns of the mean, 57 of them more
-than 0.2 ns early, and the first delay cell stopped the run. The balance now
-makes its edits on the placement estimate and routes them again before it
-measures, which a test on run 20's global-route database accepted for one
-cell. It has not run through a whole stage.
+than 0.2 ns early, and the first delay cell stopped the run. With the edits
+made on the placement estimate, the second run inserted all 57 and then
+crashed in the incremental router while the new cells were legalized::
+
+    port register round 0: 0 delay cells removed, 57 added
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+
+The port-register step and the addition of tuner_clk delay cells are
+therefore not in the stage. The route repair's own port balance on extracted
+parasitics remains the only one after the tree stage.
 
 Open
 ----
 
 The full global-route stage has not run with this tree, so its repaired
-timing, the port-register balance and the skew report of the worst setup
-paths are still to be measured, and detailed routing, power and sign-off
-were not run. The tree costs 110 more delay cells than run 20's, because
+timing, the tuner_clk step inside the stage and the skew report of the worst
+setup paths are still to be measured, and detailed routing, power and
+sign-off were not run. Port registers at the first global route lie 0.554 ns
+early, outside the 300 ps of the port-skew limit. The tree costs 110 more delay cells than run 20's, because
 putting u_interp's root gate back 390 um from where the tree builder had
 built its tree made its latest register 0.42 ns later (5.543 ns against
 5.120 ns in the second trial) and raised the balance target. Only gates that
