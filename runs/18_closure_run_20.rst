@@ -1,5 +1,5 @@
-Closure run 20
-==============
+Closure runs 20 and 25
+======================
 
 Run 20 took the main flow at commit 19d0a9f (the Horner split in the
 resampler and the lighter vertical adjustments of runs/16_gap_routing.rst)
@@ -85,6 +85,58 @@ are tried on their own branches from run 20's placement. The pilot
 extractor's entry read is now registered (runs/15_pilot_read.rst), which
 takes its 8.7 ns path apart, and run 24 takes that RTL through the flow.
 
-Not run: detailed routing, the route repair, the final stage, sign-off and
-the own checks, so no miss in signoff/pending is cleared or changed by this
-run.
+Run 25
+------
+
+Run 25 took commit a65ff3d from an empty build folder at 8 threads: the
+registered pilot entry read (runs/15_pilot_read.rst) and the row refinement
+of runs/17_row_refinement.rst, run after global placement, after each repair
+of the placement stage and after the tree's repairs. The clock trunk by band
+(runs/14_clock_rows.rst) was not in it. It was stopped after the first global
+route of its global route stage.
+
+==========================  ===============  ===============
+figure                      run 20           run 25
+==========================  ===============  ===============
+placement setup (ns)        -0.460 / -3.01   -0.616 / -35.79
+placement hold (ns)         -0.701           -0.714
+tree setup (ns)             -0.827 / -8.84   -1.088 / -80.09
+tree hold (ns)              -0.659           -0.483
+hold buffers at the tree    2,032            644
+tree area (mm2)             0.829            0.830
+GR overflow                 1,450            1,441
+Metal2 / Metal4 overflow    372 / 854        703 / 512
+nets over the macros        56               71
+GR setup, raw (ns)          -9.074 / -757    -7.397 / -1,243
+GR hold, raw (ns)           -1.962           -1.190
+==========================  ===============  ===============
+
+The registered entry read removed the path from the entry select into the
+final sum. The worst path is now the entry update, u_pilot.sel[0] through
+the entry read and the 24-bit add into the 13 entries' ``sum_im[23]``
+(-0.616 ns at placement, -1.088 ns at the tree). The refinement moved 76,
+12 and 22 cells at placement and almost none after the tree, where the bands
+stood at 60 to 74% of their free area. It does not change the traffic that
+the macro rows carry. Counted by the stage's own report, the nets whose pins
+lie on both sides of a row group are:
+
+==================  =========  =======  ===========================
+row group           placement  tree     away from a passage (tree)
+==================  =========  =======  ===========================
+row 1               250        291      176
+rows 2 and 3        492        624      409
+rows 4 and 5        150        155      67
+row 6               34         34       0
+==================  =========  =======  ===========================
+
+Rows 2 and 3 stand back to back for 383 um, and the traffic between channels
+A and B must pass them in the two 80 um gaps or at the west edge. Slots W1
+and W2 are empty, which opens the west part of row 1 and of row 2 but not of
+row 3, where the correlator memory stands. A pair of empty slots one above
+the other in rows 2 and 3 would open a 784 um passage between channels A
+and B. That floorplan, and register stages where a bus crosses a row group,
+are the next trials.
+
+Not run in either run: detailed routing, the route repair, the final stage,
+sign-off and the own checks, so no miss in signoff/pending is cleared or
+changed by them.

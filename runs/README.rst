@@ -49,6 +49,9 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 24   registered pilot entry read  placement     -0.616    -35.74    -0.714                        0.741
 26   row refinement (run 20)      placement     -0.460    -7.164    -0.701
 26   same                         placed GR     -2.549    -214.4               55
+25   entry read, row refinement   placement     -0.616    -35.79    -0.714                        0.742
+25   same                         clock tree    -1.088    -80.09    -0.483                        0.830
+25   same                         GR, raw       -7.397    -1,243    -1.190     1,441
 27   trunk by band (run 20)       clock tree    -0.783    -11.17    -0.327                        0.830
 27   same                         GR, raw       -3.842              -1.839     1,392
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
@@ -72,6 +75,7 @@ gaps (runs 21 to 23), ``15_pilot_read.rst`` the pilot extractor's
 registered entry read, ``17_row_refinement.rst`` the row refinement of
 placement (run 26, on run 20's global placement), ``14_clock_rows.rst``
 the clock trunk built by band (run 27, on run 20's placement), and
-``18_closure_run_20.rst`` run 20, stopped after global routing. Run 24
+``18_closure_run_20.rst`` runs 20 and 25, both stopped after global
+routing. Run 24
 took the registered entry read through placement and was stopped at the
 tree for run 25, which adds the row refinement.
