@@ -74,11 +74,18 @@ lighter vertical adjustments in global routing (runs/16_gap_routing.rst),
 was stopped after global routing at 1,450 overflow and -11.8 ns of setup
 (estimate), so no miss of signoff/pending is cleared yet by measurement.
 
-The miss that decides the next work is placement across the macro rows. The
-placer and the tree builder count straight lines over the macros, so cells,
-repair buffers and clock buffers land on the far side of a row from their
-connections, and their nets must detour through the 80 um column gaps, which
-overflow. Setup at global route then follows the detours. Channel B stays
+The miss that decides the next work is the traffic across the macro rows.
+The placer and the tree builder count straight lines over the macros, and
+the nets between channels A and B must pass the back-to-back rows 2 and 3 in
+the two 80 um column gaps or at the west edge, which overflow. Setup at
+global route then follows the detours. Run 25 (same record) added a
+refinement that moves cells to the side of a row where their nets are
+(runs/17_row_refinement.rst) and the registered pilot entry read, and still
+overflowed 1,441 times at global route. A clock trunk built by band
+(runs/14_clock_rows.rst) is merged but has not run in a full run. The next
+trials are a slot plan whose two empty slots stand one above the other in
+rows 2 and 3, register stages where a bus crosses a row group, and the pilot
+extractor's entry update (-1.088 ns after the tree in run 25). Channel B stays
 above 60% utilization, and the idle power ratio is 17.3% on run 15's
 global-route netlist before wire is counted (one-segment 61.3%, inside its
 limit).
