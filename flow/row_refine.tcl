@@ -165,7 +165,7 @@ proc crossing_cost {points} {
 }
 
 # pin positions, macro pins just outside their edge
-proc pin_point {iterm} {
+proc row_pin_point {iterm} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         set pin [$iterm getBBox]
@@ -232,7 +232,7 @@ proc report_row_crossings {name} {
         if {[$net getSigType] in {POWER GROUND}} continue
         set points {}
         foreach iterm [$net getITerms] {
-            lappend points [pin_point $iterm]
+            lappend points [row_pin_point $iterm]
         }
         foreach bterm [$net getBTerms] {
             lappend points [bterm_point $bterm]
@@ -380,7 +380,7 @@ proc refine_rows {name} {
                 lappend pins [list cell $inst]
                 lappend cell_nets($inst) $net
             } else {
-                lappend pins [list fixed [pin_point $iterm]]
+                lappend pins [list fixed [row_pin_point $iterm]]
             }
         }
         foreach bterm [$net getBTerms] {
