@@ -137,6 +137,37 @@ the other in rows 2 and 3 would open a 784 um passage between channels A
 and B. That floorplan, and register stages where a bus crosses a row group,
 are the next trials.
 
-Not run in either run: detailed routing, the route repair, the final stage,
+Run 28
+------
+
+Run 28 ran the tree stage of the merged flow (commit 9f12ba9: the clock
+trunk by band of runs/14_clock_rows.rst with the row refinement after the
+tree's repairs) on run 25's placement, at 8 threads in its own build
+folder. Its first attempt stopped in the refinement::
+
+    Error: cts.tcl, 701 expected integer but got "3429925.664"
+
+The tree stage defines its own ``pin_point`` in micrometres, which replaced
+the refinement's procedure of the same name in database units. The
+refinement's procedure is renamed, and the second attempt ran through in
+2,122 s.
+
+==================================  ===============  ===============
+figure                              run 25           run 28
+==================================  ===============  ===============
+tree setup (ns)                     -1.088 / -80.09  -1.149 / -89.98
+tree hold (ns)                      -0.483           -0.004
+hold buffers at the tree            644              1,981
+tree area (mm2)                     0.830            0.834
+clock nets across bands, east       84               64
+nets away from a passage            639              603
+rows 2 and 3, away from a passage   409              386
+row 1, away from a passage          176              162
+port registers from the mean (ns)   -0.141 / +0.163  -0.133 / +0.285
+==================================  ===============  ===============
+
+The global route of this tree was not run.
+
+Not run in any of these runs: detailed routing, the route repair, the final stage,
 sign-off and the own checks, so no miss in signoff/pending is cleared or
 changed by them.

@@ -54,6 +54,7 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 25   same                         GR, raw       -7.397    -1,243    -1.190     1,441
 27   trunk by band (run 20)       clock tree    -0.783    -11.17    -0.327                        0.830
 27   same                         GR, raw       -3.842              -1.839     1,392
+28   merged tree (run 25)         clock tree    -1.149    -89.98    -0.004                        0.834
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -76,6 +77,7 @@ registered entry read, ``17_row_refinement.rst`` the row refinement of
 placement (run 26, on run 20's global placement), ``14_clock_rows.rst``
 the clock trunk built by band (run 27, on run 20's placement), and
 ``18_closure_run_20.rst`` runs 20 and 25, both stopped after global
-routing. Run 24
+routing, and run 28, the tree stage of the merged flow on run 25's
+placement. Run 24
 took the registered entry read through placement and was stopped at the
 tree for run 25, which adds the row refinement.
