@@ -82,7 +82,9 @@ global route then follows the detours. Run 25 (same record) added a
 refinement that moves cells to the side of a row where their nets are
 (runs/17_row_refinement.rst) and the registered pilot entry read, and still
 overflowed 1,441 times at global route. A clock trunk built by band
-(runs/14_clock_rows.rst) is merged but has not run in a full run. The next
+(runs/14_clock_rows.rst) is merged, and its tree stage on run 25's
+placement (run 28) ended with hold at -0.004 ns, but it has not run in a full
+run. The next
 trials are a slot plan whose two empty slots stand one above the other in
 rows 2 and 3, register stages where a bus crosses a row group, and the pilot
 extractor's entry update (-1.088 ns after the tree in run 25). Channel B stays
