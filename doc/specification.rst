@@ -834,7 +834,7 @@ Pilot extractor
 ~~~~~~~~~~~~~~~
 
 Each pilot with ``pil_use`` gives the product q = e x conj(latest), both parts
-arithmetic-shifted right by 8, and adds it into its entry's sum in a single
+arithmetic-shifted right by 8, and adds it into its entry's sum in a
 read-modify-write of the 13-entry array. The parts of a sum are 24-bit signed
 and never wrap, because an entry takes at most 37 products of magnitude at
 most 32,737, so each part stays below 2^21 in magnitude. ``pil_cp`` needs no
@@ -846,6 +846,18 @@ The four real products of a pilot are formed one per cycle in a shared
 multiplier, so ``pil_valid`` pulses must be at least 6 cycles apart. SP-now
 carriers are 12 carriers (24 cycles) apart, so this is always met. The
 product reaches its entry 6 cycles after ``pil_valid``.
+
+The entry update takes the last two of these cycles. The selected entry's sums
+are registered in ``entry_re`` and ``entry_im`` 5 cycles after ``pil_valid``,
+and their sum with the product is written back in the next cycle, so the 13:1
+read and the 24-bit add are timed as separate paths. One counter sequences the
+products, so at most one update is in flight and no other update can write the
+entry between its read and its add. The register is cleared with the entries
+at ``sym_start``, because a clear in the read cycle would otherwise be undone
+by the add. ``sel`` must keep the entry into the add, which holds for a
+``pil_valid`` up to 26 cycles after ``sym_done``. A simulation-only assertion
+in the RTL fires on a pilot within 6 cycles of the previous one and on an
+update that runs into the F pass.
 
 After ``sym_done``:
 
@@ -890,12 +902,13 @@ inverted operands and adds their low 12 bits, and the second adds the high
 while ``fft_bin_ready`` is held low, so this latency does not count in the
 carrier path's cycles per symbol.
 
-The F pass selects one entry per cycle. The selected sums (``entry_re``,
-``entry_im``) are registered in that cycle, behind a gate opened only in the F
-pass, and added into x and y in the next, so the 13:1 read and the add are
-timed as separate paths. The last entry is therefore added in the first
-normalization cycle and its carry in the second. The T pass needs both
-cycles for its last product, so the register adds no cycle to the timing
+The F pass selects one entry per cycle. The selected sums are registered in
+``entry_re`` and ``entry_im`` in that cycle and added into x and y in the
+next, so the 13:1 read and the add are timed as separate paths. The register
+is the one of the entry update, whose gate opens in the F pass, in the read
+cycle of an update and at ``sym_start``. The last entry is therefore added in
+the first normalization cycle and its carry in the second. The T pass needs
+both cycles for its last product, so the register adds no cycle to the timing
 given above.
 
 Loops

@@ -190,8 +190,41 @@ module pilot_extractor (
 
     assign read_re = sums_re[sel*24 +: 24];
     assign read_im = sums_im[sel*24 +: 24];
-    assign write_re = read_re + {{8{term_re[15]}}, term_re};
-    assign write_im = read_im + {{8{term_im[15]}}, term_im};
+
+    // registered entry read
+    // The selected entry is registered a cycle ahead of its add (pilot step 5,
+    // or each FSUM cycle), so the 13:1 read and the add are separate paths.
+    // The last FSUM entry lands in the first NORM cycle, which the T pass
+    // needs anyway. The register clears with the entries at sym_start, so
+    // that a clear in step 5 is not undone by the add.
+
+    reg  [23:0] entry_re;
+    reg  [23:0] entry_im;
+    reg         entry_valid;
+    wire        entry_read_clk;
+
+    clock_gate u_entry_read_gate (
+        .clk         (root_clk),
+        .enable      (sym_start | (pilot_step == 3'd5) | (phase == PHASE_FSUM)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_read_clk)
+    );
+
+    always @(posedge entry_read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_re <= 24'd0;
+            entry_im <= 24'd0;
+        end else if (sym_start) begin
+            entry_re <= 24'd0;
+            entry_im <= 24'd0;
+        end else begin
+            entry_re <= read_re;
+            entry_im <= read_im;
+        end
+    end
+
+    assign write_re = entry_re + {{8{term_re[15]}}, term_re};
+    assign write_im = entry_im + {{8{term_im[15]}}, term_im};
 
     assign sums_re[24*16-1:24*13] = {(24*3){1'b0}};
     assign sums_im[24*16-1:24*13] = {(24*3){1'b0}};
@@ -340,33 +373,6 @@ module pilot_extractor (
                     end
                 end
             endcase
-        end
-    end
-
-    // final-sum operands
-    // The selected entry is registered in its FSUM cycle and added in the
-    // next, so the 13:1 read mux and the add are timed as separate paths. The
-    // last entry lands in the first NORM cycle, which the T pass needs anyway.
-
-    reg  [23:0] entry_re;
-    reg  [23:0] entry_im;
-    reg         entry_valid;
-    wire        entry_read_clk;
-
-    clock_gate u_entry_read_gate (
-        .clk         (root_clk),
-        .enable      (phase == PHASE_FSUM),
-        .test_enable (scan_en),
-        .gated_clk   (entry_read_clk)
-    );
-
-    always @(posedge entry_read_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            entry_re <= 24'd0;
-            entry_im <= 24'd0;
-        end else begin
-            entry_re <= read_re;
-            entry_im <= read_im;
         end
     end
 
@@ -648,5 +654,19 @@ module pilot_extractor (
             err_entries <= entry_count;
         end
     end
+
+`ifndef SYNTHESIS
+    // update sequencing
+    // An update adds its term to the entry registered in step 5. This holds
+    // only while one pilot is in flight and sel keeps its value into step 6.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (~(pilot_take & pilot_busy & ~sum_valid))
+                else $error("pilot within 6 cycles of the previous one");
+            assert (~((pilot_step == 3'd5) & (phase != PHASE_IDLE) & ((phase != PHASE_WAIT) | last_wait)))
+                else $error("entry update runs into the final sums");
+        end
+    end
+`endif
 
 endmodule
