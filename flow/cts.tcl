@@ -14,6 +14,12 @@ set branch_delay_floor 0.06
 set leaf_drive_buffer sg13g2_buf_4
 set branch_target_quantile 0.99
 set branch_rounds 3
+# Macros are clocked this far ahead of the registers. The data, byte-mask and
+# address inputs hold for 0.386 ns at the fast corner, which a macro clocked
+# with the registers that launch into it meets only with hold buffers at every
+# input. Its read gains the same time, and its inputs have over 2.6 ns of
+# setup slack after the tree.
+set macro_clock_lead 0.4
 
 load_stage 5_place
 read_constraints
@@ -534,7 +540,11 @@ foreach clock {clk tuner_clk} {
             dict lappend nets [[$iterm getNet] getName] $iterm
         }
         dict for {name iterms} $nets {
-            set shortfall [expr {$target - [latest_arrival $iterms]}]
+            set net_target $target
+            if {[llength [lmap iterm $iterms {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]] == 0} {
+                set net_target [expr {$target - $macro_clock_lead}]
+            }
+            set shortfall [expr {$net_target - [latest_arrival $iterms]}]
             if {$shortfall <= $branch_delay_floor} continue
             set net [$block findNet $name]
             set driver [[$net getFirstOutput] getInst]
@@ -558,7 +568,7 @@ foreach clock {clk tuner_clk} {
         if {!$inserted} break
     }
 }
-# macros to their capture registers
+# macros to their capture registers, less the lead
 # A macro shares its gate's net with the capture gate and is clocked a gate
 # ahead of its capture registers, which sit among the latest branches.
 set macro_delays 0
@@ -574,7 +584,7 @@ foreach inst [find_macros .] {
         }
     }
     if {!$count} continue
-    set shortfall [expr {$total / $count - [lindex [clock_arrival [get_pins $macro/A_CLK]] 0]}]
+    set shortfall [expr {$total / $count - $macro_clock_lead - [lindex [clock_arrival [get_pins $macro/A_CLK]] 0]}]
     if {$shortfall > $branch_delay_floor} {
         incr macro_delays [insert_delay NULL [get_pins $macro/A_CLK] $shortfall]
     }

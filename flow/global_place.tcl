@@ -1,5 +1,45 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# unit regions
+# Each placement region is one rectangle of a floorplan region. Its free area
+# leaves out macros and keep-outs. Repair adds about a sixth to the cells
+# before placement, and the clock tree and routing repair another 7 to 10
+# points of utilization.
+set placement_regions {
+    north_band_west time_domain 0
+    column_west time_domain 1
+    bin_interface bin_interface 0
+    channel_a channel_a 0
+    channel_b channel_b 0
+    channel_c channel_c 0
+}
+set vote_fanout 24
+set isolated_region north_band_west
+# Majority alone fills channel B to 53% and the north band to 58%, and leaves
+# channel A at 38%. Each line hands cells from a region to the one beside it
+# until the first holds the given share of its free area.
+set region_shifts {
+    channel_b channel_c 0.51
+    channel_b channel_a 0.47
+    north_band_west column_west 0.52
+    column_west channel_a 0.44
+}
+# First match wins, and an empty region leaves the cell to its macro or its
+# neighbours. u_loops does not fit beside u_seq and u_cfg in the bin
+# interface, so it joins the time-domain units whose NCOs it drives.
+set unit_regions {
+    {^u_interp\.(oldest|tm_old)_a} channel_a
+    {^u_interp\.(oldest|tm_old)_b} channel_b
+    {^u_interp\.(oldest|tm_old)_c} channel_c
+    {^u_interp\.(data|pilot)_(rdata|keep)} {}
+    {^u_fft\.(bin_|capture_|cfg_|fft_bin|sym_|moved_|wait_status|between|ending|in_symbol|pop|u_bin_gate|u_capture_gate|u_data_gate|u_moved_gate)} bin_interface
+    {^u_(cfg|seq)\.} bin_interface
+    {^u_(loops|fft|derot)\.} north_band_west
+    {^u_(tuner|farrow|corr)\.} column_west
+    {^u_tmcc\.} channel_a
+    {^u_(pilot|interp)\.} channel_b
+}
+
 load_stage 3_pdn
 read_constraints
 set block [ord::get_db_block]
@@ -10,7 +50,254 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_placement -density $place_density -timing_driven
+
+# region assignment
+# Every movable cell joins the group of one region. The global placer keeps
+# grouped cells inside the bounding box of their region and other cells
+# outside every region, and it treats a fixed macro as an obstruction only
+# for the group that holds it. Each region is therefore one rectangle, and
+# the macros inside it join its group.
+set geometry [floorplan_geometry]
+set dbu [$block getDbUnitsPerMicron]
+
+proc overlap_area {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
+}
+
+set macro_boxes [dict create]
+foreach inst [find_macros .] {
+    set box [$inst getBBox]
+    dict set macro_boxes $inst [list \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+set region_box [dict create]
+set region_free [dict create]
+set region_macros [dict create]
+foreach {name floorplan_region index} $placement_regions {
+    set rectangle [lindex [dict get $geometry region $floorplan_region] $index]
+    lassign $rectangle x0 y0 x1 y1
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    dict set region_macros $name {}
+    dict for {inst box} $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        set keepout [list [expr {$bx0 - $halo_x}] [expr {$by0 - $halo_y}] [expr {$bx1 + $halo_x}] [expr {$by1 + $halo_y}]]
+        set free [expr {$free - [overlap_area $rectangle $keepout]}]
+        if {[overlap_area $rectangle $box] > 0} {
+            dict lappend region_macros $name $inst
+        }
+    }
+    dict set region_box $name $rectangle
+    dict set region_free $name $free
+}
+
+# the region at each macro's pin edge
+set channel_of_macro [dict create]
+dict for {inst box} $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    set pin_y [expr {[$inst getOrient] eq "R0" ? $by0 : $by1}]
+    set x [expr {($bx0 + $bx1) / 2}]
+    dict for {name rectangle} $region_box {
+        lassign $rectangle x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $pin_y >= $y0 - $halo_y - 1 && $pin_y <= $y1 + $halo_y + 1} {
+            dict set channel_of_macro [$inst getName] $name
+        }
+    }
+}
+
+# named cells by unit, macro slices by their macro
+set region_of [dict create]
+set movable {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lappend movable $inst
+    set name [$inst getName]
+    if {[regexp {^u_interp\.u_(data|pilot)_(mem|slice)_([0-9]+)\.} $name -> kind - index]} {
+        dict set region_of $inst [dict get $channel_of_macro u_interp.u_${kind}_mem_$index.u_macro]
+        continue
+    }
+    foreach {pattern region} $unit_regions {
+        if {[regexp $pattern $name]} {
+            if {$region ne ""} {
+                dict set region_of $inst $region
+            }
+            break
+        }
+    }
+}
+
+# Capture registers and the cells that drive a macro's inputs belong to the
+# channel at its pin edge, whatever their unit.
+foreach macro [find_macros .] {
+    set channel [dict get $channel_of_macro [$macro getName]]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+                dict set region_of $inst $channel
+            }
+        }
+    }
+}
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+}
+
+set named [dict size $region_of]
+
+# votes of a cell's neighbours, by region; wide nets carry no vote
+proc neighbour_votes {inst} {
+    global region_of vote_fanout
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > $vote_fanout} continue
+        foreach other $pins {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [dict exists $region_of $neighbour]} {
+                dict incr votes [dict get $region_of $neighbour]
+            }
+        }
+    }
+    return $votes
+}
+
+# Unnamed cells take the region that most of their neighbours have, spread
+# out from the named cells one level per pass.
+set pending [lmap inst $movable {expr {[dict exists $region_of $inst] ? [continue] : $inst}}]
+while {[llength $pending]} {
+    set decided [dict create]
+    set still {}
+    foreach inst $pending {
+        set votes [neighbour_votes $inst]
+        if {[dict size $votes]} {
+            dict set decided $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        } else {
+            lappend still $inst
+        }
+    }
+    if {![dict size $decided]} break
+    dict for {inst region} $decided {
+        dict set region_of $inst $region
+    }
+    set pending $still
+}
+set isolated [llength $pending]
+foreach inst $pending {
+    dict set region_of $inst $isolated_region
+}
+
+# A region over its fill hands cells to the region that borders it, one
+# level per pass from the cells already there, so that each unit is cut at
+# one front and no chain of cells alternates between two regions.
+set area_of [dict create]
+dict for {inst region} $region_of {
+    if {![dict exists $area_of $region]} {
+        dict set area_of $region 0.0
+    }
+    dict set area_of $region [expr {[dict get $area_of $region] + [cell_area $inst]}]
+}
+set shifted 0
+foreach {from to fill} $region_shifts {
+    set limit [expr {$fill * [dict get $region_free $from]}]
+    while {[dict get $area_of $from] > $limit} {
+        set front {}
+        dict for {inst region} $region_of {
+            if {$region eq $from && [dict exists [neighbour_votes $inst] $to]} {
+                lappend front $inst
+            }
+        }
+        if {![llength $front]} break
+        foreach inst $front {
+            if {[dict get $area_of $from] <= $limit} break
+            set area [cell_area $inst]
+            dict set region_of $inst $to
+            dict set area_of $from [expr {[dict get $area_of $from] - $area}]
+            dict set area_of $to [expr {[dict get $area_of $to] + $area}]
+            incr shifted
+        }
+    }
+}
+puts "unit regions: $named cells by name or macro, [expr {[dict size $region_of] - $named - $isolated}] by neighbours, $isolated isolated, $shifted shifted to a bordering region"
+
+set groups [dict create]
+foreach {name - -} $placement_regions {
+    set region [odb::dbRegion_create $block $name]
+    lassign [dict get $region_box $name] x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [dict get $region_macros $name] {
+        $group addInst $inst
+    }
+    dict set groups $name $group
+}
+set members [dict create]
+dict for {inst name} $region_of {
+    [dict get $groups $name] addInst $inst
+    dict lappend members $name $inst
+}
+set report [open $report_dir/unit_regions.txt w]
+puts $report [format "%-16s %7s %10s %10s %6s" region cells cells_um2 free_um2 fill]
+foreach {name - -} $placement_regions {
+    set area 0.0
+    foreach inst [dict get $members $name] {
+        set area [expr {$area + [cell_area $inst]}]
+    }
+    set free [dict get $region_free $name]
+    puts $report [format "%-16s %7d %10.0f %10.0f %5.1f%%" $name [llength [dict get $members $name]] $area $free [expr {100 * $area / $free}]]
+}
+close $report
+puts [exec cat $report_dir/unit_regions.txt]
+
+# The soft blockages of the column gaps are lifted while the regions stand,
+# because the placer charges their whole area to every region (GPL-0301).
+set gap_blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend gap_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+    odb::dbBlockage_destroy $blockage
+}
+
+# Timing-driven mode stays off with regions, because the placer puts every
+# buffer of its virtual repair into the first region's group. That region
+# then took 5,051 buffers and a target density above 1 (GPL-0110).
+global_placement -density $place_density
+
+foreach blockage $gap_blockages {
+    lassign $blockage x0 y0 x1 y1 soft
+    set restored [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    if {$soft} {
+        $restored setSoft
+    }
+}
+
+# The regions steer global placement only. They are removed before the
+# scan cells and repair buffers are added, which would join no group.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# A fenced placement cuts chains of unnamed cells between regions far apart
+# (-12.7 ns after repair_design, u_seq.car_k to the pilot macro reads). A
+# timing-driven pass from the fenced placement pulls them back. The placer
+# skips -incremental when every cell is placed (GPL-0156).
+global_placement -density $place_density -timing_driven -skip_initial_place
 
 # scan chains
 # Flops are ordered along a Hilbert curve over the die and cut into chains
