@@ -1074,8 +1074,11 @@ ahead of the leaf buffers, so that it stops with the gate above it. A gate
 whose enable misses its gating check takes delay cells from below its output
 to its clock input. This is needed for u_fft's root, capture and data
 gates, whose enables come from the north ports, and for four gates of
-u_corr. A macro that is clocked ahead of its capture registers gets delay at
-its clock pin.
+u_corr. Macros are clocked 0.4 ns ahead of their capture registers (slow
+corner, placement estimate), so that the data, mask and address inputs, which
+hold for up to 0.39 ns at the fast corner, need fewer hold buffers and the
+read gains the same time. The inputs keep over 2.6 ns of setup slack after the
+tree. A macro that would arrive earlier gets delay at its clock pin.
 
 tuner_clk has its own tree. In shift both clock ports carry the tester's
 clock, so the tuner_clk root is padded with delay cells to the mean latency
@@ -1185,6 +1188,41 @@ channel C          54.36
 row 6 (MX)         191.34        channel C
 south margin       8.40
 =================  ============  ====================================
+
+Cells are placed by region, so that a unit's logic stays on one side of the
+macro rows that its nets would otherwise have to cross in a column gap.
+
+===============  ==================================  ============================================
+region           extent                              units placed there
+===============  ==================================  ============================================
+time domain      north band, west two thirds         u_fft sample side, u_derot, u_loops
+                 column W of rows 1 and 2            u_tuner, u_farrow, u_corr
+bin interface    north band, east third              u_fft bin side, u_cfg, u_seq
+channel A        rows 1 and 2 east of the west gap   capture and write-word logic of the macros
+                                                     that face it, channel A read gather, u_tmcc
+channel B        channel B                           capture and write-word logic of the macros
+                                                     that face it, u_pilot, the u_interp datapath
+                                                     and output queue
+channel C        channel C                           capture and write-word logic of the macros
+                                                     that face it, channel C read gather
+===============  ==================================  ============================================
+
+The capture register of each macro is placed in the channel at its pin edge,
+with the cells that drive the macro's inputs. u_loops goes with the
+time-domain units whose NCOs it drives, because the bin interface is filled
+by u_seq, u_cfg and the bin side of u_fft.
+
+Synthesis is flat, so most logic cells carry no unit name. Before global
+placement every cell is given a region. Named cells follow their unit or
+their macro, and an unnamed cell takes the region of most of its neighbours,
+spreading out from the named cells. Where a region would be filled beyond its
+share, cells are handed from its border to the region beside it: channel B to
+channels C and A, the north band to column W, and column W to channel A. The
+regions fence a first global placement, and a timing-driven global placement
+follows from it without regions, which rejoins the chains of unnamed cells
+that the fences cut. Legalization, repair and the clock tree place cells
+freely, and the row refinement then moves single cells to the side of a row
+where their nets are.
 
 Back-to-back rows keep the kit's minimum PWell width between NWell regions
 of different nets (NW.b1, 1.8 um), rounded up to the track grid, because the
