@@ -365,6 +365,49 @@ foreach inst [$block getInsts] {
         lappend branch_nets [[output_net $inst] getName]
     }
 }
+# branches by band
+# The tree builder spans a net's sinks with straight wires, which cross the
+# macro rows anywhere and were routed around them on detours that added up
+# to 3 ns at the fast corner. A gate or buffer whose loads lie in several
+# bands therefore drives one buffer in each other band, placed in the column
+# gap nearest those loads, and each buffer gets a tree of its own.
+set band_buffers {}
+foreach name $branch_nets {
+    if {$name eq "tuner_clk"} continue
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set home [clock_band {*}[inst_point [$driver getInst]]]
+    set groups [dict create]
+    foreach iterm [input_loads $net] {
+        lassign [pin_point $iterm] x y
+        dict lappend groups [clock_band $x $y] [list $x $y $iterm]
+    }
+    dict for {band loads} $groups {
+        if {$band eq $home} continue
+        set sum 0.0
+        set pins {}
+        foreach load $loads {
+            set sum [expr {$sum + [lindex $load 0]}]
+            lappend pins [get_pins [pin_name [lindex $load 2]]]
+        }
+        set centre [expr {$sum / [llength $loads]}]
+        set gap [lindex $gap_x 0]
+        foreach x $gap_x {
+            if {abs($centre - $x) < abs($centre - $gap)} {
+                set gap $x
+            }
+        }
+        lassign [dict get $band_ranges $band] low high
+        set buffer clock_band_[llength $band_buffers]
+        insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name $buffer \
+            -net_name ${buffer}_net -location [list $gap [expr {($low + $high) / 2}]]
+        lappend band_buffers ${buffer}_net
+    }
+}
+puts "clock band buffers: [llength $band_buffers]"
+lappend branch_nets {*}$band_buffers
+
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $branch_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
