@@ -400,9 +400,9 @@ foreach name $branch_nets {
         }
         lassign [dict get $band_ranges $band] low high
         set buffer clock_band_[llength $band_buffers]
-        insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name $buffer \
-            -net_name ${buffer}_net -location [list $gap [expr {($low + $high) / 2}]]
-        lappend band_buffers ${buffer}_net
+        set inst [insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name $buffer \
+            -net_name ${buffer}_net -location [list $gap [expr {($low + $high) / 2}]]]
+        lappend band_buffers [[output_net [sta::sta_to_db_inst $inst]] getName]
     }
 }
 puts "clock band buffers: [llength $band_buffers]"
