@@ -370,7 +370,8 @@ foreach inst [$block getInsts] {
 # macro rows anywhere and were routed around them on detours that added up
 # to 3 ns at the fast corner. A gate or buffer whose loads lie in several
 # bands therefore drives one buffer in each other band, placed in the column
-# gap nearest those loads, and each buffer gets a tree of its own.
+# gap nearest those loads at their mean height, and each buffer gets a tree of
+# its own.
 set band_buffers {}
 foreach name $branch_nets {
     if {$name eq "tuner_clk"} continue
@@ -385,23 +386,24 @@ foreach name $branch_nets {
     }
     dict for {band loads} $groups {
         if {$band eq $home} continue
-        set sum 0.0
+        set sum_x 0.0
+        set sum_y 0.0
         set pins {}
         foreach load $loads {
-            set sum [expr {$sum + [lindex $load 0]}]
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
             lappend pins [get_pins [pin_name [lindex $load 2]]]
         }
-        set centre [expr {$sum / [llength $loads]}]
+        set centre [expr {$sum_x / [llength $loads]}]
         set gap [lindex $gap_x 0]
         foreach x $gap_x {
             if {abs($centre - $x) < abs($centre - $gap)} {
                 set gap $x
             }
         }
-        lassign [dict get $band_ranges $band] low high
         set buffer clock_band_[llength $band_buffers]
         set inst [insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name $buffer \
-            -net_name ${buffer}_net -location [list $gap [expr {($low + $high) / 2}]]]
+            -net_name ${buffer}_net -location [list $gap [expr {$sum_y / [llength $loads]}]]]
         lappend band_buffers [[output_net [sta::sta_to_db_inst $inst]] getName]
     }
 }
