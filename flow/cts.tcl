@@ -369,10 +369,12 @@ foreach inst [$block getInsts] {
 # The tree builder spans a net's sinks with straight wires, which cross the
 # macro rows anywhere and were routed around them on detours that added up
 # to 3 ns at the fast corner. A gate or buffer whose loads lie in several
-# bands therefore drives one buffer in each other band, placed in the column
-# gap nearest those loads at their mean height, and each buffer gets a tree of
-# its own.
+# bands therefore drives one buffer a band and nothing else: in its own band
+# at the centre of its loads there, in every other band in the column gap
+# nearest those loads at their mean height. Each of these buffers gets a tree
+# of its own, and the net above them none.
 set band_buffers {}
+set split_nets {}
 foreach name $branch_nets {
     if {$name eq "tuner_clk"} continue
     set net [$block findNet $name]
@@ -384,8 +386,9 @@ foreach name $branch_nets {
         lassign [pin_point $iterm] x y
         dict lappend groups [clock_band $x $y] [list $x $y $iterm]
     }
+    if {[dict size $groups] < 2} continue
+    lappend split_nets $name
     dict for {band loads} $groups {
-        if {$band eq $home} continue
         set sum_x 0.0
         set sum_y 0.0
         set pins {}
@@ -394,21 +397,25 @@ foreach name $branch_nets {
             set sum_y [expr {$sum_y + [lindex $load 1]}]
             lappend pins [get_pins [pin_name [lindex $load 2]]]
         }
-        set centre [expr {$sum_x / [llength $loads]}]
-        set gap [lindex $gap_x 0]
-        foreach x $gap_x {
-            if {abs($centre - $x) < abs($centre - $gap)} {
-                set gap $x
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        if {$band ne $home} {
+            set gap [lindex $gap_x 0]
+            foreach gap_centre $gap_x {
+                if {abs($x - $gap_centre) < abs($x - $gap)} {
+                    set gap $gap_centre
+                }
             }
+            set x $gap
         }
         set buffer clock_band_[llength $band_buffers]
         set inst [insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name $buffer \
-            -net_name ${buffer}_net -location [list $gap [expr {$sum_y / [llength $loads]}]]]
+            -net_name ${buffer}_net -location [list $x $y]]
         lappend band_buffers [[output_net [sta::sta_to_db_inst $inst]] getName]
     }
 }
-puts "clock band buffers: [llength $band_buffers]"
-lappend branch_nets {*}$band_buffers
+puts "clock nets split by band: [llength $split_nets], band buffers: [llength $band_buffers]"
+set branch_nets [concat [lmap name $branch_nets {expr {$name in $split_nets ? [continue] : $name}}] $band_buffers]
 
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $branch_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
