@@ -388,6 +388,13 @@ foreach name $branch_nets {
     }
     if {[dict size $groups] < 2} continue
     lappend split_nets $name
+    # a gate cannot drive the wires to the gaps itself
+    if {[is_clock_gate [$driver getInst]]} {
+        set gate [$driver getInst]
+        set drive [insert_buffer -buffer_cell $cts_root_buffer -net [get_nets $name] \
+            -buffer_name clock_band_drive -net_name clock_band_drive_net -location [inst_point $gate]]
+        set net [output_net [sta::sta_to_db_inst $drive]]
+    }
     dict for {band loads} $groups {
         set sum_x 0.0
         set sum_y 0.0
