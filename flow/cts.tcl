@@ -365,6 +365,65 @@ foreach inst [$block getInsts] {
         lappend branch_nets [[output_net $inst] getName]
     }
 }
+# branches by band
+# The tree builder spans a net's sinks with straight wires, which cross the
+# macro rows anywhere and were routed around them on detours that added up
+# to 3 ns at the fast corner. A gate or buffer whose loads lie in several
+# bands therefore drives one buffer a band and nothing else: in its own band
+# at the centre of its loads there, in every other band in the column gap
+# nearest those loads at their mean height. Each of these buffers gets a tree
+# of its own, and the net above them none.
+set band_buffers {}
+set split_nets {}
+foreach name $branch_nets {
+    if {$name eq "tuner_clk"} continue
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set home [clock_band {*}[inst_point [$driver getInst]]]
+    set groups [dict create]
+    foreach iterm [input_loads $net] {
+        lassign [pin_point $iterm] x y
+        dict lappend groups [clock_band $x $y] [list $x $y $iterm]
+    }
+    if {[dict size $groups] < 2} continue
+    lappend split_nets $name
+    # a gate cannot drive the wires to the gaps itself
+    if {[is_clock_gate [$driver getInst]]} {
+        set gate [$driver getInst]
+        set drive [insert_buffer -buffer_cell $cts_root_buffer -net [get_nets $name] \
+            -buffer_name clock_band_drive -net_name clock_band_drive_net -location [inst_point $gate]]
+        set net [output_net [sta::sta_to_db_inst $drive]]
+    }
+    dict for {band loads} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach load $loads {
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
+            lappend pins [get_pins [pin_name [lindex $load 2]]]
+        }
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        if {$band ne $home} {
+            set gap [lindex $gap_x 0]
+            foreach gap_centre $gap_x {
+                if {abs($x - $gap_centre) < abs($x - $gap)} {
+                    set gap $gap_centre
+                }
+            }
+            set x $gap
+        }
+        set buffer clock_band_[llength $band_buffers]
+        set inst [insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name $buffer \
+            -net_name ${buffer}_net -location [list $x $y]]
+        lappend band_buffers [[output_net [sta::sta_to_db_inst $inst]] getName]
+    }
+}
+puts "clock nets split by band: [llength $split_nets], band buffers: [llength $band_buffers]"
+set branch_nets [concat [lmap name $branch_nets {expr {$name in $split_nets ? [continue] : $name}}] $band_buffers]
+
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $branch_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
