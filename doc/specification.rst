@@ -1079,7 +1079,11 @@ in the band of most of its own loads.
 
 Every gate's output, the always-clocked registers and tuner_clk get a tree
 of their own, with at most 8 sinks a buffer because the kit's Liberty fanout
-limit of 8 binds clock nets too. The branches are then balanced to the latest
+limit of 8 binds clock nets too. A gate whose loads lie in more than one band
+drives, through a buffer beside it, one buffer a band: in its own band at the
+centre of its loads there, and in every other band in the column gap nearest
+those loads. Each band buffer gets the tree, so that no tree wire crosses a
+macro row, and the gate's net crosses rows only in a gap. The branches are then balanced to the latest
 1% of register arrivals. Balancing delay is made of ``sg13g2_dlygate4sd1_1``,
 ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``
 cells. It is placed top down, first between each gate and its tree and then
