@@ -55,6 +55,12 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 27   trunk by band (run 20)       clock tree    -0.783    -11.17    -0.327                        0.830
 27   same                         GR, raw       -3.842              -1.839     1,392
 28   merged tree (run 25)         clock tree    -1.149    -89.98    -0.004                        0.834
+29   merged tree (run 28)         GR, raw       -8.713    -1,582    -5.571     896
+30   unit regions, macro lead     placement     -0.064    -0.088    -0.709                        0.740
+30   same                         clock tree    -0.697    -4.551    -0.146                        0.827
+30   same                         GR, raw       -2.662    -261.6    -3.700     142
+32   clock branches by band (30)  clock tree    -0.431    -2.243    +0.024                        0.802
+32   same                         GR, raw       -1.629    -183.4    -0.406     0
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -81,3 +87,6 @@ routing, and run 28, the tree stage of the merged flow on run 25's
 placement. Run 24
 took the registered entry read through placement and was stopped at the
 tree for run 25, which adds the row refinement.
+``19_regions_run_30.rst`` records run 29 (the global route of run 28's
+tree), run 30 (the unit regions and the macro clock lead) and run 32 (the
+clock branches by band on run 30's placement).
