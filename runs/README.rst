@@ -61,6 +61,10 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 30   same                         GR, raw       -2.662    -261.6    -3.700     142
 32   clock branches by band (30)  clock tree    -0.431    -2.243    +0.024                        0.802
 32   same                         GR, raw       -1.629    -183.4    -0.406     0
+31   entry update, runs 30, 32    placement     +0.180    0.000     -0.706                        0.741
+31   same                         clock tree    -0.132    -0.345    -0.002                        0.812
+31   same                         GR, raw       -1.730    -36.53    -0.352     0
+31   same                         global route  -0.277    -1.427    -0.094     0                   0.823       50,140
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -89,4 +93,5 @@ took the registered entry read through placement and was stopped at the
 tree for run 25, which adds the row refinement.
 ``19_regions_run_30.rst`` records run 29 (the global route of run 28's
 tree), run 30 (the unit regions and the macro clock lead) and run 32 (the
-clock branches by band on run 30's placement).
+clock branches by band on run 30's placement), and run 31, the current flow
+and RTL from an empty build folder.

@@ -59,38 +59,31 @@ Not signed off. The RTL is frozen (doc/specification.rst, section RTL
 freeze), and each change since names the report that called for it: the
 pilot extractor's rotation over two cycles, the resampler's own copy of
 `oneseg` (runs/11_oneseg_copy.rst), the three-tap resampler's Horner steps
-over two more cycles (runs/13_horner_split.rst), and the pilot extractor's
+over two more cycles (runs/13_horner_split.rst), the pilot extractor's
 registered entry read with the loops' two-sum frequency integral
-(runs/15_pilot_read.rst). The last sign-off is run 12's, which ended SIGNOFF
-FAIL, and every miss stands in signoff/pending with its figure.
+(runs/15_pilot_read.rst), and the entry read registered ahead of the entry
+update add (commit 1adf94f). The last complete sign-off is run 12's, which
+ended SIGNOFF FAIL, and every miss stands in signoff/pending with its figure.
 
-Runs 15 and 20 (runs/12_closure_run.rst, runs/18_closure_run_20.rst) took
-the closure changes from an empty build folder: the fixed outline with
-back-to-back macros spaced by the NWell rule, a Metal4 obstruction over every
-macro, estimates at sign-off's RC corners and the clock structure of
-runs/08_clock_structure.rst. Neither reached a final database. Run 15 stopped
-in detailed routing with over 300 shorts over the east macros. Run 20, with
-lighter vertical adjustments in global routing (runs/16_gap_routing.rst),
-was stopped after global routing at 1,450 overflow and -11.8 ns of setup
-(estimate), so no miss of signoff/pending is cleared yet by measurement.
+Runs 15 to 28 showed that routing was decided by the traffic across the
+macro rows, which block Metal1 to Metal4, so that nets between bands cross a
+row only in the two 80 um column gaps or at the edges
+(runs/18_closure_run_20.rst). Two causes were traced and removed
+(runs/19_regions_run_30.rst). The placer had spilled u_pilot over the
+correlator memory into the empty slot W2, which put about 280 nets across
+rows 2 and 3, and the unit regions of runs/10_regions.rst now fence a first
+global placement. The tree builder spanned each gate's sinks with straight
+wires over the rows, which the router took around them, and each gate whose
+loads lie in several bands now drives one buffer a band, in the column gap
+nearest its loads. Together they took the first global route from 896
+overflow to none.
 
-The miss that decides the next work is the traffic across the macro rows.
-The placer and the tree builder count straight lines over the macros, and
-the nets between channels A and B must pass the back-to-back rows 2 and 3 in
-the two 80 um column gaps or at the west edge, which overflow. Setup at
-global route then follows the detours. Run 25 (same record) added a
-refinement that moves cells to the side of a row where their nets are
-(runs/17_row_refinement.rst) and the registered pilot entry read, and still
-overflowed 1,441 times at global route. A clock trunk built by band
-(runs/14_clock_rows.rst) is merged, and its tree stage on run 25's
-placement (run 28) ended with hold at -0.004 ns, but it has not run in a full
-run. The next
-trials are a slot plan whose two empty slots stand one above the other in
-rows 2 and 3, register stages where a bus crosses a row group, and the pilot
-extractor's entry update (-1.088 ns after the tree in run 25). Channel B stays
-above 60% utilization, and the idle power ratio is 17.3% on run 15's
-global-route netlist before wire is counted (one-segment 61.3%, inside its
-limit).
+Run 31 took the current flow and RTL from an empty build folder at 6
+threads. At global routing it reads -0.277 ns of setup (TNS -1.427 ns) and
+-0.094 ns of hold (estimates), with no overflow, 224 hold buffers at the tree
+against 1,980 in run 28, and every region inside 50 to 60% except channel B
+at 61.8%. Its detailed routing and later stages are in progress and are
+recorded with their figures when they end.
 
 The committed LEF abstract and Liberty models in `views/` come from run 12's
 final database, which is not signed off.
