@@ -125,3 +125,52 @@ GR hold, raw (ns)                       -3.700 / -363.7  -0.406 / -6.132
 The worst path at the raw global route is the pilot extractor's entry update
 from ``u_pilot.sel[0]`` into ``g_entry[8].sum_re[23]`` (-1.629 ns), which the
 registered entry read of commit 1adf94f takes apart. Run 31 has that RTL.
+
+Run 31: the current flow from an empty build folder
+---------------------------------------------------
+
+Run 31 took the flow and RTL of commit 26c3757 (the registered entry update
+read, the unit regions, the macro clock lead and the clock branches by band)
+from an empty build folder with ``make signoff THREADS=6``. Synthesis to
+global routing ran under make at 6 threads. Detailed routing (10 threads)
+and the route repair (12 threads) ran alone from the same scripts, to finish
+inside the session, with the stamps that make writes for them, and make then
+took the final stage, the GDS, the views and the sign-off.
+
+============================  ================  ======================
+stage                         setup (ns)        hold (ns)
+============================  ================  ======================
+placement                     +0.180 / 0.000    -0.706
+clock tree                    -0.132 / -0.345   -0.002
+global route, raw             -1.730 / -36.53   -0.352
+global route                  -0.277 / -1.427   -0.094
+detailed route, extracted     -0.096 / -0.110   -0.163 / -3.691
+route repair                  +0.075 / 0.000    +0.030
+============================  ================  ======================
+
+Slack is at the slow corner for setup and the fast corner for hold. The
+extracted rows use sign-off's RC corners, and the repair row times the nets
+that it changed on global-route estimates. The tree stage inserted 224 hold
+buffers and the global route stage 58. At global routing the floorplan check
+put channel B at 61.8%, over its 60% ceiling, and every other region inside
+(time domain 58.0%, bin interface 50.5%, channel A 51.6%, channel C 58.1%,
+block 51.9%).
+
+The first global route had no overflow, and detailed routing ended without
+violations after seven passes::
+
+    [INFO DRT-0199]   Number of violations = 20452.
+    [INFO DRT-0199]   Number of violations = 7030.
+    [INFO DRT-0199]   Number of violations = 6185.
+    [INFO DRT-0199]   Number of violations = 207.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+It left 34 nets over the antenna ratio. The route repair resized clock
+drivers for slew (1,526 clock pins over 0.22 ns at the slow corner before, 539
+after), gave 148 early port registers delay cells, repaired setup and hold,
+and in shift mode took hold from -0.041 ns to +0.030 ns with 9 buffers at
+the FIFO's write-pointer synchronizer. Three antenna rounds took the
+antenna nets from 45 to 4, 1 and none, each followed by a detailed route
+that ended without violations.
