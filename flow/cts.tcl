@@ -373,9 +373,6 @@ foreach inst [$block getInsts] {
 # at the centre of its loads there, in every other band in the column gap
 # nearest those loads at their mean height. Each of these buffers gets a tree
 # of its own, and the net above them none.
-# The tree builder skips a net whose driver is one of its own buffers
-# (CTS-0105), so the band buffers are of a size outside its list.
-set band_buffer sg13g2_buf_16
 set band_buffers {}
 set split_nets {}
 foreach name $branch_nets {
@@ -419,7 +416,7 @@ foreach name $branch_nets {
             set x $gap
         }
         set buffer clock_band_[llength $band_buffers]
-        set inst [insert_buffer -buffer_cell $band_buffer -load_pins $pins -buffer_name $buffer \
+        set inst [insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name $buffer \
             -net_name ${buffer}_net -location [list $x $y]]
         lappend band_buffers [[output_net [sta::sta_to_db_inst $inst]] getName]
     }
