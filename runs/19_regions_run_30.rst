@@ -174,3 +174,81 @@ and in shift mode took hold from -0.041 ns to +0.030 ns with 9 buffers at
 the FIFO's write-pointer synchronizer. Three antenna rounds took the
 antenna nets from 45 to 4, 1 and none, each followed by a detailed route
 that ended without violations.
+
+Sign-off of run 31 (``make signoff``, 4,149 s at ``-j 12``)::
+
+    SIGNOFF FAIL isdbt_sync (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, rebuilt, record; not applicable: frozen, levels, faults
+
+Routing, antenna, DRC and LVS failed only on rows of signoff/pending under
+which nothing fails any more (run 12's shorts, antenna nets, M4.b, NW.b1 and
+the LVS short), and rebuilt on the views in ``views/``, which were run 12's
+and are now run 31's. Record failed because ``runs/signoff.csv`` held run
+12's figures. What is left:
+
+=========================  ================================  ==================================
+check                      run 12                            run 31
+=========================  ================================  ==================================
+setup, slow, func          -1.701 ns, 239 endpoints          -0.213 ns, 1 endpoint
+hold, func                 met                               -0.006 ns, 2 endpoints
+hold, shift                -0.621 ns, 66 endpoints           -0.006 ns, 2 endpoints (same path)
+slew, slow corner          177 pins                          8 pins
+capacitance, slow corner   120 pins                          8 pins
+fanout                     met                               53 pins (clock band buffers)
+clock pin slew, typical    440 ps, 153 pins                  343 ps, 572 pins
+port register skew, clk    met                               0.731 ns, 24 of 164 registers
+router violations          85 Metal4 and 9 Via4 shorts       none
+antenna                    11 nets                           none
+DRC                        680 M4.b, 4,900 NW.b1             none
+LVS                        1 short                           clean
+IR drop                    0.187%                            0.113% (1.354 mV)
+power, workload            5.48 mW                           4.43 mW (clock 1.51, macros 1.02)
+cell area (mm2)            0.841                             0.830
+=========================  ================================  ==================================
+
+The setup miss is the 13:1 entry read of the pilot extractor, whose select
+``u_pilot.sel[0]`` is buffered out to the 13 entries::
+
+    fail setup/func/slow_1p08V_125C: -0.21313 ns (at least 0), u_pilot.sel[0]$_DFFE_PN0P_/Q to u_pilot.entry_im[7]$_DFF_PN0_/D; 1 of 12968 endpoints miss
+
+The fanout and clock-slew misses have one cause. The tree builder skips a
+net whose driver is one of its own buffers, and the band buffers are
+``sg13g2_buf_8``::
+
+    [WARNING CTS-0105] Net "clock_band_42_net24806" already has clock buffer clock_band_4224911. Skipping...
+
+All 74 band nets were skipped, so each band buffer drives its sinks without a
+tree (up to 126), and their nets were not split either, because the split
+looks only at nets that the builder marked as clock nets. The timing above
+was met with that structure.
+
+Run 33: band buffers outside the builder's list
+-----------------------------------------------
+
+Run 33 took run 31's placement through the tree stage (4 threads) and the
+global route stage (8 threads) with ``sg13g2_buf_16`` band buffers, which
+the builder does not count as its own. Every band net then got a tree.
+
+=================================  ===============  ===============
+figure                             run 31           run 33
+=================================  ===============  ===============
+clk balance target (ns)            5.298            5.083
+port registers from the mean (ns)  -0.165 / +0.500  -0.051 / +0.166
+tree setup (ns)                    -0.132 / -0.345  +0.178 / 0.000
+tree hold (ns)                     -0.002           +0.008
+hold buffers at the tree           224              1,059
+first global route overflow        0                0
+GR setup, raw (ns)                 -1.730 / -36.53  -1.246 / -34.41
+GR hold, raw (ns)                  -0.352 / -5.906  -0.700 / -18.76
+=================================  ===============  ===============
+
+The global route stage then stopped in the tuner_clk balance, at the first
+incremental route after it had taken delay cells out of the tuner_clk root::
+
+    tuner_clk round 0: +1.134 ns from the clk mean
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: global_route.tcl, 119 EST-0104
+
+The change is therefore taken back, and the flow stays at run 31's. The
+EST-0104 stop in the incremental route after a cell removal is the next
+thing to trace, as is the same stop that kept the port-register balance out
+of this stage (runs/14_clock_rows.rst).
