@@ -75,15 +75,17 @@ The north and east budgets count from the mean arrival of ``clk`` at the
 block's registers, not from the ``clk`` port. The chip's clock tree must
 therefore clock the FFT neighbor's and the equalizer's port registers at the
 block's mean arrival, which is the block's insertion delay after its ``clk``
-port. The same holds for the tuner and ``tuner_clk``. Run 12's sign-off gave
-the following means. Every port register lay within 0.411 ns of the ``clk``
-mean at the slow corner, against a limit of 0.5 ns.
+port. The same holds for the tuner and ``tuner_clk``. Run 31's sign-off gave
+the following means. At the slow corner 24 of the 164 ``clk`` port registers
+lay more than the limit of 0.5 ns from the mean, up to 0.731 ns late
+(``u_fft.bin_re[3]``), which stands open in signoff/pending. At the typical
+and fast corners every port register lay within 0.437 and 0.290 ns.
 
 =============  =============  =============  ============
 clock          slow (ns)      typical (ns)   fast (ns)
 =============  =============  =============  ============
-``clk``        4.768          2.976          1.977
-``tuner_clk``  4.180          2.609          1.752
+``clk``        4.508          2.836          1.898
+``tuner_clk``  4.750          2.968          1.999
 =============  =============  =============  ============
 
 In ``shift`` both clock ports carry the tester's 25 MHz clock and are timed
