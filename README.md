@@ -9,45 +9,42 @@ channel estimates for the equalizer. It is one flat block of about 51,000
 placed cells and 16 single-port 512x64 SRAM macros on a 2529.6 by 1576.3 um
 core.
 
-![routed layout](runs/07_final.png)
+![routed layout, run 31](runs/19_final.png)
 
 ## Targets and results
 
-Sign-off figures are still those of the first full pass (run 12, from
-`make signoff` on the routed database, runs/07_full_pass.rst). Run 15
-(commit c1dfe36, runs/12_closure_run.rst) is the first run with the closure
-changes. It reached detailed routing, and its figures are the flow's own
-estimates at the stage named. Run 20 (commit 19d0a9f,
-runs/18_closure_run_20.rst) stopped after global routing. Earlier figures
-name their run.
+Figures are those of run 31 (commit 26c3757, runs/19_regions_run_30.rst),
+the current flow and RTL from an empty build folder through `make signoff`,
+which ended SIGNOFF FAIL with the misses listed in signoff/pending. Earlier
+figures name their run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier path throughput (cycles per symbol) | at most 11,300 | 11,232 | run 12, sign-off bench |
-| testbench runs | at most 12, all passing | 11, all passing | run 12, sign-off bench |
-| testbench on the synthesized and routed netlists | every run, four starts | 22 of 22 (11 runs each, synthesized and routed) | run 12, sign-off gatesim |
-| line and branch coverage | 90% and 90% | 97.9% and 96.8% | run 12, sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 26 of 30 and 14 of 20 | run 12, sign-off mutants |
-| testbench runs, time of all runs | under 40 s | 146 s, open | run 12, sign-off bench |
-| placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 46,340 placed, 51,468 routed; 53,502 at global route in run 15 | run 12; run 15 |
-| setup WNS, slow corner, func | at least 0 | -1.701 ns, 239 endpoints, open; -1.565 ns at global route in run 15 and -11.759 ns in run 20 (estimates at maximum RC) | run 12, sign-off slack; runs 15 and 20 |
-| hold WNS, fast corner, func | at least 0 | met at every corner | run 12, sign-off slack |
-| hold WNS in shift | at least 0 | -0.621 ns (slow corner), 66 endpoints, open | run 12, sign-off slack |
-| slew and capacitance | Liberty and SDC limits | 177 slew and 120 capacitance pins over (slow corner), open | run 12, sign-off electrical |
-| clock pin slew, typical corner | at most 150 ps | 440 ps, 153 pins over, open | run 12, sign-off clocks |
-| antenna ratio | kit rule | 11 nets over (ratio up to 288), open | run 12, sign-off antenna |
-| router violations | none | 75 after the route repair; sign-off counts 85 Metal4 and 9 Via4 shorts, on five nets over two macros, open; run 15: 342 after 15 of 24 detailed-route passes, mostly Metal4 shorts against the new macro obstruction | run 12, sign-off routing; run 15 |
-| static IR drop | at most 1.6% | 0.187% (2.25 mV) | run 12, sign-off ir |
-| power on the workload, typical corner | none | 5.48 mW, of which the clock network 3.38 mW | run 12, sign-off power |
-| DRC and LVS | no violation | 5,580 DRC (680 M4.b, 4,900 NW.b1) and 1 LVS short, open; back-to-back macros now 1.86 um apart, not yet checked | run 12, sign-off drc, lvs |
-| block utilization | 50 to 60% per region, 53% at freeze | block 52.9%; regions 47.1 to 63.8%, three outside, open; run 15 at global route: block 54.0%, bin interface 48.1%, channel B 65.4%, time domain 60.1%; run 20 at global route: block 54.2%, channel B 66.5%, the other regions inside | run 12, runs 15 and 20, scripts/check_floorplan.tcl |
-| flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | run 12, scripts/gating |
-| always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 12, scripts/gating |
-| idle standard-cell power / full-seg | at most 15% | 41.7% (estimate), open; 17.3% on run 15's global-route netlist without wire (estimate) | run 12, run 15, scripts/power |
-| one-segment power / full-seg | at most 65% | 72.1% (estimate), open; 61.3% on run 15's global-route netlist without wire (estimate) | run 12, run 15, scripts/power |
-| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 12, scripts/macro_enable |
-| control outputs known after reset | no X | none | run 12, scripts/reset |
-| scan chains, shift through every chain | 16, balanced within one flop | 16 chains, imbalance 1, no mismatch, no unknown capture | run 12, scripts/scan |
+| carrier path throughput (cycles per symbol) | at most 11,300 | 11,232 | run 31, sign-off bench |
+| testbench runs | at most 12, all passing | 11, all passing | run 31, sign-off bench |
+| testbench on the synthesized and routed netlists | every run, four starts | 22 of 22 (11 runs each, synthesized and routed) | run 31, sign-off gatesim |
+| line and branch coverage | 90% and 90% | 98.0% and 97.0% | run 31, sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 14 of 20 (70.0%) | run 31, sign-off mutants |
+| testbench runs, time of all runs | under 40 s | 149 s, open | run 31, sign-off bench |
+| placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 37,002 synthesized, 50,714 routed | run 31, sign-off size and placement |
+| setup WNS, slow corner, func | at least 0 | -0.213 ns, 1 of 12,968 endpoints, open | run 31, sign-off slack |
+| hold WNS, func and shift | at least 0 | -0.006 ns (fast corner), 2 endpoints in each mode, open | run 31, sign-off slack |
+| port register skew, clk | at most 0.5 ns | 0.731 ns, 24 of 164 port registers over, open | run 31, sign-off clocks |
+| slew, capacitance and fanout | Liberty and SDC limits | 8 slew and 8 capacitance pins over (slow corner), 53 clock pins over the fanout of 8, open | run 31, sign-off electrical |
+| clock pin slew, typical corner | at most 150 ps | 343 ps, 572 of 5,838 pins over, open | run 31, sign-off clocks |
+| antenna ratio | kit rule | no net over | run 31, sign-off antenna |
+| router violations | none | none | run 31, sign-off routing |
+| static IR drop | at most 1.6% | 0.113% (1.354 mV), both rails | run 31, sign-off ir |
+| power on the workload, typical corner | none | 4.43 mW, of which the clock network 1.51 mW and the macros 1.02 mW | run 31, sign-off power |
+| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 31, sign-off drc, lvs |
+| block utilization | 50 to 60% per region, 53% at freeze | block 52.2%; channel B 62.6%, open; the other regions 51.1 to 58.2% | run 31, scripts/check_floorplan.tcl |
+| flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | run 31, scripts/gating |
+| always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 31, scripts/gating |
+| idle standard-cell power / full-seg | at most 15% | 23.5% (estimate, 0.817 of 3.482 mW), open | run 31, scripts/power |
+| one-segment power / full-seg | at most 65% | 65.4% (estimate, 2.276 of 3.482 mW), open | run 31, scripts/power |
+| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 31, scripts/macro_enable |
+| control outputs known after reset | no X | none | run 31, scripts/reset |
+| scan chains, shift through every chain | 16, balanced within one flop | 16 chains, imbalance 1, no mismatch, no unknown capture | run 31, scripts/scan |
 
 Power figures from scripts/power are estimates (typical corner, zero-delay
 simulation of the netlist). The routed figures use the extracted parasitics
@@ -62,7 +59,7 @@ pilot extractor's rotation over two cycles, the resampler's own copy of
 over two more cycles (runs/13_horner_split.rst), the pilot extractor's
 registered entry read with the loops' two-sum frequency integral
 (runs/15_pilot_read.rst), and the entry read registered ahead of the entry
-update add (commit 1adf94f). The last complete sign-off is run 12's, which
+update add (commit 1adf94f). The last complete sign-off is run 31's, which
 ended SIGNOFF FAIL, and every miss stands in signoff/pending with its figure.
 
 Runs 15 to 28 showed that routing was decided by the traffic across the
@@ -78,14 +75,25 @@ loads lie in several bands now drives one buffer a band, in the column gap
 nearest its loads. Together they took the first global route from 896
 overflow to none.
 
-Run 31 took the current flow and RTL from an empty build folder at 6
-threads. At global routing it reads -0.277 ns of setup (TNS -1.427 ns) and
--0.094 ns of hold (estimates), with no overflow, 224 hold buffers at the tree
-against 1,980 in run 28, and every region inside 50 to 60% except channel B
-at 61.8%. Its detailed routing and later stages are in progress and are
-recorded with their figures when they end.
+Run 31 took the current flow and RTL from an empty build folder through
+`make signoff`: no global-route overflow, detailed routing without
+violations, no antenna, DRC or LVS error, and static IR drop of 0.113%. Its
+sign-off ended SIGNOFF FAIL on what signoff/pending now lists: one setup
+endpoint at -0.213 ns (the pilot extractor's 13:1 entry read), two hold
+endpoints at -0.006 ns, 24 port registers up to 0.731 ns late on the clk
+mean, 8 slew and 8 capacitance pins, and the clock slew and fanout of the
+band buffers, whose nets the tree builder skipped (CTS-0105), so that each
+drives up to 126 sinks without a tree. Band buffers of a size outside the
+builder's list built those trees in run 33, whose global route stage then
+stopped on EST-0104 in the tuner_clk balance, so that change is not in the
+flow yet. Channel B stays above its ceiling at 62.6%.
 
-The committed LEF abstract and Liberty models in `views/` come from run 12's
+Stages after global routing in run 31 ran alone at 10 and 12 threads, from
+the same scripts, with the stamps that make writes for them, so that the run
+ended inside one session. A release run from an empty build folder on one
+commit has not been made.
+
+The committed LEF abstract and Liberty models in `views/` come from run 31's
 final database, which is not signed off.
 
 ## Using the repository
