@@ -1292,17 +1292,18 @@ The drop is measured from the six TopMetal1 taps of each rail, taken as ideal
 sources. The chip's straps up to the taps add a drop of their own, which the
 chip budgets separately (``doc/integration.rst``, section Supply).
 
-======  ==============  ================================================
-rail    limit           drop on the final database
-======  ==============  ================================================
-VDD     1.6% (19.2 mV)  not yet measured, to be taken from the ``ir``
-                        check (``ir_drop_pct``, ``ir_drop_mv``) of the
-                        sign-off run on the final database
-VSS     1.6% (19.2 mV)  not yet measured, from the same check
-======  ==============  ================================================
+======  ==============  ==================  ==========================
+rail    limit           drop, run 31        at 1.25 times the power
+======  ==============  ==================  ==========================
+VDD     1.6% (19.2 mV)  0.113% (1.354 mV)   0.141% (1.69 mV)
+VSS     1.6% (19.2 mV)  0.110% (1.32 mV)    0.138% (1.65 mV)
+======  ==============  ==================  ==========================
 
-Run 12's sign-off, with the macros at OpenSTA's own figure, gave 0.174%
-(2.09 mV) on VDD and 0.187% (2.25 mV) on VSS.
+The drops are those of run 31's sign-off (``ir`` check, static, with the six
+taps of each rail as ideal sources) at its workload power of 4.43 mW, of which
+the macros draw 1.02 mW with the added 0.055 mW a macro. The column at 1.25
+times the power scales them linearly. Run 12's sign-off gave 0.174% (2.09 mV)
+on VDD and 0.187% (2.25 mV) on VSS, with the macros at OpenSTA's own figure.
 
 RTL freeze
 ----------
