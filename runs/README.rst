@@ -65,6 +65,10 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 31   same                         clock tree    -0.132    -0.345    -0.002                        0.812
 31   same                         GR, raw       -1.730    -36.53    -0.352     0
 31   same                         global route  -0.277    -1.427    -0.094     0                   0.823       50,140
+31   same                         extracted     -0.096    -0.110    -0.163     0         0        0.823
+31   same                         sign-off      -0.213    -0.213    -0.006     0         0        0.830       50,714
+33   buf_16 band buffers (31)     clock tree    +0.178    0.000     +0.008                        0.819
+33   same                         GR, raw       -1.246    -34.41    -0.700     0
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -93,5 +97,6 @@ took the registered entry read through placement and was stopped at the
 tree for run 25, which adds the row refinement.
 ``19_regions_run_30.rst`` records run 29 (the global route of run 28's
 tree), run 30 (the unit regions and the macro clock lead) and run 32 (the
-clock branches by band on run 30's placement), and run 31, the current flow
-and RTL from an empty build folder.
+clock branches by band on run 30's placement), run 31, the current flow
+and RTL from an empty build folder through sign-off, and run 33, the band
+buffers outside the tree builder's list on run 31's placement.
