@@ -109,8 +109,11 @@ The test command, which CI runs through `.ci/run`:
 `make signoff` builds the synthesized netlist, the routed database and its
 GDS, runs `signoff run signoff/isdbt_sync.toml` and then the own checks
 (`make own_checks`: utilization, scan shift and capture, clock gating, reset,
-macro enables and routed power). It took about four hours in run 12, with
-the flow at 8 threads (`THREADS`) and the command at 10 jobs (`SIGNOFF_JOBS`).
+macro enables and routed power). In run 31 the stages to global routing
+took about 1.5 hours at 6 threads (`THREADS`), detailed routing and the route
+repair about 1.1 hours at 10 and 12 threads, and the command about 70 minutes
+at 12 jobs (`SIGNOFF_JOBS`, 4 by default), of which its DRC deck took about
+57 minutes.
 It also builds the hand-off views (`make views`: GDS, LEF abstract, Liberty
 models per corner, netlists with and without supplies, SPEF per corner and
 the SDC of each mode in `build/views`), and `make views_check`, part of the
