@@ -110,7 +110,7 @@ The test command, which CI runs through `.ci/run`:
 GDS, runs `signoff run signoff/isdbt_sync.toml` and then the own checks
 (`make own_checks`: utilization, scan shift and capture, clock gating, reset,
 macro enables and routed power). In run 31 the stages to global routing
-took about 1.5 hours at 6 threads (`THREADS`), detailed routing and the route
+took about 55 minutes at 6 threads (`THREADS`), detailed routing and the route
 repair about 1.1 hours at 10 and 12 threads, and the command about 70 minutes
 at 12 jobs (`SIGNOFF_JOBS`, 4 by default), of which its DRC deck took about
 57 minutes.
