@@ -252,3 +252,9 @@ The change is therefore taken back, and the flow stays at run 31's. The
 EST-0104 stop in the incremental route after a cell removal is the next
 thing to trace, as is the same stop that kept the port-register balance out
 of this stage (runs/14_clock_rows.rst).
+
+A second run of the command on run 31's build, with ``views/`` and
+signoff/pending renewed from the first and ``--record``, wrote
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN isdbt_sync (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, levels, faults, record

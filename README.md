@@ -15,8 +15,10 @@ core.
 
 Figures are those of run 31 (commit 26c3757, runs/19_regions_run_30.rst),
 the current flow and RTL from an empty build folder through `make signoff`,
-which ended SIGNOFF FAIL with the misses listed in signoff/pending. Earlier
-figures name their run.
+which ended SIGNOFF FAIL with the misses listed in signoff/pending. A second
+run of the command on the same build, with the views and signoff/pending
+renewed and `--record`, ended SIGNOFF OPEN (every failure listed) and wrote
+runs/signoff.csv. Earlier figures name their run.
 
 | target | limit | measured | run |
 |---|---|---|---|
