@@ -12,6 +12,9 @@ set trunk_cluster_gap 400.0
 set branch_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set branch_delay_floor 0.06
 set leaf_drive_buffer sg13g2_buf_4
+# The tree builder skips a net whose driver is one of its own buffers
+# (CTS-0105), so the band buffers are of a size outside its list.
+set band_buffer sg13g2_buf_16
 set branch_target_quantile 0.99
 set branch_rounds 3
 # Macros are clocked this far ahead of the registers. The data, byte-mask and
@@ -416,7 +419,7 @@ foreach name $branch_nets {
             set x $gap
         }
         set buffer clock_band_[llength $band_buffers]
-        set inst [insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name $buffer \
+        set inst [insert_buffer -buffer_cell $band_buffer -load_pins $pins -buffer_name $buffer \
             -net_name ${buffer}_net -location [list $x $y]]
         lappend band_buffers [[output_net [sta::sta_to_db_inst $inst]] getName]
     }

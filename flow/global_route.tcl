@@ -91,7 +91,7 @@ for {set round 0} {$round < $routed_balance_rounds} {incr round} {
     }
     estimate_parasitics -placement
     set removed {}
-    set resized 0
+    set resized {}
     foreach cell [lsort -real -decreasing -index 0 $cells] {
         lassign $cell delay inst
         if {$difference - $delay >= -$routed_tuner_skew} {
@@ -101,20 +101,27 @@ for {set round 0} {$round < $routed_balance_rounds} {incr round} {
             set current [[$inst getMaster] getName]
             foreach {master smaller} $nominal_delays {
                 if {$master ne $current && $smaller < $delay && abs($difference - $delay + $smaller) <= $routed_tuner_skew} {
-                    replace_cell [$inst getName] $master
+                    lappend resized [$inst getName] $master
                     set difference [expr {$difference - $delay + $smaller}]
-                    incr resized
                     break
                 }
             }
         }
         if {abs($difference) <= $routed_tuner_skew} break
     }
+    # Removals go first: replace_cell leaves the changed nets' parasitics
+    # invalid, and remove_buffers then stops with EST-0104 (inconsistent
+    # parasitics state), which a master swap ahead of a removal reproduced
+    # on run 33's tree.
     if {[llength $removed]} {
         remove_buffers {*}$removed
     }
-    puts "tuner_clk root delay cells: [llength $removed] removed, $resized made smaller"
-    if {![llength $removed] && !$resized} break
+    foreach {name master} $resized {
+        replace_cell $name $master
+    }
+    estimate_parasitics -placement
+    puts "tuner_clk root delay cells: [llength $removed] removed, [expr {[llength $resized] / 2}] made smaller"
+    if {![llength $removed] && ![llength $resized]} break
     update_routes
 }
 
