@@ -5,8 +5,9 @@
 #   place            repair and detailed placement, with a picture
 #   cts              clock tree, port register balance and repair
 #   global_route     global route, repair on routed parasitics, antennas, fill
-#   route            detailed route, then repair on extracted parasitics and a
-#                    second route of the nets that the repair or the router left
+#   route            detailed route, then two rounds of repair on extracted
+#                    parasitics, each with a second route of the nets that the
+#                    repair or the router left
 #   final            final database, DEF, netlist, extracted timing, picture
 #   gds              GDS streamed by KLayout from the final DEF
 #   views            hand-off views of the final database in build/views: GDS,
@@ -56,7 +57,7 @@ global_place: $(PNR)/4_global_place.odb
 place: $(PNR)/5_place.odb $(PNR)/5_place.png
 cts: $(PNR)/6_cts.odb
 global_route: $(PNR)/7_global_route.odb
-route: $(PNR)/7_route_eco.odb
+route: $(PNR)/7_route_fix.odb
 final: $(PNR)/8_final.odb $(PNR)/8_final.png
 gds: $(PNR)/8_final.gds
 
@@ -134,11 +135,23 @@ $(PNR)/7_route_eco.stamp: $(PNR)/7_route.odb FORCE
 	$(call stamp,$< flow/route_extract.tcl flow/route_eco.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/7_route_eco.odb: $(PNR)/7_route_eco.stamp
-	$(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_extract.log 2>&1 || { tail -20 $(PNR)/7_route_extract.log; exit 1; }
-	$(OPENROAD) flow/route_eco.tcl > $(PNR)/7_route_eco.log 2>&1 || { tail -20 $(PNR)/7_route_eco.log; exit 1; }
+	EXTRACT_STAGE=7_route $(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_extract.log 2>&1 \
+	    || { tail -20 $(PNR)/7_route_extract.log; exit 1; }
+	ECO_FROM=7_route ECO_TO=7_route_eco $(OPENROAD) flow/route_eco.tcl > $(PNR)/7_route_eco.log 2>&1 \
+	    || { tail -20 $(PNR)/7_route_eco.log; exit 1; }
+
+# a second repair on the extraction of the first one's routes
+$(PNR)/7_route_fix.stamp: $(PNR)/7_route_eco.odb FORCE
+	$(call stamp,$< flow/route_extract.tcl flow/route_eco.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+
+$(PNR)/7_route_fix.odb: $(PNR)/7_route_fix.stamp
+	EXTRACT_STAGE=7_route_eco $(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_eco_extract.log 2>&1 \
+	    || { tail -20 $(PNR)/7_route_eco_extract.log; exit 1; }
+	ECO_FROM=7_route_eco ECO_TO=7_route_fix $(OPENROAD) flow/route_eco.tcl > $(PNR)/7_route_fix.log 2>&1 \
+	    || { tail -20 $(PNR)/7_route_fix.log; exit 1; }
 
 # final database, extracted timing and GDS
-$(PNR)/8_final.stamp: $(PNR)/7_route_eco.odb FORCE
+$(PNR)/8_final.stamp: $(PNR)/7_route_fix.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/8_final.odb: $(PNR)/8_final.stamp

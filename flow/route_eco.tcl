@@ -17,7 +17,12 @@ set antenna_rounds 3
 set eco_route_iterations 10
 set antenna_route_iterations 6
 
-load_stage 7_route
+# A second round repairs what the first round's new routes changed, on the
+# extraction of its database.
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+regsub {^7_route_} $to {} tag
+load_stage $from
 read_constraints 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -46,13 +51,13 @@ detailed_placement
 # every net that a repair changes, but it replaces the parasitics of all
 # nets. The extracted corners are therefore read after it.
 estimate_parasitics -global_routing
-read_spef -corner slow $build_dir/7_route_slow.spef
-read_spef -corner fast $build_dir/7_route_fast.spef
-report_stage 7_route_eco_unrepaired
+read_spef -corner slow $build_dir/${from}_slow.spef
+read_spef -corner fast $build_dir/${from}_fast.spef
+report_stage ${to}_unrepaired
 
 # nets that the router left in violation
 set failing {}
-set report [open $report_dir/7_route_drc.rpt]
+set report [open $report_dir/${from}_drc.rpt]
 foreach line [split [read $report] "\n"] {
     if {[regexp {srcs:(.*)$} $line -> sources]} {
         foreach source $sources {
@@ -78,7 +83,7 @@ set gate_buffers 0
 proc buffer_gate {inst} {
     global block dbu gate_buffer gate_buffers
     lassign [$inst getLocation] x y
-    set name gate_drive_$gate_buffers
+    set name ${tag}_gate_drive_$gate_buffers
     insert_buffer -buffer_cell $gate_buffer -net [get_nets -of_objects [sta::find_pin [$inst getName]/GCLK]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
@@ -136,7 +141,7 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
 # port registers to the mean arrival
 # The routed wires move arrivals away from the tree stage's estimate, so a
 # port register that now arrives early takes a delay cell on its clock pin.
-report_clock_arrivals 7_route_eco_routed
+report_clock_arrivals ${to}_routed
 set balanced 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
     set early {}
@@ -147,14 +152,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     }
     if {![llength $early]} break
     foreach pin $early {
-        set name route_balance_$balanced
+        set name ${tag}_balance_$balanced
         insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins $pin] \
             -buffer_name $name -net_name ${name}_net
         incr balanced
     }
 }
 puts "port register delay cells: $balanced"
-report_clock_arrivals 7_route_eco_balanced
+report_clock_arrivals ${to}_balanced
 
 # repair on extracted parasitics
 repair_design
@@ -187,7 +192,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     if {![llength $late]} break
     set count 0
     foreach pin [lsort -unique $late] {
-        set name hold_fix_${round}_$count
+        set name ${tag}_hold_${round}_$count
         insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
         incr count
     }
@@ -205,7 +210,7 @@ set_propagated_clock [all_clocks]
 # The shift pass can take hold margin from functional paths that share its
 # endpoints, so functional hold is repaired once more.
 repair_timing -hold -hold_margin $hold_margin
-report_stage 7_route_eco_repaired
+report_stage ${to}_repaired
 
 # nets to route again
 # Only new and resized cells move in legalization. Every net on a cell that
@@ -246,9 +251,9 @@ foreach name [dict keys $rerouted] {
 }
 puts "nets routed again: [dict size $rerouted]"
 global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/7_route_eco_congestion.rpt
+    -congestion_report_file $report_dir/${to}_congestion.rpt
 
-detailed_route -output_drc $report_dir/7_route_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+detailed_route -output_drc $report_dir/${to}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 
 # antennas on the final wires
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
@@ -256,14 +261,14 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     puts "antenna round $round: $violations nets"
     if {$violations == 0} break
     repair_antennas $antenna_cell -ratio_margin 10
-    detailed_route -output_drc $report_dir/7_route_eco_drc.rpt -droute_end_iter $antenna_route_iterations -verbose 1
+    detailed_route -output_drc $report_dir/${to}_drc.rpt -droute_end_iter $antenna_route_iterations -verbose 1
 }
 
 filler_placement $fill_cells
 check_placement
 global_connect
-check_antennas -report_file $report_dir/7_route_eco_antennas.rpt
+check_antennas -report_file $report_dir/${to}_antennas.rpt
 if {![design_is_routed]} {
     fail "nets are left unrouted"
 }
-save_stage 7_route_eco
+save_stage $to

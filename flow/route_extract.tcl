@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_route
+set stage $::env(EXTRACT_STAGE)
+load_stage $stage
 read_constraints 1
 set_propagated_clock [all_clocks]
 
@@ -8,5 +9,5 @@ set_propagated_clock [all_clocks]
 # Extraction runs in a session of its own, because it leaves the wires in
 # memory in a form (non-orthogonal segments) that the detailed router of the
 # repair stage refuses.
-extract_corners 7_route
-report_stage 7_route_extracted
+extract_corners $stage
+report_stage ${stage}_extracted
