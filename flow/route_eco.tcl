@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
 # branch is far away or slow gets a buffer beside it.
 set gate_buffers 0
 proc buffer_gate {inst} {
-    global block dbu gate_buffer gate_buffers
+    global block dbu gate_buffer gate_buffers tag
     lassign [$inst getLocation] x y
     set name ${tag}_gate_drive_$gate_buffers
     insert_buffer -buffer_cell $gate_buffer -net [get_nets -of_objects [sta::find_pin [$inst getName]/GCLK]] \
