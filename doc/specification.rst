@@ -1083,7 +1083,9 @@ limit of 8 binds clock nets too. A gate whose loads lie in more than one band
 drives, through a buffer beside it, one buffer a band: in its own band at the
 centre of its loads there, and in every other band in the column gap nearest
 those loads. Each band buffer gets the tree, so that no tree wire crosses a
-macro row, and the gate's net crosses rows only in a gap. The branches are then balanced to the latest
+macro row, and the gate's net crosses rows only in a gap. Band buffers are
+``sg13g2_buf_16``, a size that the tree builder does not use, because it
+builds no tree on a net whose driver is one of its own buffers. The branches are then balanced to the latest
 1% of register arrivals. Balancing delay is made of ``sg13g2_dlygate4sd1_1``,
 ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``
 cells. It is placed top down, first between each gate and its tree and then

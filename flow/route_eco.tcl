@@ -162,8 +162,18 @@ puts "port register delay cells: $balanced"
 report_clock_arrivals ${to}_balanced
 
 # repair on extracted parasitics
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+# The second round repairs design rules and setup only where its extraction
+# shows a miss. A repair there builds global routes for every net it looks
+# at, and stops (RSZ-0074) on nets whose stored routes the first round's
+# resized clock buffers and antenna diodes left behind.
+set first_round [expr {$from eq "7_route"}]
+if {$first_round || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+    || [sta::max_fanout_violation_count]} {
+    repair_design
+}
+if {$first_round || [worst_slack -max] < 0.0} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -215,45 +225,55 @@ report_stage ${to}_repaired
 # nets to route again
 # Only new and resized cells move in legalization. Every net on a cell that
 # moved or changed its master loses its wires.
-set locked {}
+set changed [llength $failing]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr changed
     }
 }
-global_route -start_incremental
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set rerouted [dict create]
-foreach name $failing {
-    dict set rerouted $name 1
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set rerouted [$net getName] 1
+puts "cells changed by the repair: $changed"
+if {$changed} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach name [dict keys $rerouted] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "nets routed again: [dict size $rerouted]"
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/${to}_congestion.rpt
+    set rerouted [dict create]
+    foreach name $failing {
+        dict set rerouted $name 1
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set rerouted [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $rerouted] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "nets routed again: [dict size $rerouted]"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/${to}_congestion.rpt
 
-detailed_route -output_drc $report_dir/${to}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+    detailed_route -output_drc $report_dir/${to}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+}
 
 # antennas on the final wires
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
