@@ -850,14 +850,18 @@ product reaches its entry 6 cycles after ``pil_valid``.
 The entry update takes the last two of these cycles. The selected entry's sums
 are registered in ``entry_re`` and ``entry_im`` 5 cycles after ``pil_valid``,
 and their sum with the product is written back in the next cycle, so the 13:1
-read and the 24-bit add are timed as separate paths. One counter sequences the
-products, so at most one update is in flight and no other update can write the
-entry between its read and its add. The register is cleared with the entries
-at ``sym_start``, because a clear in the read cycle would otherwise be undone
-by the add. ``sel`` must keep the entry into the add, which holds for a
-``pil_valid`` up to 26 cycles after ``sym_done``. A simulation-only assertion
-in the RTL fires on a pilot within 6 cycles of the previous one and on an
-update that runs into the F pass.
+read and the 24-bit add are timed as separate paths. The read selects with
+``sel_one_hot``, a register that is loaded with ``sel`` from the same next
+value and holds its one-hot form (all clear for ``sel`` of 13 to 15, which
+read as zero), so that no decode of ``sel`` lies on the read path. One counter
+sequences the products, so at most one update is in flight and no other update
+can write the entry between its read and its add. The register is cleared with
+the entries at ``sym_start``, because a clear in the read cycle would otherwise
+be undone by the add. ``sel`` must keep the entry into the add, which holds for
+a ``pil_valid`` up to 26 cycles after ``sym_done``. Simulation-only assertions
+in the RTL fire on a pilot within 6 cycles of the previous one, on an update
+that runs into the F pass and on a ``sel_one_hot`` that differs from the
+decode of ``sel``.
 
 After ``sym_done``:
 

@@ -183,13 +183,28 @@ module pilot_extractor (
     wire [24*16-1:0] sums_re;
     wire [24*16-1:0] sums_im;
     wire [15:0]      used;
-    wire [23:0]      read_re;
-    wire [23:0]      read_im;
+    reg  [23:0]      read_re;
+    reg  [23:0]      read_im;
     wire [23:0]      write_re;
     wire [23:0]      write_im;
 
-    assign read_re = sums_re[sel*24 +: 24];
-    assign read_im = sums_im[sel*24 +: 24];
+    // 13:1 read from a one-hot copy of sel
+    // sel_one_hot is loaded from sel_next with sel, so that the read starts
+    // at a flop and not at a decode of sel. It is clear for sel of 13 to 15,
+    // which read as zero.
+    reg  [3:0]  sel_next;
+    reg  [12:0] sel_one_hot;
+    wire [12:0] sel_next_one_hot;
+    integer     read_index;
+
+    always @(*) begin
+        read_re = 24'd0;
+        read_im = 24'd0;
+        for (read_index = 0; read_index < 13; read_index = read_index + 1) begin
+            read_re = read_re | (sums_re[read_index*24 +: 24] & {24{sel_one_hot[read_index]}});
+            read_im = read_im | (sums_im[read_index*24 +: 24] & {24{sel_one_hot[read_index]}});
+        end
+    end
 
     // registered entry read
     // The selected entry is registered a cycle ahead of its add (pilot step 5,
@@ -281,6 +296,45 @@ module pilot_extractor (
     assign load_step = (count == 5'd0);
     assign last_step = load_step ? (sel == 4'd0) : (count == 5'd8);
 
+    // next select
+    always @(*) begin
+        sel_next = sel;
+        case (phase)
+            PHASE_IDLE: begin
+                sel_next = pilot_entry;
+            end
+
+            PHASE_WAIT: begin
+                sel_next = last_wait ? 4'd0 : pilot_entry;
+            end
+
+            PHASE_FSUM: begin
+                sel_next = sel + 4'd1;
+            end
+
+            PHASE_TSUM: begin
+                if (last_step) begin
+                    sel_next = sel + 4'd1;
+                end
+            end
+
+            PHASE_NORM, PHASE_PRE, PHASE_ROT: begin
+                sel_next = sel;
+            end
+
+            default: begin
+                sel_next = 4'd0;
+            end
+        endcase
+    end
+
+    genvar select_bit;
+    generate
+        for (select_bit = 0; select_bit < 13; select_bit = select_bit + 1) begin : g_select
+            assign sel_next_one_hot[select_bit] = (sel_next == select_bit);
+        end
+    endgenerate
+
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_step <= 3'd0;
@@ -290,9 +344,12 @@ module pilot_extractor (
             count <= 5'd0;
             err_valid <= 1'b0;
             rotate_add <= 1'b0;
+            sel_one_hot <= 13'd1;
         end else begin
             err_valid <= 1'b0;
             rotate_add <= (phase == PHASE_ROT) & ~rotate_add;
+            sel <= sel_next;
+            sel_one_hot <= sel_next_one_hot;
 
             if (pilot_take) begin
                 pilot_step <= 3'd1;
@@ -304,7 +361,6 @@ module pilot_extractor (
 
             case (phase)
                 PHASE_IDLE: begin
-                    sel <= pilot_entry;
                     if (sym_done) begin
                         phase <= PHASE_WAIT;
                         count <= 5'd0;
@@ -312,16 +368,13 @@ module pilot_extractor (
                 end
 
                 PHASE_WAIT: begin
-                    sel <= pilot_entry;
                     count <= count + 5'd1;
                     if (last_wait) begin
                         phase <= PHASE_FSUM;
-                        sel <= 4'd0;
                     end
                 end
 
                 PHASE_FSUM: begin
-                    sel <= sel + 4'd1;
                     if (sel == 4'd12) begin
                         phase <= PHASE_NORM;
                         count <= 5'd0;
@@ -331,7 +384,6 @@ module pilot_extractor (
                 PHASE_TSUM: begin
                     if (last_step) begin
                         count <= 5'd0;
-                        sel <= sel + 4'd1;
                         if (sel == 4'd12) begin
                             phase <= PHASE_NORM;
                         end
@@ -362,7 +414,6 @@ module pilot_extractor (
                 end
 
                 default: begin
-                    sel <= 4'd0;
                     count <= 5'd0;
                     second <= ~second;
                     if (second) begin
@@ -665,6 +716,26 @@ module pilot_extractor (
                 else $error("pilot within 6 cycles of the previous one");
             assert (~((pilot_step == 3'd5) & (phase != PHASE_IDLE) & ((phase != PHASE_WAIT) | last_wait)))
                 else $error("entry update runs into the final sums");
+        end
+    end
+
+    // one-hot select
+    // sel and sel_one_hot start at whatever the simulator gives them, so the
+    // check waits until their block has run once, by a reset or a clock edge.
+    reg select_loaded;
+
+    initial begin
+        select_loaded = 1'b0;
+    end
+
+    always @(posedge root_clk or negedge rst_n) begin
+        select_loaded <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & select_loaded) begin
+            assert (sel_one_hot == ((sel < 4'd13) ? (13'd1 << sel) : 13'd0))
+                else $error("sel_one_hot differs from the decode of sel");
         end
     end
 `endif
