@@ -897,8 +897,10 @@ a_8    a_9    a_10   a_11   a_12   a_13   a_14   a_15
 41     20     10     5      3      1      1      0
 =====  =====  =====  =====  =====  =====  =====  =====
 
-The RTL computes F, T and both angles exactly as defined. The testbench
-allows 2 LSB between model and RTL.
+The RTL computes F, T and both angles exactly as defined, and the testbench
+requires ``freq_err`` and ``timing_err`` of every status word to equal the
+model's, because a tolerance of even 2 LSB hides a wrong low bit in an entry
+sum.
 
 Each CORDIC iteration takes two cycles. The first forms the shifted and
 inverted operands and adds their low 12 bits, and the second adds the high

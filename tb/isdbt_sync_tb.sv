@@ -534,7 +534,6 @@ module isdbt_sync_tb;
     function automatic void check_equalizer(logic [63:0] data, logic tag);
         expected_word_t item;
         logic [63:0] mask, difference;
-        int error;
         if (reference.expected.size() == 0) begin
             fail($sformatf("unexpected equalizer word %h tag %b", data, tag));
             return;
@@ -560,11 +559,9 @@ module isdbt_sync_tb;
         if (verbose)
             $display("status %0d at cycle %0d: %h (reference %h) freq_err %0d timing_err %0d lock %b entries %0d",
                      item.symbol, cycle, data, item.value, field16(data, 16), field16(data, 32), data[50], item.entries);
-        error = field16(data, 16) - field16(item.value, 16);
-        if (error > 2 || error < -2)
+        if (data[31:16] != item.value[31:16])
             fail($sformatf("symbol %0d: freq_err %0d, reference %0d", item.symbol, field16(data, 16), field16(item.value, 16)));
-        error = field16(data, 32) - field16(item.value, 32);
-        if (error > 2 || error < -2)
+        if (data[47:32] != item.value[47:32])
             fail($sformatf("symbol %0d: timing_err %0d, reference %0d", item.symbol, field16(data, 32), field16(item.value, 32)));
         if (item.loops) loops_used = 1;
         if (freq_field_mode == 1 && !loops_used && data[15:0] != 0)
