@@ -162,13 +162,12 @@ puts "port register delay cells: $balanced"
 report_clock_arrivals ${to}_balanced
 
 # repair on extracted parasitics
-# The second round repairs design rules and setup only where its extraction
-# shows a miss. A repair there builds global routes for every net it looks
-# at, and stops (RSZ-0074) on nets whose stored routes the first round's
-# resized clock buffers and antenna diodes left behind.
+# The second round leaves design rules alone and repairs setup only where its
+# extraction shows a miss. A repair there builds global routes for the nets
+# it looks at, and repair_design stopped (RSZ-0074) on a net whose stored
+# routes the first round's resized cells and antenna diodes left behind.
 set first_round [expr {$from eq "7_route"}]
-if {$first_round || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
-    || [sta::max_fanout_violation_count]} {
+if {$first_round} {
     repair_design
 }
 if {$first_round || [worst_slack -max] < 0.0} {
