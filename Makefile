@@ -315,6 +315,8 @@ integration_tables:
 	@test -f $(INTEGRATION_DB) || { echo "$(INTEGRATION_DB) is missing, run make final"; exit 1; }
 	INTEGRATION_DB=$(INTEGRATION_DB) INTEGRATION_RUN="$(INTEGRATION_RUN)" INTEGRATION_RST=doc/integration_pins.rst \
 	    INTEGRATION_HASH=$$(sha256sum $(INTEGRATION_DB) | cut -c1-12) $(OPENROAD) scripts/integration/pin_tables.tcl
+	INTEGRATION_DB=$(INTEGRATION_DB) INTEGRATION_RUN="$(INTEGRATION_RUN)" INTEGRATION_SLACK_RST=doc/integration_slack.rst \
+	    INTEGRATION_HASH=$$(sha256sum $(INTEGRATION_DB) | cut -c1-12) $(OPENROAD) scripts/integration/port_slack.tcl
 
 power_summary:
 	@test -f $(PNR)/8_final.v -a -f $(PNR)/8_final.spef || { echo "the routed netlist or its SPEF is missing, run make final"; exit 1; }

@@ -187,20 +187,13 @@ The budgets assume that every input is driven by ``sg13g2_buf_4`` and that
 every output drives 15 fF. A weaker driver or a larger load must be timed
 again against the block's share.
 
-Run 12's sign-off timing gave the following worst port slacks, setup at the
-slow corner and hold at the fast corner, both with extracted parasitics.
+The worst port slacks of each link are given in the table Port slacks,
+which ``make integration_tables`` generates from the final database. The
+north input with the least setup slack is ``fft_bin_valid``, which reaches
+the enable of the clock gate of the ``fft_bin_re`` and ``fft_bin_im``
+capture registers (``u_fft.u_data_gate``).
 
-=========================  ============  ============  ============  ============
-link                       input setup   output setup  input hold    output hold
-=========================  ============  ============  ============  ============
-west, tuner                31.443 ns     32.959 ns     0.021 ns      0.173 ns
-north, FFT neighbor        0.122 ns      0.340 ns      0.108 ns      0.466 ns
-east, equalizer            1.323 ns      2.683 ns      0.114 ns      0.575 ns
-=========================  ============  ============  ============  ============
-
-The north input with the least slack is ``fft_bin_valid``, which reaches the
-enable of the clock gate of the ``fft_bin_re`` and ``fft_bin_im`` capture
-registers (``u_fft.u_data_gate``).
+.. include:: integration_slack.rst
 
 North link
 ----------

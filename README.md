@@ -123,7 +123,8 @@ own checks, reads each of them back. The LEF abstract and Liberty models are
 committed in `views/`, and sign-off holds them equal to the ones just built.
 
 From the final database, `make integration_tables` writes the pin and supply
-tables of `doc/integration_pins.rst`, and `make power_summary` writes
+tables of `doc/integration_pins.rst` and the port slacks of
+`doc/integration_slack.rst`, and `make power_summary` writes
 `doc/power_summary.rst` from the full-seg, one-segment and idle runs on the
 routed netlist with its SPEF.
 
