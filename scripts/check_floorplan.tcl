@@ -396,14 +396,22 @@ result supply [expr {$unconnected == 0}] "$unconnected supply pins off their rai
 # routing layers
 result layers [expr {$signal_layer_max eq "Metal5" && [$tech findLayer $signal_layer_min] ne "NULL"}] \
     "flow routes signals on $signal_layer_min to $signal_layer_max"
+# dbWire has no shape list in Tcl, so each wire is walked path by path.
 set high_wires 0
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high_wires
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $wire_path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                incr high_wires
+            }
         }
     }
 }
