@@ -75,17 +75,16 @@ The north and east budgets count from the mean arrival of ``clk`` at the
 block's registers, not from the ``clk`` port. The chip's clock tree must
 therefore clock the FFT neighbor's and the equalizer's port registers at the
 block's mean arrival, which is the block's insertion delay after its ``clk``
-port. The same holds for the tuner and ``tuner_clk``. Run 31's sign-off gave
-the following means. At the slow corner 24 of the 164 ``clk`` port registers
-lay more than the limit of 0.5 ns from the mean, up to 0.731 ns late
-(``u_fft.bin_re[3]``), which stands open in signoff/pending. At the typical
-and fast corners every port register lay within 0.437 and 0.290 ns.
+port. The same holds for the tuner and ``tuner_clk``. Run 34's sign-off gave
+the following means. Every ``clk`` port register lay within the limit of
+0.5 ns of the mean, at most 0.431 ns (slow corner), 0.246 ns (typical) and
+0.166 ns (fast).
 
 =============  =============  =============  ============
 clock          slow (ns)      typical (ns)   fast (ns)
 =============  =============  =============  ============
-``clk``        4.508          2.836          1.898
-``tuner_clk``  4.750          2.968          1.999
+``clk``        4.423          2.774          1.852
+``tuner_clk``  4.434          2.772          1.864
 =============  =============  =============  ============
 
 In ``shift`` both clock ports carry the tester's 25 MHz clock and are timed

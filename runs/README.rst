@@ -69,6 +69,10 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 31   same                         sign-off      -0.213    -0.213    -0.006     0         0        0.830       50,714
 33   buf_16 band buffers (31)     clock tree    +0.178    0.000     +0.008                        0.819
 33   same                         GR, raw       -1.246    -34.41    -0.700     0
+34   band trees (33), 2 rounds    global route  -0.228    -0.575    +0.001     0                   0.831
+34   same                         extracted     -0.054    -0.095    -0.123     0         0        0.831
+34   same                         repaired      +0.015    0.000     +0.010     0         0        0.833
+34   same                         sign-off      +0.015    0.000     +0.023     0         0        0.835       50,591
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -95,7 +99,9 @@ routing, and run 28, the tree stage of the merged flow on run 25's
 placement. Run 24
 took the registered entry read through placement and was stopped at the
 tree for run 25, which adds the row refinement.
-``19_regions_run_30.rst`` records run 29 (the global route of run 28's
+``20_band_trees_run_34.rst`` records run 34, the band trees, the
+tuner_clk balance without EST-0104 and the second route repair round on run
+31's placement, through sign-off. ``19_regions_run_30.rst`` records run 29 (the global route of run 28's
 tree), run 30 (the unit regions and the macro clock lead) and run 32 (the
 clock branches by band on run 30's placement), run 31, the current flow
 and RTL from an empty build folder through sign-off, and run 33, the band

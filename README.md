@@ -9,44 +9,43 @@ channel estimates for the equalizer. It is one flat block of about 51,000
 placed cells and 16 single-port 512x64 SRAM macros on a 2529.6 by 1576.3 um
 core.
 
-![routed layout, run 31](runs/19_final.png)
+![routed layout, run 34](runs/20_final.png)
 
 ## Targets and results
 
-Figures are those of run 31 (commit 26c3757, runs/19_regions_run_30.rst),
-the current flow and RTL from an empty build folder through `make signoff`,
-which ended SIGNOFF FAIL with the misses listed in signoff/pending. A second
-run of the command on the same build, with the views and signoff/pending
-renewed and `--record`, ended SIGNOFF OPEN (every failure listed) and wrote
-runs/signoff.csv. Earlier figures name their run.
+Figures are those of run 34 (runs/20_band_trees_run_34.rst), run 31's
+placement through the current flow and `make signoff`, which ended SIGNOFF
+FAIL with the misses listed in signoff/pending. runs/signoff.csv still holds
+run 31's figures, because a second sign-off with `--record` did not fit in
+the session. Earlier figures name their run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier path throughput (cycles per symbol) | at most 11,300 | 11,232 | run 31, sign-off bench |
-| testbench runs | at most 12, all passing | 11, all passing | run 31, sign-off bench |
-| testbench on the synthesized and routed netlists | every run, four starts | 22 of 22 (11 runs each, synthesized and routed) | run 31, sign-off gatesim |
-| line and branch coverage | 90% and 90% | 98.0% and 97.0% | run 31, sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 14 of 20 (70.0%) | run 31, sign-off mutants |
-| testbench runs, time of all runs | under 40 s | 149 s, open | run 31, sign-off bench |
-| placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 37,002 synthesized, 50,714 routed | run 31, sign-off size and placement |
-| setup WNS, slow corner, func | at least 0 | -0.213 ns, 1 of 12,968 endpoints, open | run 31, sign-off slack |
-| hold WNS, func and shift | at least 0 | -0.006 ns (fast corner), 2 endpoints in each mode, open | run 31, sign-off slack |
-| port register skew, clk | at most 0.5 ns | 0.731 ns, 24 of 164 port registers over, open | run 31, sign-off clocks |
-| slew, capacitance and fanout | Liberty and SDC limits | 8 slew and 8 capacitance pins over (slow corner), 53 clock pins over the fanout of 8, open | run 31, sign-off electrical |
-| clock pin slew, typical corner | at most 150 ps | 343 ps, 572 of 5,838 pins over, open | run 31, sign-off clocks |
-| antenna ratio | kit rule | no net over | run 31, sign-off antenna |
-| router violations | none | none | run 31, sign-off routing |
-| static IR drop | at most 1.6% | 0.113% (1.354 mV), both rails | run 31, sign-off ir |
-| power on the workload, typical corner | none | 4.43 mW, of which the clock network 1.51 mW and the macros 1.02 mW | run 31, sign-off power |
-| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 31, sign-off drc, lvs |
-| block utilization | 50 to 60% per region, 53% at freeze | block 52.2%; channel B 62.6%, open; the other regions 51.1 to 58.2% | run 31, scripts/check_floorplan.tcl |
-| flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | run 31, scripts/gating |
-| always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 31, scripts/gating |
-| idle standard-cell power / full-seg | at most 15% | 23.5% (estimate, 0.817 of 3.482 mW), open | run 31, scripts/power |
-| one-segment power / full-seg | at most 65% | 65.4% (estimate, 2.276 of 3.482 mW), open | run 31, scripts/power |
-| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 31, scripts/macro_enable |
-| control outputs known after reset | no X | none | run 31, scripts/reset |
-| scan chains, shift through every chain | 16, balanced within one flop | 16 chains, imbalance 1, no mismatch, no unknown capture | run 31, scripts/scan |
+| carrier path throughput (cycles per symbol) | at most 11,300 | 11,232 | run 34, sign-off bench |
+| testbench runs | at most 12, all passing | 11, all passing | run 34, sign-off bench |
+| testbench on the synthesized and routed netlists | every run, four starts | 22 of 22 (11 runs each, synthesized and routed) | run 34, sign-off gatesim |
+| line and branch coverage | 90% and 90% | 98.0% and 97.0% | run 34, sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 14 of 20 (70.0%) | run 34, sign-off mutants |
+| testbench runs, time of all runs | under 40 s | 165 s, open | run 34, sign-off bench |
+| placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 37,002 synthesized, 50,591 routed | run 34, sign-off size and placement |
+| setup WNS, slow corner, func | at least 0 | +0.015 ns | run 34, sign-off slack |
+| hold WNS, func and shift | at least 0 | +0.023 ns (fast corner, both modes) | run 34, sign-off slack |
+| port register skew, clk | at most 0.5 ns | 0.431 ns (slow corner), no port register over | run 34, sign-off clocks |
+| slew, capacitance and fanout | Liberty and SDC limits | 8 slew and 6 capacitance pins over at the slow corner, 1 capacitance pin at typical, open; no fanout over 8 | run 34, sign-off electrical |
+| clock pin slew, typical corner | at most 150 ps | 258 ps, 4 of 5,838 pins over, open | run 34, sign-off clocks |
+| antenna ratio | kit rule | 1 net over (ratio 438.7 against 200), open | run 34, sign-off antenna |
+| router violations | none | none | run 34, sign-off routing |
+| static IR drop | at most 1.6% | 0.114% (1.363 mV) | run 34, sign-off ir |
+| power on the workload, typical corner | none | 4.53 mW, of which the clock network 1.62 mW and the macros 1.02 mW | run 34, sign-off power |
+| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 34, sign-off drc, lvs |
+| block utilization | 50 to 60% per region, 53% at freeze | block 52.5%; channel B 63.3%, open; the other regions 50.9 to 58.6% | run 34, scripts/check_floorplan.tcl |
+| flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | run 34, scripts/gating |
+| always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 34, scripts/gating |
+| idle standard-cell power / full-seg | at most 15% | 22.4% (estimate, 0.803 of 3.587 mW), open | run 34, scripts/power |
+| one-segment power / full-seg | at most 65% | 63.3% (estimate, 2.272 of 3.587 mW) | run 34, scripts/power |
+| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 34, scripts/power |
+| control outputs known after reset | no X | none | run 34, scripts/reset |
+| scan chains, shift through every chain | 16, balanced within one flop | 16 chains, imbalance 1, no mismatch, no unknown capture | run 34, scripts/scan |
 
 Power figures from scripts/power are estimates (typical corner, zero-delay
 simulation of the netlist). The routed figures use the extracted parasitics
@@ -61,8 +60,9 @@ pilot extractor's rotation over two cycles, the resampler's own copy of
 over two more cycles (runs/13_horner_split.rst), the pilot extractor's
 registered entry read with the loops' two-sum frequency integral
 (runs/15_pilot_read.rst), and the entry read registered ahead of the entry
-update add (commit 1adf94f). The last complete sign-off is run 31's, which
-ended SIGNOFF FAIL, and every miss stands in signoff/pending with its figure.
+update add (commit 1adf94f), and the entry read's one-hot select (commit
+64bf4c5). The last complete sign-off is run 34's, which ended SIGNOFF FAIL,
+and every miss stands in signoff/pending with its figure.
 
 Runs 15 to 28 showed that routing was decided by the traffic across the
 macro rows, which block Metal1 to Metal4, so that nets between bands cross a
@@ -77,25 +77,37 @@ loads lie in several bands now drives one buffer a band, in the column gap
 nearest its loads. Together they took the first global route from 896
 overflow to none.
 
-Run 31 took the current flow and RTL from an empty build folder through
-`make signoff`: no global-route overflow, detailed routing without
-violations, no antenna, DRC or LVS error, and static IR drop of 0.113%. Its
-sign-off ended SIGNOFF FAIL on what signoff/pending now lists: one setup
-endpoint at -0.213 ns (the pilot extractor's 13:1 entry read), two hold
-endpoints at -0.006 ns, 24 port registers up to 0.731 ns late on the clk
-mean, 8 slew and 8 capacitance pins, and the clock slew and fanout of the
-band buffers, whose nets the tree builder skipped (CTS-0105), so that each
-drives up to 126 sinks without a tree. Band buffers of a size outside the
-builder's list built those trees in run 33, whose global route stage then
-stopped on EST-0104 in the tuner_clk balance, so that change is not in the
-flow yet. Channel B stays above its ceiling at 62.6%.
+Run 31 took the flow and RTL of commit 26c3757 from an empty build folder
+through `make signoff`, which ended SIGNOFF FAIL on one setup endpoint
+(-0.213 ns), two hold endpoints (-0.006 ns), 24 late port registers, and the
+clock slew and fanout of the band buffers, whose nets the tree builder had
+skipped (CTS-0105). Run 34 (runs/20_band_trees_run_34.rst) took run 31's
+placement through the current flow: band buffers of a size outside the
+builder's list, so that each gets a tree, a tuner_clk balance at global
+routing that no longer stops on EST-0104, and a second route repair round
+on the extraction of the first. Its sign-off cleared setup, hold, port skew
+and fanout, and ended SIGNOFF FAIL on what signoff/pending now lists: 4
+clock pins over the slew limit at the typical corner (258 ps), 8 slew and 7
+capacitance pins at macro inputs and long nets, one antenna net, and the
+record of runs/signoff.csv, which was not renewed. Routing, DRC and LVS are
+clean. Of the own checks, channel B stays above its ceiling at 63.3% and
+the idle power ratio at 22.4%, and the one-segment ratio now passes at
+63.3%.
 
-Stages after global routing in run 31 ran alone at 10 and 12 threads, from
-the same scripts, with the stamps that make writes for them, so that the run
-ended inside one session. A release run from an empty build folder on one
-commit has not been made.
+In run 34 the tree, global route and their checks ran under make at 6
+threads, detailed routing and both route repair rounds ran alone at 10
+threads from the same scripts with the stamps that make writes for them, and
+make then ran the final stage, the views, the sign-off and the own checks.
+A release run from an empty build folder on one commit has not been made.
 
-The committed LEF abstract and Liberty models in `views/` come from run 31's
+The pilot extractor's 13:1 entry read now selects with a one-hot copy of
+`sel` (commit 64bf4c5, for run 31's setup miss), and the testbench compares
+the status word's angles exactly (commit 521848b), which the function checks
+pass (bench, coverage 98.0% and 97.0%, mutants 26 of 30 and 14 of 20). No
+layout has been built from this RTL yet: run 34 is on commit fe1ef1f, ahead
+of both.
+
+The committed LEF abstract and Liberty models in `views/` come from run 34's
 final database, which is not signed off.
 
 ## Using the repository
@@ -111,11 +123,12 @@ The test command, which CI runs through `.ci/run`:
 `make signoff` builds the synthesized netlist, the routed database and its
 GDS, runs `signoff run signoff/isdbt_sync.toml` and then the own checks
 (`make own_checks`: utilization, scan shift and capture, clock gating, reset,
-macro enables and routed power). In run 31 the stages to global routing
-took about 55 minutes at 6 threads (`THREADS`), detailed routing and the route
-repair about 1.1 hours at 10 and 12 threads, and the command about 70 minutes
-at 12 jobs (`SIGNOFF_JOBS`, 4 by default), of which its DRC deck took about
-57 minutes.
+macro enables and routed power). In run 31 the stages to placement took
+about 15 minutes at 6 threads (`THREADS`). In run 34 the tree took 21
+minutes and global routing 19 at 6 threads, detailed routing 36 minutes and
+each route repair round 36 minutes at 10 threads, and the command about 85
+minutes at 12 jobs (`SIGNOFF_JOBS`, 4 by default), nearly all of it in its
+DRC deck.
 It also builds the hand-off views (`make views`: GDS, LEF abstract, Liberty
 models per corner, netlists with and without supplies, SPEF per corner and
 the SDC of each mode in `build/views`), and `make views_check`, part of the
