@@ -43,7 +43,7 @@ the session. Earlier figures name their run.
 | always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 34, scripts/gating |
 | idle standard-cell power / full-seg | at most 15% | 22.4% (estimate, 0.803 of 3.587 mW), open | run 34, scripts/power |
 | one-segment power / full-seg | at most 65% | 63.3% (estimate, 2.272 of 3.587 mW) | run 34, scripts/power |
-| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 34, scripts/power |
+| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 34, scripts/macro_enable |
 | control outputs known after reset | no X | none | run 34, scripts/reset |
 | scan chains, shift through every chain | 16, balanced within one flop | 16 chains, imbalance 1, no mismatch, no unknown capture | run 34, scripts/scan |
 
