@@ -60,8 +60,7 @@ pilot extractor's rotation over two cycles, the resampler's own copy of
 over two more cycles (runs/13_horner_split.rst), the pilot extractor's
 registered entry read with the loops' two-sum frequency integral
 (runs/15_pilot_read.rst), and the entry read registered ahead of the entry
-update add (commit 1adf94f), and the entry read's one-hot select (commit
-64bf4c5). The last complete sign-off is run 34's, which ended SIGNOFF FAIL,
+update add (commit 1adf94f) and its one-hot select (commit 64bf4c5). The last complete sign-off is run 34's, which ended SIGNOFF FAIL,
 and every miss stands in signoff/pending with its figure.
 
 Runs 15 to 28 showed that routing was decided by the traffic across the
@@ -104,8 +103,13 @@ The pilot extractor's 13:1 entry read now selects with a one-hot copy of
 `sel` (commit 64bf4c5, for run 31's setup miss), and the testbench compares
 the status word's angles exactly (commit 521848b), which the function checks
 pass (bench, coverage 98.0% and 97.0%, mutants 26 of 30 and 14 of 20). No
-layout has been built from this RTL yet: run 34 is on commit fe1ef1f, ahead
-of both.
+layout has been built from this RTL yet: run 34 is on commit fe1ef1f, which
+has neither.
+
+The floorplan check (`scripts/check_floorplan.tcl`) had stopped at its count
+of wires above Metal5 on every routed database since run 12, so its scan
+chain and placement items never ran at the final stage. It now runs to the
+end, and on run 34's final database only channel B fails.
 
 The committed LEF abstract and Liberty models in `views/` come from run 34's
 final database, which is not signed off.
