@@ -1,13 +1,13 @@
 Band trees and a second route repair (run 34)
 =============================================
 
-Run 34 took run 31's placement (the same flow and RTL up to placement, built
-again it gives the same database) through the tree, global routing, detailed
-routing, two rounds of route repair and sign-off, with the three changes
-below. Stages to global routing ran under make at 6 threads; detailed
-routing and both repair rounds ran alone at 10 threads from the same scripts,
-with the stamps that make writes for them, and make then ran the final
-stage, the GDS, the views, the sign-off (12 jobs) and the own checks.
+Run 34 took run 31's placement (its scripts and RTL up to placement are
+unchanged since) through the tree, global routing, detailed routing, two
+rounds of route repair and sign-off, with the three changes below. The tree
+and global routing ran under make at 6 threads. Detailed routing and both
+repair rounds ran alone at 10 threads from the same scripts, with the stamps
+that make writes for them, and make then ran the final stage, the GDS, the
+views, the sign-off (12 jobs) and the own checks.
 
 Band trees
 ----------
