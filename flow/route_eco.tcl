@@ -10,6 +10,11 @@ set clock_slew_rounds 2
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set hold_rounds 3
 set antenna_rounds 3
+# Routed wires come out longer than the global routes that the repair times
+# new and changed nets on, and in run 34 slews and loads of nets that the
+# first round had repaired ended 5 to 32% over their limits. The repair
+# therefore keeps this share of each limit free (percent).
+set drv_margin 20
 # The router's passes after the repair and after each antenna round start
 # from a routed block. Shorts over the macros that global routing forced
 # there never clear and keep every route to its last pass, so these routes
@@ -50,9 +55,76 @@ detailed_placement
 # The estimate from the stored guides makes global routing the source for
 # every net that a repair changes, but it replaces the parasitics of all
 # nets. The extracted corners are therefore read after it.
+proc estimate_and_read_corners {} {
+    global build_dir from
+    estimate_parasitics -global_routing
+    read_spef -corner slow $build_dir/${from}_slow.spef
+    read_spef -corner fast $build_dir/${from}_fast.spef
+}
+
+# Stored global routes that miss a pin
+# An edit made outside an incremental global route leaves its nets' stored
+# routes as they were: a new net has none, and a resized or moved cell's pin
+# can lie outside them. The resizer then fails to build the net's tree from
+# them (RSZ-0074, run 34's second round). Each such net is taken off and put
+# back on one of its pins inside an incremental route, which routes it anew.
+proc pin_in_guides {iterm guides} {
+    set box [$iterm getBBox]
+    set xl [$box xMin]
+    set yl [$box yMin]
+    set xh [$box xMax]
+    set yh [$box yMax]
+    foreach guide $guides {
+        set rect [$guide getBox]
+        if {[$rect xMin] <= $xh && [$rect xMax] >= $xl && [$rect yMin] <= $yh && [$rect yMax] >= $yl} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stale_route_nets {} {
+    global block
+    set stale {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            lappend stale [list $net [lindex $iterms 0]]
+            continue
+        }
+        foreach iterm $iterms {
+            if {![pin_in_guides $iterm $guides]} {
+                lappend stale [list $net $iterm]
+                break
+            }
+        }
+    }
+    return $stale
+}
+
+proc refresh_stale_routes {name} {
+    set stale [stale_route_nets]
+    puts "$name: [llength $stale] nets whose stored global routes miss a pin"
+    if {![llength $stale]} return
+    global_route -start_incremental
+    foreach item $stale {
+        lassign $item net iterm
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental -allow_congestion
+    # The count after the route tells whether the stored routes were renewed;
+    # a repair that meets a stale one stops on RSZ-0074 by itself.
+    set left [llength [stale_route_nets]]
+    puts "$name: $left nets still miss a pin after routing them again"
+}
+
 estimate_parasitics -global_routing
-read_spef -corner slow $build_dir/${from}_slow.spef
-read_spef -corner fast $build_dir/${from}_fast.spef
+refresh_stale_routes ${to}_loaded
+estimate_and_read_corners
 report_stage ${to}_unrepaired
 
 # nets that the router left in violation
@@ -108,34 +180,75 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates given a buffer for reach: $gate_buffers"
 
+# A clock buffer at the largest size whose slow pins lie far from it: a
+# buffer at their centre takes every load of the net within the reach of a
+# gate buffer from that centre.
+set split_buffers 0
+proc split_clock_net {inst slow_pins} {
+    global block dbu gate_buffer gate_reach split_buffers tag
+    set sx 0.0
+    set sy 0.0
+    foreach pin $slow_pins {
+        lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $slow_pins]}]
+    set cy [expr {$sy / [llength $slow_pins]}]
+    set loads [dict create]
+    foreach pin $slow_pins {
+        dict set loads $pin 1
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $cx) + abs($y - $cy) <= $gate_reach * $dbu} {
+            dict set loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+        }
+    }
+    set name ${tag}_clock_split_$split_buffers
+    insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [dict keys $loads]] \
+        -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    incr split_buffers
+}
+
 # clock pins with slow edges
 # Each driver of a slow clock pin takes the next buffer size, or a buffer
-# when it is a clock gate.
+# when it is a clock gate. A buffer already at the largest size gets a
+# second one beside its slow pins, which then drives them.
 for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
     set drivers [dict create]
+    set slow_loads [dict create]
     set slow_pins 0
     foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= $clock_slew_target} continue
         incr slow_pins
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
         if {$driver ne "NULL"} {
-            dict set drivers [[$driver getInst] getName] [$driver getInst]
+            set name [[$driver getInst] getName]
+            dict set drivers $name [$driver getInst]
+            dict lappend slow_loads $name [get_full_name $pin]
         }
     }
     set resized 0
     set buffered 0
+    set split 0
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
         set size [lsearch $clock_buffer_sizes $master]
         if {$size >= 0 && $size < [llength $clock_buffer_sizes] - 1} {
             replace_cell $name [lindex $clock_buffer_sizes [expr {$size + 1}]]
             incr resized
+        } elseif {$size >= 0} {
+            split_clock_net $inst [dict get $slow_loads $name]
+            incr split
         } elseif {[string match sg13g2_slgcp_* $master]} {
             buffer_gate $inst
             incr buffered
         }
     }
-    puts "clock slew round $round: $slow_pins pins over $clock_slew_target ns, $resized drivers resized, $buffered gates buffered"
+    puts "clock slew round $round: $slow_pins pins over $clock_slew_target ns, $resized drivers resized, $buffered gates buffered, $split nets split"
 }
 
 # port registers to the mean arrival
@@ -161,15 +274,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 puts "port register delay cells: $balanced"
 report_clock_arrivals ${to}_balanced
 
+# The edits above were made outside an incremental global route.
+refresh_stale_routes ${to}_clock_edits
+estimate_and_read_corners
+
 # repair on extracted parasitics
-# The second round leaves design rules alone and repairs setup only where its
-# extraction shows a miss. A repair there builds global routes for the nets
-# it looks at, and repair_design stopped (RSZ-0074) on a net whose stored
-# routes the first round's resized cells and antenna diodes left behind.
+# The second round repairs setup only where its extraction shows a miss.
 set first_round [expr {$from eq "7_route"}]
-if {$first_round} {
-    repair_design
-}
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 if {$first_round || [worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -210,6 +322,8 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
 puts "shift hold after repair"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+refresh_stale_routes ${to}_shift_hold
+estimate_and_read_corners
 
 # functional constraints again
 set ::SIGNOFF_MODE func
@@ -217,7 +331,11 @@ unset_case_analysis [get_ports scan_en]
 read_constraints 1
 set_propagated_clock [all_clocks]
 # The shift pass can take hold margin from functional paths that share its
-# endpoints, so functional hold is repaired once more.
+# endpoints, so functional hold is repaired once more. Delay cells that the
+# hold passes put in front of far pins, such as the macros' inputs, are
+# repaired for slew and load, and hold once more after that.
+repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 repair_timing -hold -hold_margin $hold_margin
 report_stage ${to}_repaired
 
