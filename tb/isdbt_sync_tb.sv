@@ -255,6 +255,8 @@ module isdbt_sync_tb;
     // time-domain checks on the FFT sample port (north)
     bit  smp_random = 0;
     int  smp_stall = 0;
+    int  burst_stalls = 0;
+    bit  smp_valid_before = 0;
     int  ideal [4001][4][2];
     int  check_mode = 0;
     int  check_start = 8;
@@ -505,10 +507,20 @@ module isdbt_sync_tb;
             fail("fft_smp_valid or its sample changed before it was taken");
         smp_pending = s_smp_valid && !fft_smp_ready && rst_n && core_reset_applied;
         smp_pending_value = {s_smp_i, s_smp_q};
-        // random stalls, and now and then a long one that fills the skid buffer and the FIFO
-        if (smp_random && smp_stall == 0 && $urandom_range(0, 2999) == 0) smp_stall = 300;
+        // random stalls, and now and then a long one that fills the skid buffer and the FIFO.
+        // the FIFO then offers its backlog in bursts, and a stall that starts as the skid
+        // buffer runs empty lets a burst fill its lower three entries.
+        if (smp_random && smp_stall == 0 && burst_stalls == 0 && $urandom_range(0, 2999) == 0) begin
+            smp_stall = 300;
+            burst_stalls = 6;
+        end
         if (smp_stall > 0) smp_stall--;
-        smp_ready_next = !smp_random || (smp_stall == 0 && $urandom_range(0, 2) != 0);
+        else if (burst_stalls > 0 && !s_smp_valid && !smp_valid_before) begin
+            smp_stall = 20 + 2 * burst_stalls;
+            burst_stalls--;
+        end
+        smp_valid_before = s_smp_valid;
+        smp_ready_next = !smp_random || (smp_stall == 0 && (burst_stalls > 0 || $urandom_range(0, 2) != 0));
     end
 
     // equalizer (east)
@@ -1074,7 +1086,7 @@ module isdbt_sync_tb;
         int order [4] = '{1, 0, 2, 3};
         real offsets [4] = '{-0.37, 0.21, 0.43, -0.12};
         int moves_before;
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 2_300_000;
         load_acquire();
         acquired_mode = 1;
         freq_field_mode = 2;
@@ -1137,8 +1149,37 @@ module isdbt_sync_tb;
         hold_jobs = 1;
         while (symbol_active) @(posedge clk);
         serve_stop = 1;
+        repeat (2) @(posedge clk);
+        check_loops_off();
         bins_idle = 1;
         wait_drain(40000);
+    endtask
+
+    // CONTROL has held the loops off since the start, so bank symbols sent back to back
+    // after the last acquisition carry pilot errors that must neither update the loops
+    // nor raise lock. ten symbols cover the fill of four and four updates inside.
+    task automatic check_loops_off();
+        logic [23:0] values [];
+        int first;
+        wait_queue(20000);
+        first = status_log_field.size();
+        for (int i = 0; i < 10; i++) begin
+            bank_bins(values, job_bank_next % 16, 0, 0, 0);
+            job_bank_next++;
+            send_symbol(values);
+        end
+        wait_queue(20000);
+        if (status_log_field.size() < first + 10) begin
+            fail($sformatf("loops off: %0d status words of 10", status_log_field.size() - first));
+            return;
+        end
+        for (int i = first; i < status_log_field.size(); i++) begin
+            if (status_log_lock[i]) fail($sformatf("loops off: lock high in status word %0d", i));
+            if (status_log_field[i] != status_log_field[first])
+                fail($sformatf("loops off: frequency correction moved from %0d to %0d", status_log_field[first], status_log_field[i]));
+        end
+        $display("loops off: %0d symbols checked, frequency correction %0d", status_log_field.size() - first,
+                 status_log_field[first]);
     endtask
 
     // the NCO phase is fitted to the reference plateaus, whose rotation never
