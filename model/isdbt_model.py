@@ -436,8 +436,28 @@ def bank_symbol(bank, index, negate, disturb):
     return bins
 
 
+def tie_symbol(bins, model):
+    """Gives the vote of a symbol exactly 26 decisions of each value: the TMCC
+    carriers of even list index are a quarter turn from their stored value of
+    the previous symbol, so that their dot product is zero (a 0 decision), and
+    the others are negated (a 1 decision). The quarter turn is the one that
+    leaves the real part positive."""
+    bins = list(bins)
+    for i, k in enumerate(TMCC):
+        old_re, old_im = model.data[k][0]
+        if i % 2 == 1:
+            value = (-old_re, -old_im)
+        elif old_im < 0:
+            value = (-old_im, old_re)
+        else:
+            value = (old_im, -old_re)
+        bins[k] = (sat(4 * value[0], 12), sat(4 * value[1], 12))
+    return bins
+
+
 # Bin programs: one 32-bit command a line, read by the testbench
-#   1_000SSS  symbol: [3:0] bank index, [4] TMCC negated, [5] disturb, [11:6] TMCC carrier disturbed
+#   1_000SSS  symbol: [3:0] bank index, [4] TMCC negated, [5] disturb, [11:6] TMCC carrier disturbed,
+#             [12] TMCC vote tied (tie_symbol)
 #   2_VVVVVV  configuration word between symbols
 #   3_VVVVVV  configuration word taken after carrier 100 of the next symbol
 #   4_NNNNNN  idle for N cycles
@@ -447,8 +467,8 @@ def bank_symbol(bank, index, negate, disturb):
 #             held for [23:13] cycles (0: a 40 ns pulse)
 #   0_000000  end
 
-def symbol_command(index, negate=False, disturb=None):
-    command = 0x1000_0000 | index | int(negate) << 4
+def symbol_command(index, negate=False, disturb=None, tie=False):
+    command = 0x1000_0000 | index | int(negate) << 4 | int(tie) << 12
     if disturb is not None:
         command |= 1 << 5 | disturb << 6
     return command
@@ -480,6 +500,8 @@ def run_program(program, bank, acquired=False):
         if kind == 1:
             bins = bank_symbol(bank, value & 0xF, bool(value & 0x10),
                                (value >> 6) & 0x3F if value & 0x20 else None)
+            if value & 0x1000:
+                bins = tie_symbol(bins, model)
             stop = None
             if reset_next is not None and reset_next != 8191:
                 stop = reset_next
@@ -614,6 +636,7 @@ def program_config(rng):
     symbols(1)
     program += between(loops_on)
     symbols(9)
+    program.append(symbol_command(n % 16, tie=True))
     return program + [0]
 
 

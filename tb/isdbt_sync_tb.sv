@@ -719,6 +719,23 @@ module isdbt_sync_tb;
         end
     endfunction
 
+    // a tied vote: TMCC carriers of even list index a quarter turn from their value in
+    // the previous symbol (a zero dot product, so a 0 decision), the others negated.
+    // the quarter turn leaves the real part positive.
+    function automatic void tie_bins(ref logic [23:0] values []);
+        foreach (TMCC_CARRIERS[i]) begin
+            int k = TMCC_CARRIERS[i];
+            int old_re = reference.data_re[k][0];
+            int old_im = reference.data_im[k][0];
+            int new_re = -old_re, new_im = -old_im;
+            if (i % 2 == 0) begin
+                new_re = old_im < 0 ? -old_im : old_im;
+                new_im = old_im < 0 ? old_re : -old_re;
+            end
+            values[k] = {12'(saturate(4 * new_re, 12)), 12'(saturate(4 * new_im, 12))};
+        end
+    endfunction
+
     task automatic play_program();
         int pc = 0;
         longint period = 0;
@@ -738,6 +755,7 @@ module isdbt_sync_tb;
                 4'h0: break;
                 4'h1: begin
                     bank_bins(values, command[3:0], command[4], command[5], command[11:6]);
+                    if (command[12]) tie_bins(values);
                     if (period > 0 && last_start >= 0)
                         while (cycle < last_start + period) @(posedge clk);
                     if (period < 0) begin
@@ -746,6 +764,8 @@ module isdbt_sync_tb;
                     end
                     last_start = cycle;
                     send_symbol(values);
+                    if (command[12] && (reference.ones != 26 || reference.zeros != 26))
+                        fail($sformatf("tied TMCC symbol voted %0d to %0d", reference.ones, reference.zeros));
                 end
                 4'h2: send_tagged(command[23:0]);
                 4'h3: inserted.push_back(command[23:0]);
