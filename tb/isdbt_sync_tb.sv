@@ -459,7 +459,7 @@ module isdbt_sync_tb;
 
                 // the signal is delayed once, at the first window, so that the held window starts early
                 if (windows == 1 && jump_samples != 0) begin
-                    source_position -= jump_samples * 4095.0 / 2048.0;
+                    source_position -= jump_samples / table_time;
                     window_bias -= jump_samples;
                 end
                 if (check_mode != 0 && outputs < check_end) check_end = int'(outputs);
@@ -1342,9 +1342,14 @@ module isdbt_sync_tb;
             fail($sformatf("%s: the frequency correction stayed at %0d", name, status_log_field[first]));
     endtask
 
+    // one-segment reception reports the position in every fourth period and averages
+    // four reports. the 12 sample delay puts the mean beyond 8, so the window steps by
+    // 7 after the report of tracking period 13, which ends after window 14.
+    localparam int ONESEG_STEP_AT = 15;
+
     task automatic run_oneseg();
         int early, late;
-        watchdog_cycles = 2_300_000;
+        watchdog_cycles = 3_000_000;
         load_narrow();
         source_rate = 2048.0 / 4095.0 * (1.0 + 20.0e-6);
         source_offset = 0.05;
@@ -1356,17 +1361,25 @@ module isdbt_sync_tb;
         guard_length = 256;
         capture_on = 1;
         fft_gain = BIN_SCALE / (FFT_SIZE * 4.0 * NARROW_AMPLITUDE);
+        jump_samples = 12;
+        moves_allowed = 1;
         start_clocks_and_reset();
         source_on = 1;
         configure('{24'h00000F, 24'h100065});
-        serve_jobs(12);
+        serve_jobs(16);
         wait_drain(40000);
         check_tracking("oneseg");
         if (status_log_timing.size() >= 12) begin
             early = mean_magnitude(status_log_timing, 4, 4);
-            late = mean_magnitude(status_log_timing, status_log_timing.size() - 4, 4);
-            $display("oneseg: mean |timing_err| %0d over symbols 4 to 7, %0d over the last four", early, late);
+            late = mean_magnitude(status_log_timing, 8, 4);
+            $display("oneseg: mean |timing_err| %0d over symbols 4 to 7, %0d over symbols 8 to 11", early, late);
             if (late > 30 && late > early / 2) fail("oneseg: the timing loop does not pull in");
+        end
+        if (move_window.size() == 1) begin
+            $display("oneseg: window %0d moved by %0d samples", move_window[0], move_size[0]);
+            if (move_window[0] < ONESEG_STEP_AT || move_window[0] > ONESEG_STEP_AT + 1)
+                fail($sformatf("oneseg: the window moved at window %0d, not after the fourth position report", move_window[0]));
+            if (move_size[0] != 7) fail($sformatf("oneseg: the window moved by %0d samples, not 7", move_size[0]));
         end
         if (checked_samples < 2900) fail($sformatf("only %0d resampler outputs checked", checked_samples));
     endtask
