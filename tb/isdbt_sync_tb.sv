@@ -256,7 +256,11 @@ module isdbt_sync_tb;
     bit  smp_random = 0;
     int  smp_stall = 0;
     int  burst_stalls = 0;
+    int  burst_length = 0;
+    int  burst_growth = 0;
     bit  smp_valid_before = 0;
+    bit  window_stalls = 0;
+    int  stalled_window = -1;
     int  ideal [4001][4][2];
     int  check_mode = 0;
     int  check_start = 8;
@@ -513,14 +517,29 @@ module isdbt_sync_tb;
         if (smp_random && smp_stall == 0 && burst_stalls == 0 && $urandom_range(0, 2999) == 0) begin
             smp_stall = 300;
             burst_stalls = 6;
+            burst_length = 20;
+            burst_growth = 2;
         end
+
+        // runs with windows stall just before a window start, so that the marked sample
+        // arrives in a burst. shorter stalls of varied length end while the burst is
+        // still arriving, and the head then moves in the cycle of a write.
+        if (window_stalls && smp_stall == 0 && burst_stalls == 0 && windows >= 2 && stalled_window != windows &&
+            outputs == last_window + last_period - 6) begin
+            smp_stall = 150;
+            burst_stalls = 6;
+            burst_length = 9 + windows % 5;
+            burst_growth = 1;
+            stalled_window = windows;
+        end
+
         if (smp_stall > 0) smp_stall--;
         else if (burst_stalls > 0 && !s_smp_valid && !smp_valid_before) begin
-            smp_stall = 20 + 2 * burst_stalls;
+            smp_stall = burst_length + burst_growth * burst_stalls;
             burst_stalls--;
         end
         smp_valid_before = s_smp_valid;
-        smp_ready_next = !smp_random || (smp_stall == 0 && (burst_stalls > 0 || $urandom_range(0, 2) != 0));
+        smp_ready_next = smp_stall == 0 && (!smp_random || burst_stalls > 0 || $urandom_range(0, 2) != 0);
     end
 
     // equalizer (east)
@@ -1396,6 +1415,7 @@ module isdbt_sync_tb;
         source_rate = 1.0 + 10.0e-6;
         jump_samples = 12;
         moves_allowed = 1;
+        window_stalls = 1;
         source_offset = 0.05;
         source_noise = 3.0;
         acquired_mode = 1;
