@@ -24,6 +24,10 @@ set region_shifts {
     north_band_west column_west 0.52
     column_west channel_a 0.44
 }
+# u_pilot's operand selects and multiplier fill the period. Handed out at
+# its border, they were placed in channel A and their paths crossed rows 2
+# and 3 twice (-1.463 ns at placement in run 40), so its cells stay.
+set shift_kept_units {channel_b u_pilot}
 # First match wins, and an empty region leaves the cell to its macro or its
 # neighbours. u_loops does not fit beside u_seq and u_cfg in the bin
 # interface, so it joins the time-domain units whose NCOs it drives.
@@ -156,8 +160,9 @@ proc cell_area {inst} {
 set named [dict size $region_of]
 
 # votes of a cell's neighbours, by region; wide nets carry no vote
-proc neighbour_votes {inst} {
-    global region_of vote_fanout
+proc neighbour_votes {inst {label_var region_of}} {
+    upvar #0 $label_var label
+    global vote_fanout
     set votes [dict create]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -166,8 +171,8 @@ proc neighbour_votes {inst} {
         if {[llength $pins] > $vote_fanout} continue
         foreach other $pins {
             set neighbour [$other getInst]
-            if {$neighbour ne $inst && [dict exists $region_of $neighbour]} {
-                dict incr votes [dict get $region_of $neighbour]
+            if {$neighbour ne $inst && [dict exists $label $neighbour]} {
+                dict incr votes [dict get $label $neighbour]
             }
         }
     }
@@ -176,28 +181,44 @@ proc neighbour_votes {inst} {
 
 # Unnamed cells take the region that most of their neighbours have, spread
 # out from the named cells one level per pass.
-set pending [lmap inst $movable {expr {[dict exists $region_of $inst] ? [continue] : $inst}}]
-while {[llength $pending]} {
-    set decided [dict create]
-    set still {}
-    foreach inst $pending {
-        set votes [neighbour_votes $inst]
-        if {[dict size $votes]} {
-            dict set decided $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-        } else {
-            lappend still $inst
+proc spread_by_votes {label_var} {
+    upvar #0 $label_var label
+    global movable
+    set pending [lmap inst $movable {expr {[dict exists $label $inst] ? [continue] : $inst}}]
+    while {[llength $pending]} {
+        set decided [dict create]
+        set still {}
+        foreach inst $pending {
+            set votes [neighbour_votes $inst $label_var]
+            if {[dict size $votes]} {
+                dict set decided $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            } else {
+                lappend still $inst
+            }
         }
+        if {![dict size $decided]} break
+        dict for {inst value} $decided {
+            dict set label $inst $value
+        }
+        set pending $still
     }
-    if {![dict size $decided]} break
-    dict for {inst region} $decided {
-        dict set region_of $inst $region
-    }
-    set pending $still
+    return $pending
 }
+
+set pending [spread_by_votes region_of]
 set isolated [llength $pending]
 foreach inst $pending {
     dict set region_of $inst $isolated_region
 }
+
+# units the same way, for the cells that a region keeps
+set unit_of [dict create]
+foreach inst $movable {
+    if {[regexp {^(u_[a-z]+)\.} [$inst getName] -> unit]} {
+        dict set unit_of $inst $unit
+    }
+}
+spread_by_votes unit_of
 
 # A region over its fill hands cells to the region that borders it, one
 # level per pass from the cells already there, so that each unit is cut at
@@ -210,12 +231,15 @@ dict for {inst region} $region_of {
     dict set area_of $region [expr {[dict get $area_of $region] + [cell_area $inst]}]
 }
 set shifted 0
+set shifted_units [dict create]
 foreach {from to fill} $region_shifts {
     set limit [expr {$fill * [dict get $region_free $from]}]
+    set kept [expr {[dict exists $shift_kept_units $from] ? [dict get $shift_kept_units $from] : {}}]
     while {[dict get $area_of $from] > $limit} {
         set front {}
         dict for {inst region} $region_of {
-            if {$region eq $from && [dict exists [neighbour_votes $inst] $to]} {
+            if {$region eq $from && [dict exists [neighbour_votes $inst] $to]
+                && !([dict exists $unit_of $inst] && [dict get $unit_of $inst] in $kept)} {
                 lappend front $inst
             }
         }
@@ -224,11 +248,15 @@ foreach {from to fill} $region_shifts {
             if {[dict get $area_of $from] <= $limit} break
             set area [cell_area $inst]
             dict set region_of $inst $to
+            dict incr shifted_units "$from>$to [expr {[dict exists $unit_of $inst] ? [dict get $unit_of $inst] : {none}}]"
             dict set area_of $from [expr {[dict get $area_of $from] - $area}]
             dict set area_of $to [expr {[dict get $area_of $to] + $area}]
             incr shifted
         }
     }
+}
+dict for {key count} $shifted_units {
+    puts "shifted $key: $count"
 }
 puts "unit regions: $named cells by name or macro, [expr {[dict size $region_of] - $named - $isolated}] by neighbours, $isolated isolated, $shifted shifted to a bordering region"
 
