@@ -109,9 +109,10 @@ module pilot_extractor (
 
     wire               pilot_a_new_re;
     wire               pilot_b_old_re;
-    wire               step_high;
-    wire               step_a_re;
-    wire               step_b_re;
+    reg                step_high;
+    reg                step_a_re;
+    reg                step_b_re;
+    reg                step_tsum;
     wire        [13:0] entry_b_full;
     wire signed [13:0] mult_a;
     wire signed [11:0] mult_b;
@@ -119,14 +120,11 @@ module pilot_extractor (
 
     assign pilot_a_new_re = (pilot_step == 3'd1) | (pilot_step == 3'd4);
     assign pilot_b_old_re = (pilot_step == 3'd1) | (pilot_step == 3'd3);
-    assign step_high = count[0];
-    assign step_a_re = (count == 5'd1) | (count == 5'd2) | (count == 5'd7) | (count == 5'd8);
-    assign step_b_re = (count == 5'd1) | (count == 5'd2) | (count == 5'd5) | (count == 5'd6);
     assign entry_b_full = step_b_re ? prev_re : prev_im;
 
-    assign mult_a = (phase == PHASE_TSUM) ? (step_a_re ? cur_re : cur_im)
+    assign mult_a = step_tsum ? (step_a_re ? cur_re : cur_im)
                   : {{2{pilot_a_new_re ? new_re[11] : new_im[11]}}, (pilot_a_new_re ? new_re : new_im)};
-    assign mult_b = (phase == PHASE_TSUM) ? (step_high ? {{5{entry_b_full[13]}}, entry_b_full[13:7]} : {5'd0, entry_b_full[6:0]})
+    assign mult_b = step_tsum ? (step_high ? {{5{entry_b_full[13]}}, entry_b_full[13:7]} : {5'd0, entry_b_full[6:0]})
                   : (pilot_b_old_re ? old_re : old_im);
 
     clock_gate u_product_gate (
@@ -328,6 +326,91 @@ module pilot_extractor (
         endcase
     end
 
+    // next count and phase
+    reg  [4:0] count_next;
+    reg  [2:0] phase_next;
+
+    always @(*) begin
+        count_next = count;
+        phase_next = phase;
+        case (phase)
+            PHASE_IDLE: begin
+                if (sym_done) begin
+                    phase_next = PHASE_WAIT;
+                    count_next = 5'd0;
+                end
+            end
+
+            PHASE_WAIT: begin
+                count_next = count + 5'd1;
+                if (last_wait) begin
+                    phase_next = PHASE_FSUM;
+                end
+            end
+
+            PHASE_FSUM: begin
+                if (sel == 4'd12) begin
+                    phase_next = PHASE_NORM;
+                    count_next = 5'd0;
+                end
+            end
+
+            PHASE_TSUM: begin
+                if (last_step) begin
+                    count_next = 5'd0;
+                    if (sel == 4'd12) begin
+                        phase_next = PHASE_NORM;
+                    end
+                end else begin
+                    count_next = count + 5'd1;
+                end
+            end
+
+            PHASE_NORM: begin
+                count_next = count + 5'd1;
+                if (last_norm) begin
+                    phase_next = PHASE_PRE;
+                end
+            end
+
+            PHASE_PRE: begin
+                phase_next = PHASE_ROT;
+                count_next = 5'd0;
+            end
+
+            PHASE_ROT: begin
+                if (rotate_add) begin
+                    count_next = count + 5'd1;
+                    if (last_rot) begin
+                        phase_next = PHASE_DONE;
+                    end
+                end
+            end
+
+            default: begin
+                count_next = 5'd0;
+                phase_next = second ? PHASE_IDLE : PHASE_TSUM;
+            end
+        endcase
+    end
+
+    // multiplier operand selects
+    // The selects are decoded from the next count and phase and registered
+    // with them, so that the multiplier's inputs start at flops.
+    always @(posedge root_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_high <= 1'b0;
+            step_a_re <= 1'b0;
+            step_b_re <= 1'b0;
+            step_tsum <= 1'b0;
+        end else begin
+            step_high <= count_next[0];
+            step_a_re <= (count_next == 5'd1) | (count_next == 5'd2) | (count_next == 5'd7) | (count_next == 5'd8);
+            step_b_re <= (count_next == 5'd1) | (count_next == 5'd2) | (count_next == 5'd5) | (count_next == 5'd6);
+            step_tsum <= (phase_next == PHASE_TSUM);
+        end
+    end
+
     genvar select_bit;
     generate
         for (select_bit = 0; select_bit < 13; select_bit = select_bit + 1) begin : g_select
@@ -359,71 +442,12 @@ module pilot_extractor (
                 pilot_step <= pilot_step + 3'd1;
             end
 
-            case (phase)
-                PHASE_IDLE: begin
-                    if (sym_done) begin
-                        phase <= PHASE_WAIT;
-                        count <= 5'd0;
-                    end
-                end
-
-                PHASE_WAIT: begin
-                    count <= count + 5'd1;
-                    if (last_wait) begin
-                        phase <= PHASE_FSUM;
-                    end
-                end
-
-                PHASE_FSUM: begin
-                    if (sel == 4'd12) begin
-                        phase <= PHASE_NORM;
-                        count <= 5'd0;
-                    end
-                end
-
-                PHASE_TSUM: begin
-                    if (last_step) begin
-                        count <= 5'd0;
-                        if (sel == 4'd12) begin
-                            phase <= PHASE_NORM;
-                        end
-                    end else begin
-                        count <= count + 5'd1;
-                    end
-                end
-
-                PHASE_NORM: begin
-                    count <= count + 5'd1;
-                    if (last_norm) begin
-                        phase <= PHASE_PRE;
-                    end
-                end
-
-                PHASE_PRE: begin
-                    phase <= PHASE_ROT;
-                    count <= 5'd0;
-                end
-
-                PHASE_ROT: begin
-                    if (rotate_add) begin
-                        count <= count + 5'd1;
-                        if (last_rot) begin
-                            phase <= PHASE_DONE;
-                        end
-                    end
-                end
-
-                default: begin
-                    count <= 5'd0;
-                    second <= ~second;
-                    if (second) begin
-                        phase <= PHASE_IDLE;
-                        err_valid <= 1'b1;
-                    end else begin
-                        phase <= PHASE_TSUM;
-                    end
-                end
-            endcase
+            count <= count_next;
+            phase <= phase_next;
+            if (phase == PHASE_DONE) begin
+                second <= ~second;
+                err_valid <= second;
+            end
         end
     end
 
