@@ -847,6 +847,12 @@ multiplier, so ``pil_valid`` pulses must be at least 6 cycles apart. SP-now
 carriers are 12 carriers (24 cycles) apart, so this is always met. The
 product reaches its entry 6 cycles after ``pil_valid``.
 
+The same multiplier forms the split products of T after the F pass. Its
+operand selects (T pass, real or imaginary part of each operand, high or low
+half of the second) are registered from the next value of the step counter
+and phase, so that the 14 by 12 bit multiply starts at flops and no decode of
+the counter lies ahead of it.
+
 The entry update takes the last two of these cycles. The selected entry's sums
 are registered in ``entry_re`` and ``entry_im`` 5 cycles after ``pil_valid``,
 and their sum with the product is written back in the next cycle, so the 13:1
