@@ -278,6 +278,53 @@ report_clock_arrivals ${to}_balanced
 refresh_stale_routes ${to}_clock_edits
 estimate_and_read_corners
 
+# slow drivers on failing paths
+# Some of the kit's cells come in one size only (sg13g2_xor2_1 and
+# sg13g2_xnor2_1 among them), and the setup repair neither resizes such a
+# cell nor buffers its output. In run 42's global route stage one such xor
+# in u_tmcc's product drove 147 fF across a macro row with a 1.9 ns edge, on
+# the worst path (-1.234 ns), and the stage's repair left it; a buffer beside
+# it took that stage's estimate to -0.926 ns. Each driver on a failing path
+# whose output edge is slower than long_drive_slew gets such a buffer, which
+# takes the driver's whole net.
+set long_drive_slew 0.8
+set long_drive_paths 500
+proc buffer_long_drives {name} {
+    global block dbu gate_buffer long_drive_slew long_drive_paths tag
+    set drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $long_drive_paths \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            if {[get_property $pin slew_max] <= $long_drive_slew} continue
+            dict set drivers [get_full_name $pin] $pin
+        }
+    }
+    set count 0
+    dict for {pin_name pin} $drivers {
+        set db_pin [sta::sta_to_db_pin $pin]
+        set net [$db_pin getNet]
+        if {$net eq "NULL"} continue
+        lassign [[$db_pin getInst] getLocation] x y
+        set buffer ${tag}_long_drive_$count
+        insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        puts "$name: $pin_name ([[[$db_pin getInst] getMaster] getName]) given a buffer"
+        incr count
+    }
+    puts "$name: $count slow drivers on failing paths given a buffer"
+}
+# The drivers are found on the extracted corners, and the resizer gives the
+# two nets of each new buffer global routes and estimates of its own, as it
+# does for the buffers of its repair. An incremental route here, by
+# refresh_stale_routes, left the parasitics inconsistent for the repair that
+# follows (EST-0104, in a trial on run 42's global route database); without
+# it, that trial's buffers and repair took the estimate from -1.234 to
+# -0.236 ns.
+buffer_long_drives ${to}_long_drives
+
 # repair on extracted parasitics
 # The second round repairs setup only where its extraction shows a miss.
 set first_round [expr {$from eq "7_route"}]
