@@ -66,8 +66,12 @@ proc estimate_and_read_corners {} {
 # An edit made outside an incremental global route leaves its nets' stored
 # routes as they were: a new net has none, and a resized or moved cell's pin
 # can lie outside them. The resizer then fails to build the net's tree from
-# them (RSZ-0074, run 34's second round). Each such net is taken off and put
-# back on one of its pins inside an incremental route, which routes it anew.
+# them (RSZ-0074, run 34's second round). Such nets are counted. Routing them
+# again, each taken off and put back on one of its pins inside an
+# incremental global route, left the parasitics inconsistent for the next
+# resizer command even after a new estimate (EST-0104, run 42's first route
+# repair round), so they are not routed again, and the second round leaves
+# design rules to the first, as in run 34.
 proc pin_in_guides {iterm guides} {
     set box [$iterm getBBox]
     set xl [$box xMin]
@@ -105,26 +109,13 @@ proc stale_route_nets {} {
     return $stale
 }
 
-proc refresh_stale_routes {name} {
-    set stale [stale_route_nets]
-    puts "$name: [llength $stale] nets whose stored global routes miss a pin"
-    if {![llength $stale]} return
-    global_route -start_incremental
-    foreach item $stale {
-        lassign $item net iterm
-        $iterm disconnect
-        $iterm connect $net
-    }
-    global_route -end_incremental -allow_congestion
-    # The count after the route tells whether the stored routes were renewed;
-    # a repair that meets a stale one stops on RSZ-0074 by itself.
-    set left [llength [stale_route_nets]]
-    puts "$name: $left nets still miss a pin after routing them again"
+proc report_stale_routes {name} {
+    puts "$name: [llength [stale_route_nets]] nets whose stored global routes miss a pin"
 }
 
 estimate_parasitics -global_routing
-refresh_stale_routes ${to}_loaded
 estimate_and_read_corners
+report_stale_routes ${to}_loaded
 report_stage ${to}_unrepaired
 
 # nets that the router left in violation
@@ -275,8 +266,7 @@ puts "port register delay cells: $balanced"
 report_clock_arrivals ${to}_balanced
 
 # The edits above were made outside an incremental global route.
-refresh_stale_routes ${to}_clock_edits
-estimate_and_read_corners
+report_stale_routes ${to}_clock_edits
 
 # slow drivers on failing paths
 # Some of the kit's cells come in one size only (sg13g2_xor2_1 and
@@ -318,17 +308,20 @@ proc buffer_long_drives {name} {
 }
 # The drivers are found on the extracted corners, and the resizer gives the
 # two nets of each new buffer global routes and estimates of its own, as it
-# does for the buffers of its repair. An incremental route here, by
-# refresh_stale_routes, left the parasitics inconsistent for the repair that
+# does for the buffers of its repair. Routing the stale nets again here in
+# an incremental global route left the parasitics inconsistent for the repair that
 # follows (EST-0104, in a trial on run 42's global route database); without
 # it, that trial's buffers and repair took the estimate from -1.234 to
 # -0.236 ns.
 buffer_long_drives ${to}_long_drives
 
 # repair on extracted parasitics
-# The second round repairs setup only where its extraction shows a miss.
+# The second round repairs setup only where its extraction shows a miss,
+# and leaves design rules to the first (stale stored routes, above).
 set first_round [expr {$from eq "7_route"}]
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+if {$first_round} {
+    repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+}
 if {$first_round || [worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -369,8 +362,6 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
 puts "shift hold after repair"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
-refresh_stale_routes ${to}_shift_hold
-estimate_and_read_corners
 
 # functional constraints again
 set ::SIGNOFF_MODE func
@@ -378,11 +369,7 @@ unset_case_analysis [get_ports scan_en]
 read_constraints 1
 set_propagated_clock [all_clocks]
 # The shift pass can take hold margin from functional paths that share its
-# endpoints, so functional hold is repaired once more. Delay cells that the
-# hold passes put in front of far pins, such as the macros' inputs, are
-# repaired for slew and load, and hold once more after that.
-repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+# endpoints, so functional hold is repaired once more.
 repair_timing -hold -hold_margin $hold_margin
 report_stage ${to}_repaired
 
