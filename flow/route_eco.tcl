@@ -322,8 +322,14 @@ set first_round [expr {$from eq "7_route"}]
 if {$first_round} {
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 }
-if {$first_round || [worst_slack -max] < 0.0} {
+# In run 42's second round the setup repair stopped on signal 11 in its
+# buffer removal move (rsz::UnbufferMove, in stitchTrees after RSZ-0075
+# "makeBufferedNet failed" for a net whose stored global routes the first
+# round had left stale), so the second round repairs without that move.
+if {$first_round} {
     repair_timing -setup -setup_margin $setup_margin
+} elseif {[worst_slack -max] < 0.0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max -digits 3
