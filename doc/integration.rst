@@ -75,16 +75,16 @@ The north and east budgets count from the mean arrival of ``clk`` at the
 block's registers, not from the ``clk`` port. The chip's clock tree must
 therefore clock the FFT neighbor's and the equalizer's port registers at the
 block's mean arrival, which is the block's insertion delay after its ``clk``
-port. The same holds for the tuner and ``tuner_clk``. Run 34's sign-off gave
+port. The same holds for the tuner and ``tuner_clk``. Run 42's sign-off gave
 the following means. Every ``clk`` port register lay within the limit of
-0.5 ns of the mean, at most 0.431 ns (slow corner), 0.246 ns (typical) and
-0.166 ns (fast).
+0.5 ns of the mean, at most 0.294 ns (slow corner), 0.188 ns (typical) and
+0.146 ns (fast).
 
 =============  =============  =============  ============
 clock          slow (ns)      typical (ns)   fast (ns)
 =============  =============  =============  ============
-``clk``        4.423          2.774          1.852
-``tuner_clk``  4.434          2.772          1.864
+``clk``        4.228          2.645          1.762
+``tuner_clk``  4.482          2.779          1.848
 =============  =============  =============  ============
 
 In ``shift`` both clock ports carry the tester's 25 MHz clock and are timed
