@@ -1025,7 +1025,7 @@ re_new x re_old + im_new x im_old < 0. The symbol's bit is 1 when more
 decisions are 1 than 0 (a tie gives 0), and ``tmcc_bit_valid`` is high when
 there was at least one decision. Every carrier taken up to and including the
 ``sym_done`` cycle counts. ``tmcc_bit``, ``tmcc_bit_valid``, ``frame_sync``
-and ``frame_pos`` take their new values 3 cycles after ``sym_done`` and are
+and ``frame_pos`` take their new values 4 cycles after ``sym_done`` and are
 then held until the next symbol.
 
 At every ``sym_done`` the bit (0 without a decision) shifts into a 16-bit

@@ -19,11 +19,14 @@ module tmcc_decoder (
     localparam [15:0] SYNC_W0 = 16'b0011010111101110;
     localparam [15:0] SYNC_W1 = 16'b1100101000010001;
 
+    reg         take_1;
     reg         decide;
+    reg         done_early;
     reg         done_delay;
     reg         evaluate;
 
     wire        root_clk;
+    wire        operand_clk;
     wire        product_clk;
     wire        take;
 
@@ -31,10 +34,41 @@ module tmcc_decoder (
 
     clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (take | decide | sym_done | done_delay | evaluate),
+        .enable      (take | take_1 | decide | sym_done | done_early | done_delay | evaluate),
         .test_enable (scan_en),
         .gated_clk   (root_clk)
     );
+
+    // operands of the new and previous symbol
+    // The operands are registered at the decoder before the multiply: the
+    // interpolator's selected values and the multiply in one cycle missed
+    // setup after routing (u_interp.channel_select to u_tmcc.prod_im).
+
+    reg  [9:0]  new_re_1;
+    reg  [9:0]  new_im_1;
+    reg  [9:0]  old_re_1;
+    reg  [9:0]  old_im_1;
+
+    clock_gate u_operand_gate (
+        .clk         (root_clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            new_re_1 <= 10'd0;
+            new_im_1 <= 10'd0;
+            old_re_1 <= 10'd0;
+            old_im_1 <= 10'd0;
+        end else begin
+            new_re_1 <= tm_new_re;
+            new_im_1 <= tm_new_im;
+            old_re_1 <= tm_old_re;
+            old_im_1 <= tm_old_im;
+        end
+    end
 
     // products of the new and previous symbol
 
@@ -44,7 +78,7 @@ module tmcc_decoder (
 
     clock_gate u_product_gate (
         .clk         (root_clk),
-        .enable      (take),
+        .enable      (take_1),
         .test_enable (scan_en),
         .gated_clk   (product_clk)
     );
@@ -54,8 +88,8 @@ module tmcc_decoder (
             prod_re <= 20'sd0;
             prod_im <= 20'sd0;
         end else begin
-            prod_re <= $signed(tm_new_re) * $signed(tm_old_re);
-            prod_im <= $signed(tm_new_im) * $signed(tm_old_im);
+            prod_re <= $signed(new_re_1) * $signed(old_re_1);
+            prod_im <= $signed(new_im_1) * $signed(old_im_1);
         end
     end
 
@@ -68,14 +102,18 @@ module tmcc_decoder (
 
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
+            take_1 <= 1'b0;
             decide <= 1'b0;
+            done_early <= 1'b0;
             done_delay <= 1'b0;
             evaluate <= 1'b0;
             tally <= 7'sd0;
             seen <= 1'b0;
         end else begin
-            decide <= take;
-            done_delay <= sym_done;
+            take_1 <= take;
+            decide <= take_1;
+            done_early <= sym_done;
+            done_delay <= done_early;
             evaluate <= done_delay;
 
             if (evaluate) begin
