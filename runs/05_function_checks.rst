@@ -59,6 +59,11 @@ in control logic.
   requires the window to step by 7 samples at window 15 or 16, after the
   fourth position report.
 
+The TMCC decoder's operand register (commit 90c1a5b, one more cycle from
+``sym_done`` to the TMCC outputs) passed the same checks on its own
+branch: 11 runs (113 s in all), lines 98.1% and branches 97.0%, mutants 26
+of 30 and 17 of 20, with the same survivors as below.
+
 Surviving mutants, each looked at:
 
 * ``gi_correlator.v:201`` (``~reacquire`` inverted in ``refill_start``): the
