@@ -73,6 +73,19 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 34   same                         extracted     -0.054    -0.095    -0.123     0         0        0.831
 34   same                         repaired      +0.015    0.000     +0.010     0         0        0.833
 34   same                         sign-off      +0.015    0.000     +0.023     0         0        0.835       50,591
+40   unit spreading (RTL of 34)   placement     -0.217    -0.461    -0.710
+40   same                         clock tree    -0.822    -3.090    -0.048
+40   same                         GR, raw       -3.114    -68.1     -0.394     0
+40   same                         global route  -0.636    -5.270    +0.023     0
+42   registered pilot selects     placement     -0.661    -0.661    -0.704                        0.740       37,389
+42   same                         clock tree    -1.144    -1.865    +0.019                        0.816
+42   same                         GR, raw       -1.361    -40.96    -0.522     0
+42   same                         global route  -1.234    -3.999    +0.025     0                   0.829
+42   same                         extracted     -2.389    -12.59    -0.119     0         0        0.829
+42   same                         repaired      -0.801    -2.347    +0.030     0                   0.834
+42   same                         extracted 2   -0.729    -1.961    +0.011     0         0        0.834
+42   same                         final         -0.710    -1.984    +0.011     0         0        0.835
+42   same                         sign-off      -0.710    -1.984    +0.011     0         0        0.835       50,533
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -99,7 +112,10 @@ routing, and run 28, the tree stage of the merged flow on run 25's
 placement. Run 24
 took the registered entry read through placement and was stopped at the
 tree for run 25, which adds the row refinement.
-``20_band_trees_run_34.rst`` records run 34, the band trees, the
+``21_long_drives_run_42.rst`` records runs 40 and 41 (stopped) and run 42,
+the registered pilot operand selects, the unit spreading and the route
+repair's buffers for slow drivers, from an empty build folder through
+sign-off and the release run. ``20_band_trees_run_34.rst`` records run 34, the band trees, the
 tuner_clk balance without EST-0104 and the second route repair round on run
 31's placement, through sign-off. ``19_regions_run_30.rst`` records run 29 (the global route of run 28's
 tree), run 30 (the unit regions and the macro clock lead) and run 32 (the
