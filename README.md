@@ -5,47 +5,48 @@ SG13G2 at 115 MHz. It resamples and derotates the tuner's 16.25 MS/s samples
 for the FFT neighbor, finds symbol timing and the fractional frequency offset
 with a guard-interval correlator, tracks timing and frequency on the pilots of
 the returned bins, decodes TMCC, and time-interpolates the scattered-pilot
-channel estimates for the equalizer. It is one flat block of about 51,000
+channel estimates for the equalizer. It is one flat block of about 50,500
 placed cells and 16 single-port 512x64 SRAM macros on a 2529.6 by 1576.3 um
 core.
 
-![routed layout, run 34](runs/20_final.png)
+![routed layout, run 42](runs/21_final.png)
 
 ## Targets and results
 
-Figures are those of run 34 (runs/20_band_trees_run_34.rst), run 31's
-placement through the current flow and `make signoff`, which ended SIGNOFF
-FAIL with the misses listed in signoff/pending. runs/signoff.csv still holds
-run 31's figures, because a second sign-off with `--record` did not fit in
-the session. Earlier figures name their run.
+Figures are those of run 42 (runs/21_long_drives_run_42.rst): commit
+d9b887b built from an empty build folder by `make views` and `make signoff`
+at 10 threads, and `signoff run signoff/isdbt_sync.toml --release` on the
+same build. Both sign-off runs ended SIGNOFF FAIL; every miss is listed in
+signoff/pending. The full run renewed runs/signoff.csv with `--record`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier path throughput (cycles per symbol) | at most 11,300 | 11,232 | run 34, sign-off bench |
-| testbench runs | at most 12, all passing | 11, all passing | run 34, sign-off bench |
-| testbench on the synthesized and routed netlists | every run, four starts | 22 of 22 (11 runs each, synthesized and routed) | run 34, sign-off gatesim |
-| line and branch coverage | 90% and 90% | 98.0% and 97.0% | run 34, sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 14 of 20 (70.0%) | run 34, sign-off mutants |
-| testbench runs, time of all runs | under 40 s | 165 s, open | run 34, sign-off bench |
-| placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 37,002 synthesized, 50,591 routed | run 34, sign-off size and placement |
-| setup WNS, slow corner, func | at least 0 | +0.015 ns | run 34, sign-off slack |
-| hold WNS, func and shift | at least 0 | +0.023 ns (fast corner, both modes) | run 34, sign-off slack |
-| port register skew, clk | at most 0.5 ns | 0.431 ns (slow corner), no port register over | run 34, sign-off clocks |
-| slew, capacitance and fanout | Liberty and SDC limits | 8 slew and 6 capacitance pins over at the slow corner, 1 capacitance pin at typical, open; no fanout over 8 | run 34, sign-off electrical |
-| clock pin slew, typical corner | at most 150 ps | 258 ps, 4 of 5,838 pins over, open | run 34, sign-off clocks |
-| antenna ratio | kit rule | 1 net over (ratio 438.7 against 200), open | run 34, sign-off antenna |
-| router violations | none | none | run 34, sign-off routing |
-| static IR drop | at most 1.6% | 0.114% (1.363 mV) | run 34, sign-off ir |
-| power on the workload, typical corner | none | 4.53 mW, of which the clock network 1.62 mW and the macros 1.02 mW | run 34, sign-off power |
-| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 34, sign-off drc, lvs |
-| block utilization | 50 to 60% per region, 53% at freeze | block 52.5%; channel B 63.3%, open; the other regions 50.9 to 58.6% | run 34, scripts/check_floorplan.tcl |
-| flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | run 34, scripts/gating |
-| always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 34, scripts/gating |
-| idle standard-cell power / full-seg | at most 15% | 22.4% (estimate, 0.803 of 3.587 mW), open | run 34, scripts/power |
-| one-segment power / full-seg | at most 65% | 63.3% (estimate, 2.272 of 3.587 mW) | run 34, scripts/power |
-| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 34, scripts/macro_enable |
-| control outputs known after reset | no X | none | run 34, scripts/reset |
-| scan chains, shift through every chain | 16, balanced within one flop | 16 chains, imbalance 1, no mismatch, no unknown capture | run 34, scripts/scan |
+| carrier path throughput (cycles per symbol) | at most 11,300 | 11,232 | run 42, sign-off bench |
+| testbench runs | at most 12, all passing | 11, all passing | run 42, sign-off bench |
+| testbench on the synthesized and routed netlists | every run, four starts | 22 of 22 (11 runs each, synthesized and routed) | run 42, sign-off gatesim |
+| line and branch coverage | 90% and 90% | 98.1% and 97.0% | run 42, sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 17 of 20 (85.0%) | run 42, sign-off mutants |
+| testbench runs, time of all runs | under 40 s | 122 s, open | run 42, sign-off bench |
+| placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 37,373 synthesized, 50,533 routed | run 42, sign-off size and placement |
+| setup WNS, slow corner, func | at least 0 | -0.710 ns, 5 endpoints, open | run 42, sign-off slack |
+| hold WNS, func and shift | at least 0 | +0.011 ns (fast corner, both modes) | run 42, sign-off slack |
+| port register skew, clk | at most 0.5 ns | 0.294 ns (slow corner), no port register over | run 42, sign-off clocks |
+| slew, capacitance and fanout | Liberty and SDC limits | 4 slew and 11 capacitance pins over at the slow corner, 3 and 1 capacitance pins at typical and fast, open; no fanout over 8 | run 42, sign-off electrical |
+| clock pin slew, typical corner | at most 150 ps | 167.9 ps, 3 of 5,855 pins over, open | run 42, sign-off clocks |
+| antenna ratio | kit rule | no net over | run 42, sign-off antenna |
+| router violations | none | none | run 42, sign-off routing |
+| static IR drop | at most 1.6% | 0.104% (1.248 mV, VSS) | run 42, sign-off ir |
+| power on the workload, typical corner | none | 4.42 mW, of which the clock network 1.51 mW and the macros 1.02 mW | run 42, sign-off power |
+| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 42, sign-off drc, lvs |
+| die area | at most 4,017,100 um2 | 4,017,074 um2 | run 42, sign-off goals |
+| block utilization | 50 to 60% per region, 53% at freeze | block 52.6%; channel B 63.9% and the bin interface 49.5%, open; the other regions 54.2 to 58.0% | run 42, scripts/check_floorplan.tcl |
+| flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | run 42, scripts/gating |
+| always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 42, scripts/gating |
+| idle standard-cell power / full-seg | at most 15% | 20.1% (estimate, 0.696 of 3.468 mW), open | run 42, scripts/power |
+| one-segment power / full-seg | at most 65% | 62.6% (estimate, 2.172 of 3.468 mW) | run 42, scripts/power |
+| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 42, scripts/macro_enable |
+| control outputs known after reset | no X | none | run 42, scripts/reset |
+| scan chains, shift through every chain | 16, balanced within one flop | 16 chains, imbalance 1, no mismatch, no unknown capture | run 42, scripts/scan |
 
 Power figures from scripts/power are estimates (typical corner, zero-delay
 simulation of the netlist). The routed figures use the extracted parasitics
@@ -53,66 +54,59 @@ of the final database.
 
 ## Status
 
-Not signed off. The RTL is frozen (doc/specification.rst, section RTL
-freeze), and each change since names the report that called for it: the
-pilot extractor's rotation over two cycles, the resampler's own copy of
-`oneseg` (runs/11_oneseg_copy.rst), the three-tap resampler's Horner steps
-over two more cycles (runs/13_horner_split.rst), the pilot extractor's
-registered entry read with the loops' two-sum frequency integral
-(runs/15_pilot_read.rst), and the entry read registered ahead of the entry
-update add (commit 1adf94f) and its one-hot select (commit 64bf4c5). The last complete sign-off is run 34's, which ended SIGNOFF FAIL,
-and every miss stands in signoff/pending with its figure.
+Not signed off. Run 42, on commit d9b887b, is the release 1.0 build below.
+Its sign-off passed 26 checks and failed on:
+
+- setup in func at the slow corner, -0.710 ns on 5 endpoints, all in the
+  TMCC decoder's product (`u_interp.channel_select` and `tm_old` to
+  `u_tmcc.prod_im`), a multiply of the interpolator's selected TMCC values
+  in one cycle, with part of its logic in channel A and its register in the
+  north band across macro row 1;
+- 3 clock pins at 167.9 ps against 150 ps at the typical corner, on one net
+  that a `sg13g2_dlygate4sd2_1` delay cell drives to three registers of
+  u_tuner;
+- 4 slew pins (address pins 2 and 4 of data macros 9 and 1, up to 0.709 ns
+  against 0.595 ns) and 11 capacitance pins, all data outputs of data macros
+  4 and 8 and pilot macro 2 that drive their read gather, up to 80.9 fF
+  against 64 fF;
+- the antenna row of signoff/pending, which no longer has a net under it
+  and has now been removed;
+- and, in the release run, the record, which held run 31's figures until
+  the full run renewed it.
+
+Routing, antennas, DRC, LVS, IR, power, the port skew and hold pass. Of the
+own checks, channel B (63.9%) and the bin interface (49.5%) lie outside the
+50 to 60% band, and the idle power ratio stays above its limit.
+
+The setup miss is new. Run 34 had met setup on the RTL before the pilot
+extractor's registered operand selects (commit eb5868d) and the unit
+spreading of commit 023855a; run 42 placed part of u_tmcc's product across
+row 1 and the product's single-size xors drove the wire across it. The
+route repair now buffers such drivers (commit 9c16b23), which took the
+routed miss from -2.389 to -0.710 ns, and the TMCC decoder now registers
+its operands ahead of the multiply (commit 90c1a5b), which is newer than
+release 1.0 and has no sign-off yet.
 
 Runs 15 to 28 showed that routing was decided by the traffic across the
 macro rows, which block Metal1 to Metal4, so that nets between bands cross a
 row only in the two 80 um column gaps or at the edges
-(runs/18_closure_run_20.rst). Two causes were traced and removed
-(runs/19_regions_run_30.rst). The placer had spilled u_pilot over the
-correlator memory into the empty slot W2, which put about 280 nets across
-rows 2 and 3, and the unit regions of runs/10_regions.rst now fence a first
-global placement. The tree builder spanned each gate's sinks with straight
-wires over the rows, which the router took around them, and each gate whose
-loads lie in several bands now drives one buffer a band, in the column gap
-nearest its loads. Together they took the first global route from 896
-overflow to none.
+(runs/18_closure_run_20.rst). Runs 30 to 34 removed the two causes found
+(runs/19_regions_run_30.rst, runs/20_band_trees_run_34.rst): unit regions
+fence a first global placement, and each clock gate whose loads lie in
+several bands drives one buffer a band in the column gap nearest its loads.
 
-Run 31 took the flow and RTL of commit 26c3757 from an empty build folder
-through `make signoff`, which ended SIGNOFF FAIL on one setup endpoint
-(-0.213 ns), two hold endpoints (-0.006 ns), 24 late port registers, and the
-clock slew and fanout of the band buffers, whose nets the tree builder had
-skipped (CTS-0105). Run 34 (runs/20_band_trees_run_34.rst) took run 31's
-placement through the current flow: band buffers of a size outside the
-builder's list, so that each gets a tree, a tuner_clk balance at global
-routing that no longer stops on EST-0104, and a second route repair round
-on the extraction of the first. Its sign-off cleared setup, hold, port skew
-and fanout, and ended SIGNOFF FAIL on what signoff/pending now lists: 4
-clock pins over the slew limit at the typical corner (258 ps), 8 slew and 7
-capacitance pins at macro inputs and long nets, one antenna net, and the
-record of runs/signoff.csv, which was not renewed. Routing, DRC and LVS are
-clean. Of the own checks, channel B stays above its ceiling at 63.3% and
-the idle power ratio at 22.4%, and the one-segment ratio now passes at
-63.3%.
+## Release 1.0
 
-In run 34 the tree, global route and their checks ran under make at 6
-threads, detailed routing and both route repair rounds ran alone at 10
-threads from the same scripts with the stamps that make writes for them, and
-make then ran the final stage, the views, the sign-off and the own checks.
-A release run from an empty build folder on one commit has not been made.
-
-The pilot extractor's 13:1 entry read now selects with a one-hot copy of
-`sel` (commit 64bf4c5, for run 31's setup miss), and the testbench compares
-the status word's angles exactly (commit 521848b), which the function checks
-pass (bench, coverage 98.0% and 97.0%, mutants 26 of 30 and 14 of 20). No
-layout has been built from this RTL yet: run 34 is on commit fe1ef1f, which
-has neither.
-
-The floorplan check (`scripts/check_floorplan.tcl`) had stopped at its count
-of wires above Metal5 on every routed database since run 12, so its scan
-chain and placement items never ran at the final stage. It now runs to the
-end, and on run 34's final database only channel B fails.
-
-The committed LEF abstract and Liberty models in `views/` come from run 34's
-final database, which is not signed off.
+Release 1.0 is commit d9b887b, built as run 42 from an empty build folder
+(`make views` and `make signoff`, 10 threads, 6 sign-off jobs), with
+`signoff run signoff/isdbt_sync.toml --release` run on the same build. The
+block is not signed off: the release run ended SIGNOFF FAIL with 26 checks
+passed and antenna (the stale pending row), slack, clocks, electrical and
+record failed, as listed above and in signoff/pending. In run 42 the first
+route repair round was not rebuilt by make for commit 68597d7, which changed
+only what the second round does (runs/21_long_drives_run_42.rst). The hand-off
+views in `views/` (LEF abstract and Liberty models) and those that
+`make views` writes (GDS, netlists, SPEF, SDC) are run 42's.
 
 ## Using the repository
 
@@ -127,12 +121,14 @@ The test command, which CI runs through `.ci/run`:
 `make signoff` builds the synthesized netlist, the routed database and its
 GDS, runs `signoff run signoff/isdbt_sync.toml` and then the own checks
 (`make own_checks`: utilization, scan shift and capture, clock gating, reset,
-macro enables and routed power). In run 31 the stages to placement took
-about 15 minutes at 6 threads (`THREADS`). In run 34 the tree took 21
-minutes and global routing 19 at 6 threads, detailed routing 36 minutes and
-each route repair round 36 minutes at 10 threads, and the command about 85
-minutes at 12 jobs (`SIGNOFF_JOBS`, 4 by default), nearly all of it in its
-DRC deck.
+macro enables and routed power). In run 42, at 10 threads (`THREADS`),
+global placement took 10 minutes, placement 4, the tree 11, global routing
+13, detailed routing 21, the first route repair round 21 and the second 12;
+the sign-off took about 65 minutes at 6 jobs (`SIGNOFF_JOBS`, 4 by
+default), 57 of them in its DRC deck with the kit's extra rules, and the
+release run (`--release`, which leaves those rules out) 41 minutes at 5
+jobs. `make test` took 33 minutes from a clean clone at 4 threads and 4
+jobs beside a flow run.
 It also builds the hand-off views (`make views`: GDS, LEF abstract, Liberty
 models per corner, netlists with and without supplies, SPEF per corner and
 the SDC of each mode in `build/views`), and `make views_check`, part of the
