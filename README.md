@@ -102,7 +102,14 @@ Release 1.0 is commit d9b887b, built as run 42 from an empty build folder
 `signoff run signoff/isdbt_sync.toml --release` run on the same build. The
 block is not signed off: the release run ended SIGNOFF FAIL with 26 checks
 passed and antenna (the stale pending row), slack, clocks, electrical and
-record failed, as listed above and in signoff/pending. In run 42 the first
+record failed, as listed above and in signoff/pending. The misses that
+remain listed are setup in func (-0.710 ns), clock pin slew at typical
+(167.9 ps on 3 pins), macro pin slew (4 pins) and capacitance (11 pins at
+the slow corner), and of the own checks channel B (63.9%), the bin
+interface (49.5%) and the idle power ratio (20.1%, estimate). `make
+own_checks` on run 42 passed scan shift and capture, gating, reset, macro
+enables and the view read-back (`make views_check`), which also failed on
+damaged copies of every damaged view (`make views_check_damaged`). In run 42 the first
 route repair round was not rebuilt by make for commit 68597d7, which changed
 only what the second round does (runs/21_long_drives_run_42.rst). The hand-off
 views in `views/` (LEF abstract and Liberty models) and those that
