@@ -2,8 +2,10 @@ Function checks and CI
 ======================
 
 ``make test`` was run from a clean clone with an empty HOME through
-``.ci/run``, as CI runs it. It took 18 minutes on the 15-core machine with
-other work running, and passed.
+``.ci/run``, as CI runs it. On commit ca45293 (with the TMCC operand
+register) it took 43 minutes at ``THREADS=2`` and ``FUNCTION_JOBS=3`` beside
+a flow run, and passed; on commit 9c16b23 it took 33 minutes at 4 threads
+and 4 jobs, and passed. The table below is from an earlier pass.
 
 ========================  ======================================  ================
 check                     result                                  bar
