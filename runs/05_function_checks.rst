@@ -5,7 +5,8 @@ Function checks and CI
 ``.ci/run``, as CI runs it. On commit ca45293 (with the TMCC operand
 register) it took 43 minutes at ``THREADS=2`` and ``FUNCTION_JOBS=3`` beside
 a flow run, and passed; on commit 9c16b23 it took 33 minutes at 4 threads
-and 4 jobs, and passed. The table below is from an earlier pass.
+and 4 jobs, and passed. In the table below, the rows from the early
+sign-off on are from an earlier pass.
 
 ========================  ======================================  ================
 check                     result                                  bar

@@ -113,9 +113,13 @@ What is left is the u_tmcc product, a multiply of the interpolator's
 selected TMCC values, in one cycle, with its register in the north band and
 part of its logic in channel A: ``u_interp.channel_select[2]`` to
 ``u_tmcc.prod_im[17]`` takes 8.76 ns of data path against 8.695 ns, through
-about 30 gates. A register stage for the selected operands ahead of the
-multiply, or the product registers kept in channel A, would take it out;
-neither is in this run.
+about 30 gates. The product registers themselves are split across row 1:
+on run 42's final database the lower ten bits of ``prod_re`` and
+``prod_im`` lie in channel A (y 1224 to 1263 um) and the upper ten in the
+north band (y 1466 to 1486 um), 230 um above, while the vote that reads
+them (``tally``, ``decide``) lies in channel A. The region of u_tmcc fences
+only the first global placement, and the timing-driven one after it moved
+the upper bits north; why it did has not been traced.
 
 How the run was made
 --------------------
@@ -195,11 +199,44 @@ the tree drives to three u_tuner registers up to 142 um away; the route
 repair's clock step resizes buffers and buffers gates, and leaves delay
 cells alone.
 
+Run 43: the TMCC operand register
+---------------------------------
+
+Run 43 took commit 90c1a5b (run 42's flow, and the TMCC decoder's operands
+registered ahead of its multiply) from an empty build folder under make at
+10 threads, beside the end of run 42's sign-off.
+
+==================================  ==================  ================  ==========
+stage                               setup WNS / TNS     hold WNS (ns)     time (s)
+==================================  ==================  ================  ==========
+global placement                                                          489
+placement                           +0.122 / 0.000      -0.698            241
+clock tree                          +0.179 / 0.000      -0.078            800
+global route, raw                   -3.560 / -82.47     -0.701
+global route stage                  -0.504 / -2.871     -0.032            2,928
+==================================  ==================  ================  ==========
+
+The register took the product paths out of placement and the tree, but
+not out of global routing. The raw global route's worst path is now
+u_pilot's one-hot entry select (``u_pilot.sel_one_hot[7]`` to
+``u_pilot.entry_re[22]``, an ``sg13g2_nand4_1`` driving 327 fF with a
+5.8 ns edge), the global route used 34.5% of the routing resources against
+run 42's 27.5% and ended with an overflow of 1, and the stage's repair
+stopped at -0.241 ns on ``u_tmcc.prod_im[18]`` before hold repair and the
+tuner_clk balance. The product registers are again split across row 1
+(lower bits in channel A, upper bits in the north band), so the multiply
+from the new operand registers in channel A still crosses the row. The
+stage took 49 minutes against run 42's 13, and ended with hold at
+-0.032 ns and port registers up to +0.541 ns from the clk mean, over the
+0.5 ns limit. RUN43_MORE
+
 What was not run or is left
 ---------------------------
 
 - Setup is open at -0.710 ns. The TMCC decoder's operand register
-  (commit 90c1a5b) is the next attempt and is not in run 42.
+  (commit 90c1a5b) is not in run 42, and run 43 shows that it does not
+  remove the row crossing by itself; the product registers' placement is
+  the next thing to fix.
 - The stale stored routes are counted and not routed again; the second
   round leaves design rules to the first, and its setup repair runs without
   buffer removal.
