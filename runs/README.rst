@@ -86,6 +86,10 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 42   same                         extracted 2   -0.729    -1.961    +0.011     0         0        0.834
 42   same                         final         -0.710    -1.984    +0.011     0         0        0.835
 42   same                         sign-off      -0.710    -1.984    +0.011     0         0        0.835       50,533
+43   TMCC operand register        placement     +0.122    0.000     -0.698                        0.741       37,386
+43   same                         clock tree    +0.179    0.000     -0.078                        0.825
+43   same                         GR, raw       -3.560    -82.47    -0.701
+43   same                         global route  -0.504    -2.871    -0.032     1                   0.848
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -112,10 +116,11 @@ routing, and run 28, the tree stage of the merged flow on run 25's
 placement. Run 24
 took the registered entry read through placement and was stopped at the
 tree for run 25, which adds the row refinement.
-``21_long_drives_run_42.rst`` records runs 40 and 41 (stopped) and run 42,
+``21_long_drives_run_42.rst`` records runs 40 and 41 (stopped), run 42,
 the registered pilot operand selects, the unit spreading and the route
 repair's buffers for slow drivers, from an empty build folder through
-sign-off and the release run. ``20_band_trees_run_34.rst`` records run 34, the band trees, the
+sign-off and the release run, and run 43 (the TMCC operand register)
+through global routing. ``20_band_trees_run_34.rst`` records run 34, the band trees, the
 tuner_clk balance without EST-0104 and the second route repair round on run
 31's placement, through sign-off. ``19_regions_run_30.rst`` records run 29 (the global route of run 28's
 tree), run 30 (the unit regions and the macro clock lead) and run 32 (the

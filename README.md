@@ -85,7 +85,11 @@ row 1 and the product's single-size xors drove the wire across it. The
 route repair now buffers such drivers (commit 9c16b23), which took the
 routed miss from -2.389 to -0.710 ns, and the TMCC decoder now registers
 its operands ahead of the multiply (commit 90c1a5b), which is newer than
-release 1.0 and has no sign-off yet.
+release 1.0 and has no sign-off. Run 43 on that commit met setup at
+placement and the tree (+0.122 and +0.179 ns), but its global route stage
+ended at -0.504 ns, hold -0.032 ns and one overflow: the product registers
+are still split across row 1, with their upper bits in the north band, and
+that placement is what has to be fixed next (runs/21_long_drives_run_42.rst).
 
 Runs 15 to 28 showed that routing was decided by the traffic across the
 macro rows, which block Metal1 to Metal4, so that nets between bands cross a
