@@ -1,8 +1,10 @@
 Pilot operand selects and slow single-size drivers (runs 40 to 42)
 ==================================================================
 
-Run 42 took commit 69fffa7 from an empty build folder through every stage
-under make at 10 threads (``make views THREADS=10``), then ``make signoff``.
+Run 42 went from an empty build folder through every stage under make at
+10 threads (``make views THREADS=10``), then ``make signoff``, on the
+commits named under How the run was made; its release build is commit
+d9b887b.
 It is the first run of the registered pilot operand selects, the unit
 spreading of commit 023855a and the route repair's buffers for slow
 drivers. Runs 40 and 41 decided the first two and did not finish.
@@ -124,8 +126,11 @@ the upper bits north; why it did has not been traced.
 How the run was made
 --------------------
 
-``make views THREADS=10`` ran from an empty build folder on commit 9c16b23,
-whose first route repair round stopped on EST-0104 (above). Commit 69fffa7
+``make views THREADS=10`` started from an empty build folder on commit
+34fd917. The inputs of every stage through detailed routing are the same on
+each later commit of the run (they differ in the route repair script, the
+bench, the model and documents), and the route repair started on commit
+9c16b23, whose first round stopped on EST-0104 (above). Commit 69fffa7
 fixed it, and make went on from that round. The second round then stopped on
 signal 11 inside the setup repair:
 
@@ -189,8 +194,10 @@ of over 10,000 cells (20 minutes).
 The eleven capacitance pins are all data outputs (``A_DOUT``) of data
 macros 8 and 4 and pilot macro 2. The worst, ``A_DOUT[26]`` of data macro 8
 (slot C6), drives a read gather ``sg13g2_mux2_1`` 230 um along channel C
-with 80.9 fF. The macros' Liberty gives these pins no capacitance limit; the
-sign-off holds them to the SDC's 64 fF, and the flow's repair does not. The
+with 80.9 fF. The SDC holds these pins to 64 fF (the macros' Liberty gives
+the limit in farads). The first route repair round's design rule repair,
+with its 20% margin on global-route estimates, left them, and the second
+round does not repair design rules. The
 slew pins are address pins 2 and 4 of data macros 9 and 1, on one
 ``sg13g2_buf_4`` in channel A that drives both macros and a buffer across
 rows 2 and 3, as in run 34. The three slow clock pins are on
