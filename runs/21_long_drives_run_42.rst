@@ -235,9 +235,9 @@ tuner_clk balance. The product registers are again split across row 1
 from the new operand registers in channel A still crosses the row. The
 stage took 49 minutes against run 42's 13, and ended with hold at
 -0.032 ns and port registers up to +0.541 ns from the clk mean, over the
-0.5 ns limit. The run went on into detailed routing; its later stages
-were not finished when this record was written, and run 43 has no
-sign-off.
+0.5 ns limit. Detailed routing was stopped in its first iteration
+(20,028 violations at 90% after 16 minutes) to end the session, so run 43
+has no routed database and no sign-off.
 
 What was not run or is left
 ---------------------------
