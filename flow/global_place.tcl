@@ -22,12 +22,15 @@ set region_shifts {
     channel_b channel_c 0.51
     channel_b channel_a 0.47
     north_band_west column_west 0.52
+    north_band_west bin_interface 0.51
     column_west channel_a 0.44
 }
 # u_pilot's operand selects and multiplier fill the period. Handed out at
 # its border, they were placed in channel A and their paths crossed rows 2
 # and 3 twice (-1.463 ns at placement in run 40), so its cells stay.
 set shift_kept_units {channel_b u_pilot}
+# units held in channel A during the timing-driven pass (see there)
+set held_units {u_tmcc}
 # First match wins, and an empty region leaves the cell to its macro or its
 # neighbours. u_loops does not fit beside u_seq and u_cfg in the bin
 # interface, so it joins the time-domain units whose NCOs it drives.
@@ -325,7 +328,28 @@ foreach region [$block getRegions] {
 # (-12.7 ns after repair_design, u_seq.car_k to the pilot macro reads). A
 # timing-driven pass from the fenced placement pulls them back. The placer
 # skips -incremental when every cell is placed (GPL-0156).
+#
+# That pass spreads at the uniform target density, and channel A is filled
+# above it: GPL-0302 raised its region's target to 0.7, and the second pass
+# then pushed 920 of the 1,444 cells of the TMCC multiply across macro row 1
+# into the north band (run 43), so that the multiply crossed the row and
+# setup failed after routing. The cells of the units in held_units stay
+# where the fenced placement put them during that pass.
+set held 0
+foreach inst $movable {
+    if {[dict exists $unit_of $inst] && [dict get $unit_of $inst] in $held_units
+        && [dict exists $region_of $inst] && [dict get $region_of $inst] eq "channel_a"} {
+        $inst setPlacementStatus FIRM
+        incr held
+    }
+}
+puts "held in channel A for the timing-driven pass: $held cells"
 global_placement -density $place_density -timing_driven -skip_initial_place
+foreach inst $movable {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # scan chains
 # Flops are ordered along a Hilbert curve over the die and cut into chains
