@@ -1248,12 +1248,17 @@ placement every cell is given a region. Named cells follow their unit or
 their macro, and an unnamed cell takes the region of most of its neighbours,
 spreading out from the named cells. Where a region would be filled beyond its
 share, cells are handed from its border to the region beside it: channel B to
-channels C and A, the north band to column W, and column W to channel A. The
-regions fence a first global placement, and a timing-driven global placement
-follows from it without regions, which rejoins the chains of unnamed cells
-that the fences cut. Legalization, repair and the clock tree place cells
-freely, and the row refinement then moves single cells to the side of a row
-where their nets are.
+channels C and A, the north band to column W and to the bin interface, and
+column W to channel A. The regions fence a first global placement, and a
+timing-driven global placement follows from it without regions, which rejoins
+the chains of unnamed cells that the fences cut. That pass spreads every
+region to one uniform target density, and channel A is filled above it, so
+the pass pushes channel A's cells across the macro rows beside it; the
+TMCC decoder's cells (its operand and product registers, multiply and vote)
+are therefore held where the fenced placement put them during that pass, so
+that its multiply does not cross macro row 1. Legalization, repair and the
+clock tree place cells freely, and the row refinement then moves single cells
+to the side of a row where their nets are.
 
 Back-to-back rows keep the kit's minimum PWell width between NWell regions
 of different nets (NW.b1, 1.8 um), rounded up to the track grid, because the

@@ -153,6 +153,21 @@ proc buffer_gate {inst} {
     incr gate_buffers
 }
 
+# A tree delay cell comes in one drive strength. One that drives a slow
+# clock net gets a buffer beside it, which takes its whole net (in run 42 a
+# sg13g2_dlygate4sd2_1 drove three u_tuner registers up to 142 um away with
+# a 168 ps edge at the typical corner).
+set output_buffers 0
+proc buffer_output {inst pin prefix} {
+    global dbu gate_buffer output_buffers
+    lassign [$inst getLocation] x y
+    set name ${prefix}_$output_buffers
+    insert_buffer -buffer_cell $gate_buffer -net [get_nets -of_objects [sta::find_pin [$inst getName]/$pin]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    incr output_buffers
+}
+
 # clock gates far from their branch
 foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
@@ -225,6 +240,7 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
     set resized 0
     set buffered 0
     set split 0
+    set delay_buffered 0
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
         set size [lsearch $clock_buffer_sizes $master]
@@ -237,9 +253,12 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
         } elseif {[string match sg13g2_slgcp_* $master]} {
             buffer_gate $inst
             incr buffered
+        } elseif {[string match sg13g2_dlygate* $master]} {
+            buffer_output $inst X ${tag}_delay_drive
+            incr delay_buffered
         }
     }
-    puts "clock slew round $round: $slow_pins pins over $clock_slew_target ns, $resized drivers resized, $buffered gates buffered, $split nets split"
+    puts "clock slew round $round: $slow_pins pins over $clock_slew_target ns, $resized drivers resized, $buffered gates buffered, $delay_buffered delay cells buffered, $split nets split"
 }
 
 # port registers to the mean arrival
@@ -267,6 +286,87 @@ report_clock_arrivals ${to}_balanced
 
 # The edits above were made outside an incremental global route.
 report_stale_routes ${to}_clock_edits
+
+# macro pins
+# The resizer's design rule repair left two kinds of macro pins over their
+# limits in run 42: address inputs of two macros, one above the other across
+# channel A, on one net from a sg13g2_buf_4 380 um away (0.709 ns against
+# the 0.595 ns of the macro's slow Liberty), and data outputs that drive a
+# read gather mux up to 230 um away (80.9 fF against the 64 fF that the SDC
+# holds them to). An input pin over the share of its limit that drv_margin
+# leaves gets a buffer at the centre of the slow macro pins of its net, which
+# then drives them alone. A data output whose net is over that share gets a
+# buffer beside the macro pin, which takes the whole net. Both are timed on
+# the extracted slow corner.
+set macro_input_slew_limit 0.5952
+set macro_output_cap_limit 0.064
+set macro_buffer sg13g2_buf_4
+
+proc net_cap_slow {net_name} {
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 $net_name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.e+-]+)-([0-9.e+-]+)} $text -> low high]} {
+        fail "no total capacitance in report_net of $net_name"
+    }
+    return $high
+}
+
+set macro_buffers 0
+proc buffer_macro_pins {name} {
+    global block dbu drv_margin macro_input_slew_limit macro_output_cap_limit macro_buffer macro_buffers tag
+    set slew_limit [expr {$macro_input_slew_limit * (1.0 - $drv_margin / 100.0)}]
+    set cap_limit [expr {$macro_output_cap_limit * (1.0 - $drv_margin / 100.0)}]
+    set slow_inputs [dict create]
+    set loaded_outputs {}
+    foreach macro [find_macros .] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin_name [$macro getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                set slew [get_property [get_pins $pin_name] slew_max]
+                if {$slew > $slew_limit} {
+                    dict lappend slow_inputs [$net getName] $iterm
+                    puts "$name: $pin_name input edge $slew ns"
+                }
+            } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+                set cap [net_cap_slow [$net getName]]
+                if {$cap > $cap_limit} {
+                    lappend loaded_outputs $iterm
+                    puts "$name: $pin_name output load $cap pF"
+                }
+            }
+        }
+    }
+    dict for {net_name iterms} $slow_inputs {
+        set sx 0.0
+        set sy 0.0
+        set pins {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] - x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set n [llength $iterms]
+        set buffer ${tag}_macro_in_$macro_buffers
+        insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $pins] \
+            -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        incr macro_buffers
+    }
+    foreach iterm $loaded_outputs {
+        lassign [$iterm getAvgXY] - x y
+        set buffer ${tag}_macro_out_$macro_buffers
+        insert_buffer -buffer_cell $macro_buffer -net [get_nets [[$iterm getNet] getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        incr macro_buffers
+    }
+    puts "$name: [dict size $slow_inputs] macro input nets and [llength $loaded_outputs] macro output nets given a buffer"
+}
+buffer_macro_pins ${to}_macro_pins
 
 # slow drivers on failing paths
 # Some of the kit's cells come in one size only (sg13g2_xor2_1 and
@@ -377,6 +477,10 @@ set_propagated_clock [all_clocks]
 # The shift pass can take hold margin from functional paths that share its
 # endpoints, so functional hold is repaired once more.
 repair_timing -hold -hold_margin $hold_margin
+# The repairs above change drivers and nets at macro pins too: in a third
+# round on run 42's routes, two address pins went from under the margin to
+# 0.598 ns. The macro pins are checked again on the repaired nets' estimates.
+buffer_macro_pins ${to}_macro_pins_repaired
 report_stage ${to}_repaired
 
 # nets to route again
