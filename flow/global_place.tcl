@@ -17,15 +17,12 @@ set vote_fanout 24
 set isolated_region north_band_west
 # Majority alone fills channel B to 53% and the north band to 58%, and leaves
 # channel A at 38%. Each line hands cells from a region to the one beside it
-# until the first holds the given share of its free area. The bin interface
-# loses about a tenth of its cells to the unfenced pass below and ended its
-# run 42 at 49.5%, under its 50% floor; it takes four points of the north
-# band's west part.
+# until the first holds the given share of its free area.
 set region_shifts {
     channel_b channel_c 0.51
     channel_b channel_a 0.47
     north_band_west column_west 0.52
-    north_band_west bin_interface 0.48
+    north_band_west bin_interface 0.51
     column_west channel_a 0.44
 }
 # u_pilot's operand selects and multiplier fill the period. Handed out at
