@@ -223,6 +223,7 @@ proc split_clock_net {inst slow_pins} {
 # Each driver of a slow clock pin takes the next buffer size, or a buffer
 # when it is a clock gate. A buffer already at the largest size gets a
 # second one beside its slow pins, which then drives them.
+set resized_total 0
 for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
     set drivers [dict create]
     set slow_loads [dict create]
@@ -259,6 +260,17 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
         }
     }
     puts "clock slew round $round: $slow_pins pins over $clock_slew_target ns, $resized drivers resized, $buffered gates buffered, $delay_buffered delay cells buffered, $split nets split"
+    incr resized_total $resized
+}
+
+# A resized driver leaves its nets' parasitics marked for estimation, and
+# the next insert_buffer stops on them (EST-0104, run 48's second round,
+# after one clock driver was resized and before the first port register's
+# delay cell). A new estimate, with the extracted corners read over it,
+# clears that state.
+if {$resized_total} {
+    estimate_and_read_corners
+    puts "parasitics estimated again after $resized_total clock drivers resized"
 }
 
 # port registers to the mean arrival
