@@ -118,6 +118,22 @@ estimate_and_read_corners
 report_stale_routes ${to}_loaded
 report_stage ${to}_unrepaired
 
+# Parasitics and edits
+# estimate_parasitics puts the estimator's database callbacks on, and only
+# the end of a resizer command (insert_buffer, repair_*) takes them off.
+# While they are on, a replace_cell marks its nets for estimation, and the
+# next resizer command stops at its start (EST-0104 "inconsistent parasitics
+# state"): run 48's second round resized one clock driver before any buffer
+# and stopped at the first port register's delay cell, while its first round
+# had buffered a clock gate first. A resizer command that changes nothing, a
+# clock net repair for wires over 100 mm, takes them off before any edit.
+# A resize changes no wire, so its nets keep their extracted parasitics.
+set insts_before [llength [$block getInsts]]
+repair_clock_nets -max_wire_length 100000
+if {[llength [$block getInsts]] != $insts_before} {
+    fail "the clock net repair that takes the estimator's callbacks off changed the design"
+}
+
 # nets that the router left in violation
 set failing {}
 set report [open $report_dir/${from}_drc.rpt]
@@ -223,7 +239,6 @@ proc split_clock_net {inst slow_pins} {
 # Each driver of a slow clock pin takes the next buffer size, or a buffer
 # when it is a clock gate. A buffer already at the largest size gets a
 # second one beside its slow pins, which then drives them.
-set resized_total 0
 for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
     set drivers [dict create]
     set slow_loads [dict create]
@@ -260,17 +275,6 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
         }
     }
     puts "clock slew round $round: $slow_pins pins over $clock_slew_target ns, $resized drivers resized, $buffered gates buffered, $delay_buffered delay cells buffered, $split nets split"
-    incr resized_total $resized
-}
-
-# A resized driver leaves its nets' parasitics marked for estimation, and
-# the next insert_buffer stops on them (EST-0104, run 48's second round,
-# after one clock driver was resized and before the first port register's
-# delay cell). A new estimate, with the extracted corners read over it,
-# clears that state.
-if {$resized_total} {
-    estimate_and_read_corners
-    puts "parasitics estimated again after $resized_total clock drivers resized"
 }
 
 # port registers to the mean arrival
