@@ -167,3 +167,193 @@ hold repairs, on the repaired nets' estimates. A session on run 47's
 database found four input nets and five output nets over the margin on the
 first check and none on the second. The round took three antenna rounds (2,
 3 and 0 nets), whose detailed routes took most of its time.
+
+Run 48: the second repair round stopped on EST-0104
+---------------------------------------------------
+
+Run 48's first pass through the route repair (commit ce957eb) ended its
+first round with setup at +0.063 ns and hold at -0.024 ns on the round's
+extraction, and stopped early in the second round:
+
+::
+
+    clock slew round 1: 5 pins over 0.22 ns, 1 drivers resized, 0 gates buffered, 0 delay cells buffered, 0 nets split
+    clock slew round 2: 0 pins over 0.22 ns, 0 drivers resized, 0 gates buffered, 0 delay cells buffered, 0 nets split
+    7_route_fix_routed: port registers -0.153 to +0.474 ns from the mean, macros within 0.476 ns of their capture registers
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: route_eco.tcl, 283 EST-0104
+
+One port register arrived 0.153 ns early against the 0.150 ns target, and
+the insert_buffer of its delay cell stopped. ``estimate_parasitics`` puts
+the estimator's database callbacks on, and only the end of a resizer
+command (insert_buffer, repair_timing and the like) takes them off. While
+they are on, ``replace_cell`` marks the cell's nets for estimation, and the
+next resizer command refuses to start while any net is marked. The first
+round had buffered a clock gate, a resizer command, before its resizes; the
+second round's first edit was the resize of a clock driver.
+
+The smallest case, on the first round's database (7_route_eco.odb) with the
+stage's own loading and estimate: ``replace_cell`` of one clock buffer
+(clkbuf_4_3__f_u_interp.u_data_mem_6.capture_clk, sg13g2_buf_16), then
+``insert_buffer`` of a delay cell on one register's clock pin, stopped with
+EST-0104. With ``repair_clock_nets -max_wire_length 100000`` between the
+estimate and the resize, a resizer command that changed nothing (49,750
+instances before and after, setup +0.0634 ns before and after), the same
+``insert_buffer`` passed.
+
+A first fix, a new estimate after the clock slew rounds (commit 940844c),
+stopped at the same point: a new estimate puts the callbacks on again and
+leaves marked nets marked. A probe buffer put in and taken out again was
+tried in a test script and crashed (signal 11 in ``remove_buffers``: the
+buffer took a name other than the one given, and the removal matched no
+instance). Commit 25b47da runs the clock net repair that changes nothing
+right after the stage's estimate, and fails the stage if it changes the
+design. A resize changes no wire, so the resized cell's nets keep their
+extracted parasitics. The route repair stage was run again from the
+detailed route for run 48.
+
+Run 48 by stage
+---------------
+
+Slack in ns, from each stage's own report: setup at the slow corner and
+hold at the fast corner in func; estimates up to global routing, the flow's
+extraction at sign-off's corners after each detailed route. Time is the
+stage's wall time at 10 threads.
+
+==========================  ================  =========  ========  ==========  ========
+stage                       setup WNS / TNS   hold WNS   overflow  cell area   time (s)
+                                                                   (mm2)
+==========================  ================  =========  ========  ==========  ========
+global placement                                                               437
+placement                   +0.231 / 0.000    -0.712               0.735       174
+clock tree                  +0.194 / 0.000    -0.056               0.809       648
+global route, raw           -0.854 / -17.76   -0.420     5
+global route stage          -0.038 / -0.094   -0.055     5         0.821       1,174
+detailed route, extracted   +0.095 / 0.000    -0.238               0.821       1,384
+first repair, estimate      -0.005 / -0.005   +0.030               0.826       2,054
+first repair, extracted     +0.065 / 0.000    -0.015               0.827
+second repair, estimate     -0.016 / -0.016   +0.031               0.827       1,145
+final, extracted            +0.065 / 0.000    +0.015               0.827       16
+==========================  ================  =========  ========  ==========  ========
+
+The detailed route ended with no violation (20 minutes), and so did the
+route of each repair round. The first repair round buffered 109 port
+registers' clock pins toward the mean arrival, resized 5 clock drivers and
+split 3 clock nets, and changed 1,059 cells; its three antenna rounds found
+40, 4 and 1 nets. The second round changed 241 cells, gave 4 macro input
+nets and 7 macro output nets a buffer, and its antenna rounds found 2 and
+then no nets. A repair round's time includes its detailed routes and
+antenna rounds.
+
+The floorplan and grid stages were run once more, by a ``make`` call with
+another thread count, while the run stood at its views; their databases
+came out byte-identical (md5) to the run's, and the stamps were put back, so
+that nothing after them was rebuilt.
+
+Run 48: sign-off
+----------------
+
+``make signoff THREADS=10 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on commit
+2c0799e (the views of run 48 committed), about 60 minutes, 59 of them in
+the DRC deck:
+
+::
+
+    FAIL  electrical   19 of 21 items passed, 323 s
+    FAIL  clocks       15 of 17 items passed, 600 s
+    PASS  drc          3 of 3 items passed, 3520 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL isdbt_sync (not signed off): 27 passed; failed: clocks, electrical; open: slack; not applicable: frozen, levels, faults, record
+
+The items behind them:
+
+::
+
+    setup/func/slow_1p08V_125C: -0.013466 ns (at least 0), fft_bin_valid to u_fft.u_capture_gate.u_cell/GATE; 1 of 13086 endpoints miss, by 0.01347 ns in all
+    port_skew/func/slow_1p08V_125C/clk: 0.54604 ns (at most 0.5), u_interp.pilot_rdata[28]$_DFFE_PN0N_/CLK at 3.798, mean 4.344; 1 of 163 port registers over
+    pending/slew/*: nothing fails under the pending row isdbt_sync:clocks:slew/*: remove the row
+    pending/slew/*: nothing fails under the pending row isdbt_sync:electrical:slew/*: remove the row
+    pending/capacitance/*: nothing fails under the pending row isdbt_sync:electrical:capacitance/*: remove the row
+
+Every slew, capacitance and fanout item passed at every corner (worst
+macro input A_DIN[18] of data macro 10 at 0.510 ns against 0.595 ns; worst
+net u_seq.car_class[0] at 296.7 fF against 300 fF), and so did the clock pin
+slew at typical (146.2 ps against 150 ps, u_interp.data_rdata[683]). Run
+42's three rows for these were removed from signoff/pending (commit
+908050e). Hold: +0.015 ns (func, fast corner); shift +0.017 ns.
+
+The worst setup path, an input port's budget into a clock gate's enable:
+
+::
+
+    u_pilot.g_entry[4].sum_im[15]$_DFF_PN0_/CLK (reference pin)   4.5610
+    input external delay                              5.6500   10.2110
+    fft_bin_valid (in)                                         10.2233
+    hold26763/X (sg13g2_dlygate4sd3_1)                0.6879   10.9112
+    _45719_/Y (sg13g2_nand2_2)                        0.1431   11.0544
+    place18923/X (sg13g2_buf_8)                       0.1860   11.2404
+    _45720_/Y (sg13g2_nor2_2)                         0.1338   11.3742
+    u_fft.u_capture_gate.u_cell/GATE (sg13g2_slgcp_1)          11.3748   data arrival
+    u_fft.u_capture_gate.u_cell/CLK, after six clock_enable_delay cells   11.7647
+    clock uncertainty -0.2600, library setup time -0.1433      11.3613   data required
+    slack (VIOLATED)                                           -0.0135
+
+The hold repair put a delay cell of 0.69 ns on the port, whose hold
+counts from a budget of 0 ns at the same reference. The flow's own final
+extraction timed this path at +0.065 ns, 78 ps better than sign-off; the
+correlation goal of 50 ps is missed on it. ``u_interp.pilot_rdata[28]`` is
+the head of scan chain 7: scan_in[7] reaches its scan data pin with a func
+input budget, so sign-off counts it among the port registers, while the
+route repair balances only the 154 registers on the functional ports
+(-0.148 to +0.474 ns from the mean in the flow's last balance).
+
+Other figures of the run: 49,765 placed cells, 0.827 mm2 of standard-cell
+area, 3.27 m of wire, no router violation, antenna or DRC marker; LVS
+compared 114,960 instances and 50,672 nets with no fault; static IR drop
+0.103% (1.23 mV) on VDD and 0.100% on VSS; power on the workload 4.40 mW,
+of which the clock network 1.51 mW and the macros 1.02 mW (typical corner).
+
+Global routing's five overflows, from its congestion report, all lie in
+one column of tiles at x = 1735 to 1742 um, between y = 1217 and 1274 um,
+each one track over its capacity.
+
+The release run, ``signoff run signoff/isdbt_sync.toml --release -j 6``,
+ran first beside the full sign-off on the same build, before the pending
+rows and runs/signoff.csv were renewed:
+
+::
+
+    SIGNOFF FAIL isdbt_sync (not signed off): 27 passed; failed: slack, clocks, electrical, record; not applicable: frozen, levels, faults
+
+Its record check held the setup slack against run 42's figure (-0.710 ns)
+and passed the other 15 figures. It was run again at commit 908050e, with
+the renewed csv and pending rows:
+
+::
+
+    FAIL  slack        41 of 42 items passed, 277 s
+    FAIL  clocks       15 of 16 items passed, 553 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL isdbt_sync (not signed off): 29 passed; failed: slack, clocks; not applicable: frozen, levels, faults
+
+The release bars leave nothing open, so the two listed misses fail it.
+
+Own checks (``make own_checks``, inside ``make signoff``): scan shift
+through 16 chains of 368 to 369 flops with 3 lockup latches, no mismatch
+and no unknown, and scan capture passed; gating (99.5% of flops behind a
+gate, 29 always clocked), reset (no unknown control output) and macro
+enables (one data and one pilot macro in the one-segment run) passed, and
+the view read-back passed on every view. Utilization failed on channel B
+(63.7%) and the bin interface (49.6%); the other regions lay at 54.0 to
+58.8% and the block at 52.1%. The power check failed on the idle ratio:
+
+::
+
+    FIGURE full_stdcell_power_mw 3.4516 (estimate: typical corner (1.20 V, 25 C), zero-delay simulation of the netlist build/pnr/8_final.v with parasitics build/pnr/8_final.spef)
+    FIGURE idle_power_ratio_pct 20.0 (estimate, limit at most 15)
+    FIGURE oneseg_power_ratio_pct 63.2 (estimate, limit at most 65)
+    POWER CHECK FAIL
+
+What stays open, each in signoff/pending: setup (-0.013 ns, one input
+path), port register skew (0.546 ns, one scan chain head), channel B and
+bin interface utilization, and the idle power ratio.

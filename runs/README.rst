@@ -90,6 +90,23 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 43   same                         clock tree    +0.179    0.000     -0.078                        0.825
 43   same                         GR, raw       -3.560    -82.47    -0.701
 43   same                         global route  -0.504    -2.871    -0.032     1                   0.848
+44   TMCC pass at 0.7 (run 43)    placement     -0.138              -0.706
+45   TMCC cells held (run 43)     placement     +0.231    0.000     -0.712
+45   same                         clock tree    +0.194    0.000     -0.056
+45   same                         GR, raw       -0.854    -17.76    -0.420     5
+45   same                         global route  -0.038    -0.094    -0.055     5
+46   bin interface +4 points      placement     +0.182
+46   same                         GR, raw       -2.463                         1,787
+47   macro pin buffers (run 42)   extracted     -0.713    -2.025    +0.011
+48   TMCC cells held, full run    placement     +0.231    0.000     -0.712                        0.735
+48   same                         clock tree    +0.194    0.000     -0.056                        0.809
+48   same                         GR, raw       -0.854    -17.76    -0.420     5
+48   same                         global route  -0.038    -0.094    -0.055     5                   0.821
+48   same                         extracted     +0.095    0.000     -0.238     5         0        0.821
+48   same                         repaired      -0.005    -0.005    +0.030                         0.826
+48   same                         extracted 2   +0.065    0.000     -0.015               0        0.827
+48   same                         repaired 2    -0.016    -0.016    +0.031                         0.827
+48   same                         final         +0.065    0.000     +0.015               0        0.827
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -127,3 +144,8 @@ tree), run 30 (the unit regions and the macro clock lead) and run 32 (the
 clock branches by band on run 30's placement), run 31, the current flow
 and RTL from an empty build folder through sign-off, and run 33, the band
 buffers outside the tree builder's list on run 31's placement.
+``22_tmcc_hold_run_48.rst`` records runs 44 and 45 (the TMCC decoder's
+channel A cells in the timing-driven placement pass, on run 43's grid), run
+46 (the bin interface's larger share, stopped at global routing), run 47
+(the macro pin buffers and the tree delay cells' buffers, a third route
+repair round on run 42's routes) and run 48, the full run on their result.
