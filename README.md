@@ -98,14 +98,16 @@ several bands drives one buffer a band in the column gap nearest its loads.
 
 ## Release 1.1
 
-Release 1.1 is commit 2c0799e, built as run 48 from an empty build folder
-(`make views` and `make signoff`, 10 threads, 8 sign-off jobs), with
+Release 1.1 is commit 2c0799e, built as run 48 (`make views` and `make
+signoff`, 10 threads, 8 sign-off jobs). The run started from an empty build
+folder on commit ce957eb; commit 25b47da changed only the route repair
+script, so make built the repair stages and those after them again, and
+2c0799e adds the views that run built. It was followed by
 `signoff run signoff/isdbt_sync.toml --release` run on the same build at
 commit 908050e (6 jobs), which renews runs/signoff.csv and
-signoff/pending. The block is not signed off: the release run ended SIGNOFF FAIL with 29
-checks passed and slack and clocks failed, on the two misses below; its
-record check passed. The misses that
-remain listed are setup in func (-0.013 ns, one endpoint), port register
+signoff/pending. The block is not signed off: the release run ended SIGNOFF FAIL
+with 29 checks passed and slack and clocks failed, on the two misses
+below; its record check passed. The misses that remain listed are setup in func (-0.013 ns, one endpoint), port register
 skew (0.546 ns, one register), and of the own checks channel B (63.7%),
 the bin interface (49.6%) and the idle power ratio (20.0%,
 estimate). `make own_checks` on run 48 passed scan shift and capture,
