@@ -106,8 +106,8 @@ script, so make built the repair stages and those after them again, and
 `signoff run signoff/isdbt_sync.toml --release` run on the same build at
 commit 908050e (6 jobs), which renews runs/signoff.csv and
 signoff/pending. The block is not signed off: the release run ended SIGNOFF FAIL
-with 29 checks passed and slack and clocks failed, on the two misses
-below; its record check passed. The misses that remain listed are setup in func (-0.013 ns, one endpoint), port register
+with 29 checks passed and slack and clocks failed, on the first two misses listed
+here; its record check passed. The misses that remain listed are setup in func (-0.013 ns, one endpoint), port register
 skew (0.546 ns, one register), and of the own checks channel B (63.7%),
 the bin interface (49.6%) and the idle power ratio (20.0%,
 estimate). `make own_checks` on run 48 passed scan shift and capture,
