@@ -343,7 +343,10 @@ through 16 chains of 368 to 369 flops with 3 lockup latches, no mismatch
 and no unknown, and scan capture passed; gating (99.5% of flops behind a
 gate, 29 always clocked), reset (no unknown control output) and macro
 enables (one data and one pilot macro in the one-segment run) passed, and
-the view read-back passed on every view. Utilization failed on channel B
+the view read-back passed on every view. ``make views_check_damaged`` on
+run 48's views (a removed shift SDC, a fast model cut short, a pin taken
+from the abstract) failed each damaged copy: ``check_views failed the
+damaged views on every damage``. Utilization failed on channel B
 (63.7%) and the bin interface (49.6%); the other regions lay at 54.0 to
 58.8% and the block at 52.1%. The power check failed on the idle ratio:
 

@@ -111,7 +111,9 @@ here; its record check passed. The misses that remain listed are setup in func (
 skew (0.546 ns, one register), and of the own checks channel B (63.7%),
 the bin interface (49.6%) and the idle power ratio (20.0%,
 estimate). `make own_checks` on run 48 passed scan shift and capture,
-gating, reset, macro enables and the view read-back (`make views_check`).
+gating, reset, macro enables and the view read-back (`make views_check`),
+which also failed on damaged copies of run 48's views on every damage
+(`make views_check_damaged`).
 The hand-off views in `views/` (LEF abstract and Liberty models) and those
 that `make views` writes (GDS, netlists, SPEF, SDC) are run 48's.
 
