@@ -280,11 +280,71 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
 # port registers to the mean arrival
 # The routed wires move arrivals away from the tree stage's estimate, so a
 # port register that now arrives early takes a delay cell on its clock pin.
+# Sign-off counts the registers on every budgeted port path in func, the
+# test ports' too: in run 48 the head of scan chain 7
+# (u_interp.pilot_rdata[28], reached from scan_in[7]) came 0.546 ns before
+# the mean at the slow corner, against 0.5 ns, since the balance took only
+# the functional ports' 154 registers. The core clock's registers behind
+# scan_in, rst_n and ahead of scan_out join the set here.
+proc test_port_register_offsets {} {
+    set core_registers [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        dict set core_registers [get_full_name $pin] $pin
+    }
+    set registers [dict create]
+    foreach inst [concat \
+        [get_fanout -from [get_ports {scan_in[*] rst_n}] -flat -only_cells -endpoints_only] \
+        [get_fanin -to [get_ports {scan_out[*]}] -flat -only_cells -startpoints_only]] {
+        set name [get_full_name $inst]/CLK
+        if {[dict exists $core_registers $name]} {
+            dict set registers $name [dict get $core_registers $name]
+        }
+    }
+    lassign [mean_arrivals clk] mean_late
+    set found {}
+    dict for {name pin} $registers {
+        lassign [clock_arrival $pin] late early
+        lappend found $name $late $early [expr {$late - $mean_late}]
+    }
+    return $found
+}
+
+proc balanced_register_offsets {} {
+    set found [port_register_offsets]
+    set seen [dict create]
+    foreach {pin late early offset} $found {
+        dict set seen $pin 1
+    }
+    set added 0
+    foreach {pin late early offset} [test_port_register_offsets] {
+        if {![dict exists $seen $pin]} {
+            lappend found $pin $late $early $offset
+            incr added
+        }
+    }
+    return [list $added $found]
+}
+
+proc report_test_port_arrivals {name} {
+    set worst_early 0.0
+    set worst_late 0.0
+    foreach {pin late early offset} [test_port_register_offsets] {
+        set worst_early [expr {min($worst_early, $offset)}]
+        set worst_late [expr {max($worst_late, $offset)}]
+    }
+    puts [format "%s: test port registers %+.3f to %+.3f ns from the mean" $name $worst_early $worst_late]
+}
+
 report_clock_arrivals ${to}_routed
+report_test_port_arrivals ${to}_routed
 set balanced 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
     set early {}
-    foreach {pin late early_arrival offset} [port_register_offsets] {
+    lassign [balanced_register_offsets] added offsets
+    if {$round == 0} {
+        puts "port registers balanced: [expr {[llength $offsets] / 4}], $added of them on test ports only"
+    }
+    foreach {pin late early_arrival offset} $offsets {
         if {$offset < -$port_skew_target} {
             lappend early $pin
         }
@@ -299,6 +359,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 puts "port register delay cells: $balanced"
 report_clock_arrivals ${to}_balanced
+report_test_port_arrivals ${to}_balanced
 
 # The edits above were made outside an incremental global route.
 report_stale_routes ${to}_clock_edits
@@ -493,6 +554,79 @@ set_propagated_clock [all_clocks]
 # The shift pass can take hold margin from functional paths that share its
 # endpoints, so functional hold is repaired once more.
 repair_timing -hold -hold_margin $hold_margin
+
+# hold cells on setup paths
+# The hold repair picks its delay cell for the worst hold endpoint behind a
+# pin and leaves the rest of the delay on every path through it. In run 48
+# it put a sg13g2_dlygate4sd3_1 (0.69 ns at the slow corner) behind
+# fft_bin_valid, ahead of the enable of u_fft.u_capture_gate, whose clock
+# comes 1.49 ns before the mean register arrival that the input budget
+# counts from. Its four endpoints kept 0.21 ns or more of hold at the fast
+# corner, and the path missed setup by 13 ps at sign-off. A trial on run
+# 48's final database gave +0.38 ns of setup (flow) with a
+# sg13g2_dlygate4sd2_1 and 0.09 ns of hold left. Each hold cell on a path
+# within hold_cell_setup_guard of a setup miss takes the size that gives
+# the most setup slack through it while every hold path through it keeps
+# hold_cell_hold_guard; the guard keeps more than the repair's margin, for
+# shift mode, which times the same input budgets, and for the routes that
+# follow.
+set hold_cell_setup_guard 0.15
+set hold_cell_hold_guard 0.08
+set hold_cell_sizes {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+
+proc slack_through {pin delay} {
+    set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc resize_hold_cells {name} {
+    global hold_cell_setup_guard hold_cell_hold_guard hold_cell_sizes
+    set cells [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $hold_cell_setup_guard] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            set inst [get_property $pin full_name]
+            regsub {/[^/]+$} $inst {} inst
+            if {![regexp {(^hold[0-9]+$)|(_hold_[0-9]+_[0-9]+$)} $inst]} continue
+            if {[get_property [get_cells $inst] ref_name] ni $hold_cell_sizes} continue
+            dict set cells $inst [get_pins $inst/X]
+        }
+    }
+    set resized 0
+    dict for {inst pin} $cells {
+        set original [get_property [get_cells $inst] ref_name]
+        set best $original
+        set best_setup [slack_through $pin max]
+        set original_setup $best_setup
+        set original_hold [slack_through $pin min]
+        foreach size $hold_cell_sizes {
+            if {$size eq $original} continue
+            replace_cell $inst $size
+            set setup [slack_through $pin max]
+            set hold [slack_through $pin min]
+            if {$hold >= $hold_cell_hold_guard && $setup > $best_setup} {
+                set best $size
+                set best_setup $setup
+            }
+        }
+        replace_cell $inst $best
+        set hold [slack_through $pin min]
+        puts [format "%s: %s %s -> %s, setup %+.3f -> %+.3f ns, hold %+.3f -> %+.3f ns" \
+            $name $inst $original $best $original_setup $best_setup $original_hold $hold]
+        if {$best ne $original} {
+            incr resized
+        }
+    }
+    puts "$name: [dict size $cells] hold cells on near-failing setup paths, $resized resized"
+}
+resize_hold_cells ${to}_hold_cells
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 # The repairs above change drivers and nets at macro pins too: in a third
 # round on run 42's routes, two address pins went from under the margin to
 # 0.598 ns. The macro pins are checked again on the repaired nets' estimates.
