@@ -17,10 +17,14 @@ set vote_fanout 24
 set isolated_region north_band_west
 # Majority alone fills channel B to 53% and the north band to 58%, and leaves
 # channel A at 38%. Each line hands cells from a region to the one beside it
-# until the first holds the given share of its free area.
+# until the first holds the given share of its free area. Channel B's shares
+# keep the cells that it held in run 48 (47% of 400,904 um2 at global
+# placement) on the 14 um taller channel (about 436,300 um2), so that its
+# extra height lowers its utilization rather than drawing cells from its
+# neighbours.
 set region_shifts {
-    channel_b channel_c 0.51
-    channel_b channel_a 0.47
+    channel_b channel_c 0.47
+    channel_b channel_a 0.432
     north_band_west column_west 0.52
     north_band_west bin_interface 0.51
     column_west channel_a 0.44
