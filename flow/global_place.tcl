@@ -21,13 +21,16 @@ set isolated_region north_band_west
 # keep the cells that it held in run 48 (47% of 400,904 um2 at global
 # placement) on the 14 um taller channel (about 436,300 um2), so that its
 # extra height lowers its utilization rather than drawing cells from its
-# neighbours.
+# neighbours. With the north band 10 um lower, its west part handed 1,200
+# more cells to column W, which passed them on to channel A (67.8% at global
+# placement against 57.7% in run 48, in a trial of this floorplan). Column W
+# keeps them at 46.9%, which holds channel A at run 48's cells.
 set region_shifts {
     channel_b channel_c 0.47
     channel_b channel_a 0.432
     north_band_west column_west 0.52
     north_band_west bin_interface 0.51
-    column_west channel_a 0.44
+    column_west channel_a 0.469
 }
 # u_pilot's operand selects and multiplier fill the period. Handed out at
 # its border, they were placed in channel A and their paths crossed rows 2
