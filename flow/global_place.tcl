@@ -17,20 +17,13 @@ set vote_fanout 24
 set isolated_region north_band_west
 # Majority alone fills channel B to 53% and the north band to 58%, and leaves
 # channel A at 38%. Each line hands cells from a region to the one beside it
-# until the first holds the given share of its free area. Channel B's shares
-# keep the cells that it held in run 48 (47% of 400,904 um2 at global
-# placement) on the 14 um taller channel (about 436,300 um2), so that its
-# extra height lowers its utilization rather than drawing cells from its
-# neighbours. With the north band 10 um lower, its west part handed 1,200
-# more cells to column W, which passed them on to channel A (67.8% at global
-# placement against 57.7% in run 48, in a trial of this floorplan). Column W
-# keeps them at 46.9%, which holds channel A at run 48's cells.
+# until the first holds the given share of its free area.
 set region_shifts {
-    channel_b channel_c 0.47
-    channel_b channel_a 0.432
+    channel_b channel_c 0.51
+    channel_b channel_a 0.47
     north_band_west column_west 0.52
     north_band_west bin_interface 0.51
-    column_west channel_a 0.469
+    column_west channel_a 0.44
 }
 # u_pilot's operand selects and multiplier fill the period. Handed out at
 # its border, they were placed in channel A and their paths crossed rows 2

@@ -40,17 +40,10 @@ set edge_margin 8.0
 # The outline is fixed at RTL freeze (die 2536.32 x 1583.82 um). Channel
 # heights come from the units' routed cell area at 50 to 60%, and the north
 # band takes what is left of the core.
-# Run 48 (channel A 80, channel B 166) ended with channel B at 63.7% and the
-# bin interface at 49.6%, with channel A at 54.0% and the time domain at
-# 56.5% (scripts/check_floorplan.tcl on the final database). Channel B takes
-# 14 um: 4 from channel A and 10 from the north band, which puts channel B
-# near 58.7%, channel A near 56.0% and the time domain near 58.6% for the same
-# cells, and leaves the bin interface, whose area shrinks by 8.4 thousand
-# um2, near 54 to 56%.
 set core_width 2529.60
 set core_height 1576.26
-set channel_a 76.0
-set channel_b 180.0
+set channel_a 80.0
+set channel_b 166.0
 set channel_c 54.0
 set south_margin 8.0
 # die margins keep the core on the site and track grids
