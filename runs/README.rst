@@ -107,6 +107,17 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 48   same                         extracted 2   +0.065    0.000     -0.015               0        0.827
 48   same                         repaired 2    -0.016    -0.016    +0.031                         0.827
 48   same                         final         +0.065    0.000     +0.015               0        0.827
+48   same                         sign-off      -0.013    -0.013    +0.015     0         0        0.827       49,765
+49   scan heads, hold cells (48)  repaired      +0.312    0.000     +0.030                         0.827
+49   same                         extracted 2   +0.264    0.000     -0.024               0        0.827
+49   same                         repaired 2    +0.264    0.000     +0.030                         0.828
+49   same                         final         +0.213    0.000     +0.003               0        0.828
+49   same                         sign-off      +0.213    0.000     +0.003     0         0        0.828       49,805
+50   channel B 180 um (48)        placement     -0.607    -1.878    -0.707
+51   same, column W kept at 46.9  placement     -4.197    -534.2    -0.694                        0.771
+52   bin interface +1 point (48)  placement     +0.127    0.000     -0.701                        0.740
+52   same                         clock tree    +0.202    0.000     +0.005                        0.822
+52   same                         GR, raw       -1.121    -43.31    -0.554     1,213
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -149,3 +160,8 @@ channel A cells in the timing-driven placement pass, on run 43's grid), run
 46 (the bin interface's larger share, stopped at global routing), run 47
 (the macro pin buffers and the tree delay cells' buffers, a third route
 repair round on run 42's routes) and run 48, the full run on their result.
+``23_scan_heads_run_49.rst`` records run 49 (the route repair's balance of
+the scan chains' heads and tails and its hold cell resize, on run 48's
+detailed route, through sign-off and the release run), runs 50 and 51
+(channel B 14 um taller, stopped at placement) and run 52 (one point of
+the north band for the bin interface, stopped at global routing).
