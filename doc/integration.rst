@@ -75,16 +75,15 @@ The north and east budgets count from the mean arrival of ``clk`` at the
 block's registers, not from the ``clk`` port. The chip's clock tree must
 therefore clock the FFT neighbor's and the equalizer's port registers at the
 block's mean arrival, which is the block's insertion delay after its ``clk``
-port. The same holds for the tuner and ``tuner_clk``. Run 48's sign-off gave
-the following means. One ``clk`` port register, the head of scan chain 7,
-lay 0.546 ns from the mean at the slow corner, over the limit of 0.5 ns
-(listed in signoff/pending); at the typical and fast corners every port
-register lay within it, at most 0.366 ns and 0.274 ns.
+port. The same holds for the tuner and ``tuner_clk``. Run 49's sign-off gave
+the following means. Every ``clk`` port register, the scan chains' heads
+and tails among them, lay within the limit of 0.5 ns of the mean, at most
+0.452 ns (slow corner), 0.265 ns (typical) and 0.210 ns (fast).
 
 =============  =============  =============  ============
 clock          slow (ns)      typical (ns)   fast (ns)
 =============  =============  =============  ============
-``clk``        4.344          2.720          1.813
+``clk``        4.343          2.719          1.812
 ``tuner_clk``  4.502          2.810          1.885
 =============  =============  =============  ============
 

@@ -1312,16 +1312,17 @@ sources. The chip's straps up to the taps add a drop of their own, which the
 chip budgets separately (``doc/integration.rst``, section Supply).
 
 ======  ==============  ==================  ==========================
-rail    limit           drop, run 48        at 1.25 times the power
+rail    limit           drop, run 49        at 1.25 times the power
 ======  ==============  ==================  ==========================
-VDD     1.6% (19.2 mV)  0.103% (1.23 mV)    0.128% (1.54 mV)
-VSS     1.6% (19.2 mV)  0.100% (1.20 mV)    0.125% (1.50 mV)
+VDD     1.6% (19.2 mV)  0.103% (1.23 mV)    0.129% (1.54 mV)
+VSS     1.6% (19.2 mV)  0.101% (1.21 mV)    0.126% (1.51 mV)
 ======  ==============  ==================  ==========================
 
-The drops are those of run 48's sign-off (``ir`` check, static, with the six
-taps of each rail as ideal sources) at its workload power of 4.40 mW, of which
+The drops are those of run 49's sign-off (``ir`` check, static, with the six
+taps of each rail as ideal sources) at its workload power of 4.42 mW, of which
 the macros draw 1.02 mW with the added 0.055 mW a macro. The column at 1.25
-times the power scales them linearly. Run 42's sign-off gave 0.101%
+times the power scales them linearly. Run 48's sign-off gave 0.103%
+(1.23 mV) on VDD and 0.100% on VSS at 4.40 mW, run 42's 0.101%
 (1.21 mV) on VDD and 0.104% on VSS at 4.42 mW, run 34's 0.114%
 (1.363 mV) and 0.112% at 4.53 mW, and run 12's 0.174%
 (2.09 mV) and 0.187% (2.25 mV), with the macros at OpenSTA's own figure.
