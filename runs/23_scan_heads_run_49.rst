@@ -280,6 +280,30 @@ points had overflowed 1,787 times. The thread count differs from run 48's
 (5 against 10), which changes the placer's result by itself, so run 52 does
 not separate the share's effect from the thread count's.
 
+Channel B's cells on run 49's final database
+--------------------------------------------
+
+For the next attempt, the cells whose centre lies in channel B on run 49's
+final database, by name (a probe on ``8_final.odb``; fill and taps left
+out), in um2:
+
+==========================================================  ========
+cells                                                       area
+==========================================================  ========
+named cells of the units (``u_*``)                          151,693
+unnamed logic cells (``_NNN_``)                             70,598
+repair buffers (``place*``, ``rebuffer*``, ``wire*``, ...)  20,762
+clock tree, gates and balance cells                         18,541
+hold cells                                                  5,944
+in all                                                      268,250
+==========================================================  ========
+
+The placement regions gave channel B 188,420 um2 of logic at global
+placement; 222,291 um2 of logic lies there at the end, so that the
+timing-driven pass and the repairs' resizing brought in about 34,000 um2,
+and repair, clock and hold cells another 45,000. The ceiling of 60% allows
+about 252,000 um2.
+
 What stays open
 ---------------
 
