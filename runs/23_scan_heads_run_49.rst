@@ -6,8 +6,9 @@ Run 48 left two sign-off misses in timing, both inside the route repair
 the route repair (commit b5d996f): make built its two rounds and the final
 stage again on run 48's detailed route, at 10 threads, in a build folder
 copied from run 48's. Runs 50 and 51 tried a taller channel B for the
-region utilization and were stopped at placement, and run 52 a larger share
-for the bin interface, stopped at global routing.
+region utilization and were stopped at placement, run 52 a larger share
+for the bin interface, stopped at global routing, and run 53 held channel
+B's cells through the timing-driven placement pass, which diverged.
 
 Port registers behind the test ports
 ------------------------------------
@@ -304,11 +305,38 @@ timing-driven pass and the repairs' resizing brought in about 34,000 um2,
 and repair, clock and hold cells another 45,000. The ceiling of 60% allows
 about 252,000 um2.
 
+The placement stage already shows most of it. On run 48's placement
+database ``scripts/check_floorplan.tcl`` (``STAGE=5_place``) read channel B
+at 240,943 um2 (57.4%), 52,500 um2 over its assignment at global placement.
+
+Run 53: channel B's cells held through the timing-driven pass
+--------------------------------------------------------------
+
+Run 53 started from run 48's power grid (``3_pdn.odb``, copied with its
+stamps) at 10 threads and held channel B's cells FIRM during the
+timing-driven pass, as run 48 holds the TMCC decoder's cells in channel A;
+it was not committed. Both variants stopped in that pass:
+
+::
+
+    held in channel A for the timing-driven pass: 10355 cells
+    [INFO GPL-1013] Total timing-driven delta area: 83356.19 (+17.38%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN). This is often caused by numerical instability or high placement density. Consider reducing placement density to potentially resolve the issue.
+
+The first variant held every cell that the regions gave channel B, the
+second only those with a unit of u_pilot or u_interp (10,353 cells held with
+u_tmcc's, since the neighbour votes give almost every cell a unit); the
+second diverged the same way (+17.62% timing-driven area). With a
+fifth of the movable cells held, the pass did not converge, and channel
+B's intruders are to be kept out another way: a smaller held set (the
+named cells only), or more of channel B's assignment handed to channel A
+at global placement.
+
 What stays open
 ---------------
 
 - Utilization: channel B 63.8% (ceiling 60%) and the bin interface
-  49.6% (floor 50%). Runs 50 to 52 are this session's attempts; each row in
+  49.6% (floor 50%). Runs 50 to 53 are the latest attempts; each row in
   signoff/pending lists every attempt, with its best figure and cause.
 - The idle power ratio, 20.2% against 15% (estimate), which needs a change
   to the clock structure (signoff/pending).
@@ -317,3 +345,8 @@ What stays open
   only; the route repair adds the test ports' registers.
 - The bench's runs took 112 s in all, against the 40 s that the bench aims
   at (a target, not a sign-off check).
+
+CI rehearsal: ``bash .ci/run`` from a clean clone of commit cc7ff9d with an
+empty HOME, at ``THREADS=4 FUNCTION_JOBS=3`` beside run 53 and the release
+run, passed (``EXIT=0``) in 3,030 s. The later commits change only
+documents and pending rows.

@@ -118,6 +118,7 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 52   bin interface +1 point (48)  placement     +0.127    0.000     -0.701                        0.740
 52   same                         clock tree    +0.202    0.000     +0.005                        0.822
 52   same                         GR, raw       -1.121    -43.31    -0.554     1,213
+53   channel B cells held (48)    global place  GPL-0305
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -164,4 +165,6 @@ repair round on run 42's routes) and run 48, the full run on their result.
 the scan chains' heads and tails and its hold cell resize, on run 48's
 detailed route, through sign-off and the release run), runs 50 and 51
 (channel B 14 um taller, stopped at placement) and run 52 (one point of
-the north band for the bin interface, stopped at global routing).
+the north band for the bin interface, stopped at global routing) and run 53
+(channel B's cells held through the timing-driven placement pass, which
+diverged).

@@ -91,7 +91,8 @@ run 48's +0.231 ns; the band heights went back to run 48's (commit
 9e158dc). Run 52 handed the bin interface one point more of the north band
 (global placement 50.7%, against 48.7%); its placement and tree stayed
 near run 48's, and global routing overflowed 1,213 times (run 48: 5), where
-it was stopped (runs/23_scan_heads_run_49.rst).
+it was stopped. Run 53 held channel B's cells through the timing-driven
+placement pass, which diverged (runs/23_scan_heads_run_49.rst).
 
 Run 48 held the TMCC decoder's cells in channel A through the
 timing-driven placement pass (commit 86be4dc), which kept its product out
@@ -156,8 +157,8 @@ them in the routed power check's simulations; the release run
 (`--release`, which leaves those rules out) took 38 minutes at 6
 jobs beside the own checks. Every stage's stamp holds the thread count, so a `make`
 call with another `THREADS` builds again from the floorplan. `make test`
-took 54 minutes from a clean clone at 3 threads and 2 jobs beside a flow
-run.
+took 51 minutes from a clean clone at 4 threads and 3 jobs (`THREADS=4
+FUNCTION_JOBS=3`) beside other runs.
 
 `make signoff` also builds the hand-off views (`make views`: GDS, LEF abstract, Liberty
 models per corner, netlists with and without supplies, SPEF per corner and
