@@ -17,13 +17,13 @@ Figures are those of run 49 (runs/23_scan_heads_run_49.rst): `make views`
 and `make signoff` at 10 threads, on commit e0a3897 (run 49's views of
 commit ed666f4, and two pending rows removed), and `signoff run
 signoff/isdbt_sync.toml --release` on the same build at commit cc7ff9d,
-which renews runs/signoff.csv from that run and changes no build input. Run 49's stages up to the detailed route are run 48's, built from an
-empty build folder on commit ce957eb, whose inputs to those stages are
-unchanged; commit b5d996f changed only the route repair script, and make
-built the two repair rounds and the final stage again. The sign-off ended
-SIGNOFF PASS, and so did the release run (31 checks passed, the record
-check among them). Three own checks fail, listed in
-signoff/pending.
+which renews runs/signoff.csv from that run and changes no build input. Run
+49's stages up to the detailed route are run 48's, built from an empty build
+folder on commit ce957eb, whose inputs to those stages are unchanged; commit
+b5d996f changed only the route repair script, and make built the two repair
+rounds and the final stage again. The sign-off ended SIGNOFF PASS, and so
+did the release run (31 checks passed, the record check among them). Three
+own checks fail, listed in signoff/pending.
 
 | target | limit | measured | run |
 |---|---|---|---|
