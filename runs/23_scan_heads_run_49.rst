@@ -166,7 +166,9 @@ scan shift through 16 chains of 368 to 369 flops with 3 lockup latches, no
 mismatch and no unknown, and scan capture passed; gating (99.5% of flops
 behind a gate, 29 always clocked), reset (no unknown control output) and
 macro enables (one data and one pilot macro in the one-segment run) passed,
-and every view in build/views was read back. Utilization failed on channel
+and every view in build/views was read back (``make views_check_damaged``
+on run 49's views then failed each damaged copy: ``check_views failed the
+damaged views on every damage``). Utilization failed on channel
 B (63.8%) and the bin interface (49.6%); the time domain lay at 56.5%,
 channel A at 54.0%, channel C at 58.8% and the block at 52.2%. The power
 check failed on the idle ratio:
