@@ -334,6 +334,26 @@ B's intruders are to be kept out another way: a smaller held set (the
 named cells only), or more of channel B's assignment handed to channel A
 at global placement.
 
+Run 54: the same flow from an empty build folder
+------------------------------------------------
+
+Run 54 is ``make signoff THREADS=10 SIGNOFF_JOBS=8`` on commit a2c75e0 from
+an empty build folder, started after run 49 had been recorded. Its
+synthesized netlist and its databases came out byte-identical (md5) to run
+48's, on which run 49 stands:
+
+::
+
+    0b6f90c3005531666df2e9c97b23fee5  synth/isdbt_sync.v    (run 48 and run 54)
+    5c7886cb30ba34234d69b9fdbdff3115  pnr/2_floorplan.odb
+    598b1dd7b8e865a9ea7e7b5c52b8d719  pnr/3_pdn.odb
+    8d9324f82976b51e886eb54fc9d1a40d  pnr/4_global_place.odb
+    467b88edf081532641c2d7a6d8fcc896  pnr/5_place.odb
+    ab13eee6ba874e1c70322927e468e9d9  pnr/6_cts.odb
+
+The run stood at its global route stage when this record was written; what
+follows it is not recorded here.
+
 What stays open
 ---------------
 
