@@ -351,8 +351,13 @@ synthesized netlist and its databases came out byte-identical (md5) to run
     467b88edf081532641c2d7a6d8fcc896  pnr/5_place.odb
     ab13eee6ba874e1c70322927e468e9d9  pnr/6_cts.odb
 
-The run stood at its global route stage when this record was written; what
-follows it is not recorded here.
+Its global route database (``7_global_route.odb``) differs from run 48's in
+its bytes (b3f0090c... against a0ba9333...) from the same stamp, while every
+figure that the stage reports is the same: setup -0.854 / -17.757 ns and
+hold -0.420 ns on the raw routes, -0.038 / -0.094 ns and -0.055 ns after its
+repair, 3,223,113 um2 of design area and 5 overflows. Where the bytes differ
+was not traced. The run stood at its detailed route when this record was
+written; what follows is not recorded here.
 
 What stays open
 ---------------

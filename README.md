@@ -94,6 +94,12 @@ near run 48's, and global routing overflowed 1,213 times (run 48: 5), where
 it was stopped. Run 53 held channel B's cells through the timing-driven
 placement pass, which diverged (runs/23_scan_heads_run_49.rst).
 
+Run 54, `make signoff` of the same flow from an empty build folder, came
+out byte-identical to run 48 in its netlist and its databases through the
+clock tree; its global route database differs in its bytes while every
+figure that stage reports is the same. It was not run to its end before
+this release.
+
 Run 48 held the TMCC decoder's cells in channel A through the
 timing-driven placement pass (commit 86be4dc), which kept its product out
 of the north band (runs 44 and 45), and the route repair buffered macro
