@@ -356,8 +356,11 @@ its bytes (b3f0090c... against a0ba9333...) from the same stamp, while every
 figure that the stage reports is the same: setup -0.854 / -17.757 ns and
 hold -0.420 ns on the raw routes, -0.038 / -0.094 ns and -0.055 ns after its
 repair, 3,223,113 um2 of design area and 5 overflows. Where the bytes differ
-was not traced. The run stood at its detailed route when this record was
-written; what follows is not recorded here.
+was not traced. Its detailed route database (``7_route.odb``,
+675d2bda28a7378fb4b2019ea3227758) is byte-identical to run 48's again, so
+run 49's repair rounds started from the database that an empty build folder
+gives. The run stood at its first route repair round when this record was
+written, and was stopped there; what follows is not recorded.
 
 What stays open
 ---------------

@@ -96,9 +96,10 @@ placement pass, which diverged (runs/23_scan_heads_run_49.rst).
 
 Run 54, `make signoff` of the same flow from an empty build folder, came
 out byte-identical to run 48 in its netlist and its databases through the
-clock tree; its global route database differs in its bytes while every
-figure that stage reports is the same. It was not run to its end before
-this release.
+clock tree and again at its detailed route, on which run 49's repair
+rounds stand; its global route database differs in its bytes while every
+figure that stage reports is the same. It was stopped in its first route
+repair round, before its sign-off.
 
 Run 48 held the TMCC decoder's cells in channel A through the
 timing-driven placement pass (commit 86be4dc), which kept its product out
