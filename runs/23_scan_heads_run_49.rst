@@ -359,22 +359,155 @@ repair, 3,223,113 um2 of design area and 5 overflows. Where the bytes differ
 was not traced. Its detailed route database (``7_route.odb``,
 675d2bda28a7378fb4b2019ea3227758) is byte-identical to run 48's again, so
 run 49's repair rounds started from the database that an empty build folder
-gives. The run stood at its first route repair round when this record was
-written, and was stopped there; what follows is not recorded.
+gives. It was stopped in its first route repair round and resumed from its
+saved stages at 10 threads on commit 2e3fa0e, whose build inputs are those
+of a2c75e0 (the commits between change only records). Both repair rounds and
+the final database came out byte-identical to run 49's:
+
+::
+
+    c0c0454f967004d1916894c4493be1c0  pnr/7_route_eco.odb   (run 49 and run 54)
+    b5e2fc8877f656c9d57eaac878ee20cb  pnr/7_route_fix.odb
+    b5e2fc8877f656c9d57eaac878ee20cb  pnr/8_final.odb
+
+The GDS differs in its bytes, since KLayout writes the time into it. The
+sign-off (``SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``) took 45 minutes and
+ended:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2662 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS isdbt_sync: 30 passed; not applicable: frozen, levels, faults, record
+
+The record wrote the same 14 figures as run 49's release run, so
+runs/signoff.csv did not change (setup +0.213043 ns, hold +0.002954 ns,
+4.42058 mW, 828,001 um2 of cells). The bench's runs took 111 s. The own
+checks then failed on the same three rows as run 49's and passed the rest:
+
+::
+
+    FAIL utilization  bin_interface at 49.6%
+    FAIL utilization  channel_b at 63.8%
+    SCAN CHECK PASS on build/checks/scan/8_final.v
+    CAPTURE CHECK PASS on build/checks/scan/8_final.v
+    GATING CHECK PASS
+    RESET CHECK PASS
+    MACRO ENABLE CHECK PASS
+    FIGURE idle_power_ratio_pct 20.2 (estimate, limit at most 15)
+    FIGURE oneseg_power_ratio_pct 63.3 (estimate, limit at most 65)
+    POWER CHECK FAIL
+
+``make signoff`` therefore ended with the own checks' failure (exit 2). The
+view check was not part of this run.
+
+Run 55: the bin interface in the east 30% of the north band
+-----------------------------------------------------------
+
+The bin interface's routed cells (46,600 um2 in run 49) filled 49.6% of
+the east third of the north band. Run 55 moves the split between the time
+domain and the bin interface from two thirds to 70% of the core width
+(branch run55, commit beaf742), which sizes the bin interface at 55.2% on
+run 49's area; the time domain gains 9,552 um2 and would fill about 55.6%.
+A reading of the change against the requirements and the specification
+found no fault in the bin interface's figures and three in the documents
+around it (channel B's height, the free-area basis and the time domain's
+fill), kept with the branch as rows R28 to R30. The run started from run
+54's netlist at 6 threads beside run 54.
+
+Global placement gave the bin interface 54.3% of its new free area
+(84,433 um2) against 48.7% of the east third. The north band's west part
+handed 113 cells to it against 163. Unlike runs 48 and 54, whose
+timing-driven pass diverged and went back to its iteration 318 (overflow
+0.207), run 55's pass converged to an overflow of 0.099, with 9% more wire.
+
+==========================  ================  ================  ==========================
+stage                       run 54            run 55            note on run 55
+==========================  ================  ================  ==========================
+bin interface, placement    43.3%             46.2%
+bin interface, tree         48.5%             52.2%
+channel B, tree             62.2%             62.7%
+placement (ns)              +0.231 / -0.712   +0.186 / -0.713   setup / hold
+tree (ns)                   +0.194 / -0.056   +0.199 / +0.017
+global route, raw (ns)      -0.854 / -0.420   -1.472 / -0.485   160 overflows (run 54: 5)
+global route (ns)           -0.038 / -0.055   -0.050 / -0.056
+extracted (ns)              +0.095 / -0.238   -1.028 / -0.431   no router violation
+first repair round (ns)     +0.264 / -0.024   +0.255 / +0.002   extracted after it
+==========================  ================  ================  ==========================
+
+The extracted miss (-1.028 ns, TNS -3.326 ns) came from two sg13g2_nor2_1
+cells of u_pilot's entry select driving 0.210 and 0.160 pF (2.65 and 2.02 ns
+of slew), which the first route repair round buffered. Detailed routing
+ended with no violation.
+
+The second repair round stopped at its start:
+
+::
+
+    [WARNING EST-0026] Missing route to pin clock_delay_87424350/A in net clknet_0_clock_band_37_net23285.
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'clkbuf_0_clock_band_37_net23285/X' and net 'clknet_0_clock_band_37_net23285' at grid (2307600, 1242000): found route to 1 pins, expected 2
+    Error: route_eco.tcl, 132 RSZ-0074
+
+The first round left a tree delay cell's pin outside the stored global
+route of its clock net, and the second round's ``repair_clock_nets``, which only
+clears the estimator's callbacks, builds every clock net's tree from those
+routes. The route repair counts such stale nets but does not route them
+again, because doing so caused EST-0104 in run 42's first round. Run 34's
+second round met RSZ-0074 as well. The fix is to route the stale clock nets again
+in their own incremental global route before the first resizer command, or
+to take the callbacks off by a command that reads no clock route; neither
+was tried here. Run 55 was stopped there and the split stays on its branch,
+so the bin interface row in signoff/pending stays open.
+
+Run 56: cells handed out of channel B held in place
+---------------------------------------------------
+
+Channel B's share is handed to channels C and A at global placement, and the
+timing-driven pass pulls much of it back. Run 56 (branch run56, on run 55's
+split) held the 1,211 cells handed out of channel B (653 to channel C, 558
+to channel A) through that pass, as the TMCC decoder's cells are held in
+channel A.
+
+============================  =========  =========  =========
+figure                        run 54     run 55     run 56
+============================  =========  =========  =========
+channel B, placement          57.4%      56.9%      51.8%
+channel C, placement          48.1%      48.5%      65.9%
+channel B, tree               62.2%      62.7%      57.7%
+channel C, tree               57.7%      57.7%      77.5%
+placement setup (ns)          +0.231     +0.186     -0.637
+tree setup / hold (ns)        +0.194     +0.199     -0.639
+                              -0.056     +0.017     -0.857
+============================  =========  =========  =========
+
+Channel C (54 um) kept the 653 held cells and still took the cells that the
+pass spreads into it, so it went from 48.5% to 65.9% at placement. After
+the tree the worst path ran from ``eq_ready`` to the enable of a clock gate
+of u_interp's output queue (-0.639 ns), and hold was -0.857 ns at the fast
+corner after the tree stage's repair. The run was stopped after the tree. Holding only the
+cells handed to channel A, with channel B handing nothing to channel C, is
+the next variant; it was not run.
 
 What stays open
 ---------------
 
 - Utilization: channel B 63.8% (ceiling 60%) and the bin interface
-  49.6% (floor 50%). Runs 50 to 53 are the latest attempts; each row in
-  signoff/pending lists every attempt, with its best figure and cause.
+  49.6% (floor 50%). Runs 50 to 53, 55 and 56 are the latest attempts;
+  each row in signoff/pending lists every attempt, with its best figure and
+  cause.
 - The idle power ratio, 20.2% against 15% (estimate), which needs a change
   to the clock structure (signoff/pending).
 - Hold is met at +0.003 ns in func at the fast corner, with little to spare.
 - The tree stage's port register balance still takes the functional ports
   only; the route repair adds the test ports' registers.
-- The bench's runs took 112 s in all, against the 40 s that the bench aims
-  at (a target, not a sign-off check).
+- The route repair's second round fails with RSZ-0074 when the first
+  round leaves a clock net's pin outside its stored global route (run 55).
+  Runs 49 and 54 did not meet it.
+- The bench's runs took 112 s in all (111 s in run 54), against the 40 s
+  that the bench aims at (a target, not a sign-off check).
 
 CI rehearsal: ``bash .ci/run`` from a clean clone of commit cc7ff9d with an
 empty HOME, at ``THREADS=4 FUNCTION_JOBS=3`` beside run 53 and the release

@@ -119,6 +119,17 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 52   same                         clock tree    +0.202    0.000     +0.005                        0.822
 52   same                         GR, raw       -1.121    -43.31    -0.554     1,213
 53   channel B cells held (48)    global place  GPL-0305
+54   run 49's flow, empty folder  sign-off      +0.213    0.000     +0.003     0         0        0.828       49,805
+55   north band split at 70%      placement     +0.186    0.000     -0.713                        0.741
+55   same                         clock tree    +0.199    0.000     +0.017                        0.824
+55   same                         GR, raw       -1.472    -59.39    -0.485     160
+55   same                         global route  -0.050    -0.158    -0.056     160                0.840
+55   same                         extracted     -1.028    -3.326    -0.431               0        0.840
+55   same                         repaired      +0.118    0.000     +0.031                        0.847
+55   same                         extracted 2   +0.255    0.000     +0.002               0        0.848
+55   same                         repaired 2    RSZ-0074
+56   B's handed cells held (55)   placement     -0.637    -4.930    -0.712                        0.751
+56   same                         clock tree    -0.639    -2.695    -0.857                        0.838
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -167,4 +178,7 @@ detailed route, through sign-off and the release run), runs 50 and 51
 (channel B 14 um taller, stopped at placement) and run 52 (one point of
 the north band for the bin interface, stopped at global routing) and run 53
 (channel B's cells held through the timing-driven placement pass, which
-diverged).
+diverged), run 54 (run 49's flow from an empty build folder through
+sign-off), run 55 (the north band split at 70%, stopped in its second route
+repair round) and run 56 (channel B's handed cells held, stopped after the
+tree).

@@ -22,37 +22,42 @@ which renews runs/signoff.csv from that run and changes no build input. Run
 folder on commit ce957eb, whose inputs to those stages are unchanged; commit
 b5d996f changed only the route repair script, and make built the two repair
 rounds and the final stage again. The sign-off ended SIGNOFF PASS, and so
-did the release run (31 checks passed, the record check among them). Three
-own checks fail, listed in signoff/pending.
+did the release run (31 checks passed, the record check among them). Run
+54 (same file) is `make signoff SIGNOFF_ARGS=--record` at 10 threads from an
+empty build folder on commit 2e3fa0e, whose build inputs are those of run
+49. Its final database is byte-identical to run 49's, it ended SIGNOFF PASS
+with 30 checks passed, its record left runs/signoff.csv unchanged, and its
+own checks gave the same figures, so every figure below stands for both
+runs. Three own checks fail, listed in signoff/pending.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier path throughput (cycles per symbol) | at most 11,300 | 11,232 | run 49, sign-off bench |
-| testbench runs | at most 12, all passing | 11, all passing | run 49, sign-off bench |
-| testbench on the synthesized and routed netlists | every run, four starts | 22 of 22 (11 runs each, synthesized and routed) | run 49, sign-off gatesim |
-| line and branch coverage | 90% and 90% | 98.1% and 97.0% | run 49, sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 17 of 20 (85.0%) | run 49, sign-off mutants |
-| testbench runs, time of all runs | under 40 s | 112 s, open (143 s in the release run beside other work) | run 49, sign-off bench |
-| placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 37,370 synthesized, 49,805 routed | run 49, sign-off size and placement |
-| setup WNS, slow corner, func | at least 0 | +0.213 ns | run 49, sign-off slack |
-| hold WNS, func and shift | at least 0 | +0.003 ns (fast corner, func); shift +0.014 ns | run 49, sign-off slack |
-| port register skew, clk | at most 0.5 ns | 0.452 ns (slow corner), none of 163 port registers over | run 49, sign-off clocks |
-| slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner; no fanout over 8 | run 49, sign-off electrical |
-| clock pin slew, typical corner | at most 150 ps | 145.6 ps, no pin over | run 49, sign-off clocks |
-| antenna ratio | kit rule | no net over | run 49, sign-off antenna |
-| router violations | none | none | run 49, sign-off routing |
-| static IR drop | at most 1.6% | 0.103% (1.23 mV, VDD) | run 49, sign-off ir |
-| power on the workload, typical corner | none | 4.42 mW, of which the clock network 1.52 mW and the macros 1.02 mW | run 49, sign-off power |
-| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 49, sign-off drc, lvs |
-| die area | at most 4,017,100 um2 | 4,017,074 um2 | run 49, sign-off goals |
-| block utilization | 50 to 60% per region, 53% at freeze | block 52.2%; channel B 63.8% and the bin interface 49.6%, open; the other regions 54.0 to 58.8% | run 49, scripts/check_floorplan.tcl |
-| flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | run 49, scripts/gating |
-| always-clocked flip-flops | at most 50 | 29 (routed netlist) | run 49, scripts/gating |
-| idle standard-cell power / full-seg | at most 15% | 20.2% (estimate, 0.702 of 3.468 mW), open | run 49, scripts/power |
-| one-segment power / full-seg | at most 65% | 63.3% (estimate, 2.195 of 3.468 mW) | run 49, scripts/power |
-| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 49, scripts/macro_enable |
-| control outputs known after reset | no X | none | run 49, scripts/reset |
-| scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 368 to 369 flops, imbalance 1, no mismatch, no unknown capture | run 49, scripts/scan |
+| carrier path throughput (cycles per symbol) | at most 11,300 | 11,232 | runs 49 and 54, sign-off bench |
+| testbench runs | at most 12, all passing | 11, all passing | runs 49 and 54, sign-off bench |
+| testbench on the synthesized and routed netlists | every run, four starts | 22 of 22 (11 runs each, synthesized and routed) | runs 49 and 54, sign-off gatesim |
+| line and branch coverage | 90% and 90% | 98.1% and 97.0% | runs 49 and 54, sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 17 of 20 (85.0%) | runs 49 and 54, sign-off mutants |
+| testbench runs, time of all runs | under 40 s | 112 s in run 49 and 111 s in run 54, open (143 s in the release run beside other work) | runs 49 and 54, sign-off bench |
+| placed cells (FARROW_TAPS = 3, the smallest) | about 31,000 | 37,370 synthesized, 49,805 routed | runs 49 and 54, sign-off size and placement |
+| setup WNS, slow corner, func | at least 0 | +0.213 ns | runs 49 and 54, sign-off slack |
+| hold WNS, func and shift | at least 0 | +0.003 ns (fast corner, func); shift +0.014 ns | runs 49 and 54, sign-off slack |
+| port register skew, clk | at most 0.5 ns | 0.452 ns (slow corner), none of 163 port registers over | runs 49 and 54, sign-off clocks |
+| slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner; no fanout over 8 | runs 49 and 54, sign-off electrical |
+| clock pin slew, typical corner | at most 150 ps | 145.6 ps, no pin over | runs 49 and 54, sign-off clocks |
+| antenna ratio | kit rule | no net over | runs 49 and 54, sign-off antenna |
+| router violations | none | none | runs 49 and 54, sign-off routing |
+| static IR drop | at most 1.6% | 0.103% (1.23 mV, VDD) | runs 49 and 54, sign-off ir |
+| power on the workload, typical corner | none | 4.42 mW, of which the clock network 1.52 mW and the macros 1.02 mW | runs 49 and 54, sign-off power |
+| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | runs 49 and 54, sign-off drc, lvs |
+| die area | at most 4,017,100 um2 | 4,017,074 um2 | runs 49 and 54, sign-off goals |
+| block utilization | 50 to 60% per region, 53% at freeze | block 52.2%; channel B 63.8% and the bin interface 49.6%, open; the other regions 54.0 to 58.8% | runs 49 and 54, scripts/check_floorplan.tcl |
+| flip-flops behind a clock gate | at least 90% | 99.5% (routed netlist) | runs 49 and 54, scripts/gating |
+| always-clocked flip-flops | at most 50 | 29 (routed netlist) | runs 49 and 54, scripts/gating |
+| idle standard-cell power / full-seg | at most 15% | 20.2% (estimate, 0.702 of 3.468 mW), open | runs 49 and 54, scripts/power |
+| one-segment power / full-seg | at most 65% | 63.3% (estimate, 2.195 of 3.468 mW) | runs 49 and 54, scripts/power |
+| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | runs 49 and 54, scripts/macro_enable |
+| control outputs known after reset | no X | none | runs 49 and 54, scripts/reset |
+| scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 368 to 369 flops, imbalance 1, no mismatch, no unknown capture | runs 49 and 54, scripts/scan |
 
 Power figures from scripts/power are estimates (typical corner, zero-delay
 simulation of the netlist). The routed figures use the extracted parasitics
@@ -96,10 +101,20 @@ placement pass, which diverged (runs/23_scan_heads_run_49.rst).
 
 Run 54, `make signoff` of the same flow from an empty build folder, came
 out byte-identical to run 48 in its netlist and its databases through the
-clock tree and again at its detailed route, on which run 49's repair
-rounds stand; its global route database differs in its bytes while every
-figure that stage reports is the same. It was stopped in its first route
-repair round, before its sign-off.
+clock tree and at its detailed route, and to run 49 in both repair rounds
+and the final database; its global route database differs in its bytes
+while every figure that stage reports is the same. It ended SIGNOFF PASS
+with run 49's figures, and its own checks failed on the same three rows.
+
+Run 55 moved the split of the north band from two thirds to 70% of the
+width, so that the bin interface filled 52.2% after the tree (run 54:
+48.5%) with setup +0.199 ns and hold +0.017 ns there, and +0.255 ns and
++0.002 ns after its first route repair round. Its second round stopped at
+RSZ-0074 on a clock net whose stored global route missed a delay cell's pin,
+so the split is not in the flow yet. Run 56 held the cells handed out of
+channel B through the timing-driven placement pass: channel B came to 57.7%
+after the tree, but channel C to 77.5% and setup to -0.639 ns, and it was
+stopped there (runs/23_scan_heads_run_49.rst).
 
 Run 48 held the TMCC decoder's cells in channel A through the
 timing-driven placement pass (commit 86be4dc), which kept its product out
