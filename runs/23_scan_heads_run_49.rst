@@ -458,8 +458,15 @@ routes. The route repair counts such stale nets but does not route them
 again, because doing so caused EST-0104 in run 42's first round. Run 34's
 second round met RSZ-0074 as well. The fix is to route the stale clock nets again
 in their own incremental global route before the first resizer command, or
-to take the callbacks off by a command that reads no clock route; neither
-was tried here. Run 55 was stopped there and the split stays on its branch,
+to take the callbacks off by a command that reads no clock route. A probe
+on run 55's first-round database tried the first: the route repair's own
+count found 11 nets whose stored routes miss a pin, and the failing clock
+net was not among them, since its pins lie inside its guides while the
+stored route reaches only one of them. Taking each counted net's pin off and
+on again inside an incremental global route left all 11 as they were, and
+``repair_clock_nets`` stopped again at RSZ-0074 on the same net. The count
+therefore needs the router's own connectivity rather than the guides'
+boxes, and that was not tried. Run 55 was stopped there and the split stays on its branch,
 so the bin interface row in signoff/pending stays open.
 
 Run 56: cells handed out of channel B held in place
