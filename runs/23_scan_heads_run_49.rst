@@ -486,23 +486,45 @@ channel C, placement          48.1%      48.5%      65.9%
 channel B, tree               62.2%      62.7%      57.7%
 channel C, tree               57.7%      57.7%      77.5%
 placement setup (ns)          +0.231     +0.186     -0.637
-tree setup / hold (ns)        +0.194     +0.199     -0.639
-                              -0.056     +0.017     -0.857
+tree setup (ns)               +0.194     +0.199     -0.639
+tree hold (ns)                -0.056     +0.017     -0.857
 ============================  =========  =========  =========
 
 Channel C (54 um) kept the 653 held cells and still took the cells that the
 pass spreads into it, so it went from 48.5% to 65.9% at placement. After
 the tree the worst path ran from ``eq_ready`` to the enable of a clock gate
 of u_interp's output queue (-0.639 ns), and hold was -0.857 ns at the fast
-corner after the tree stage's repair. The run was stopped after the tree. Holding only the
-cells handed to channel A, with channel B handing nothing to channel C, is
-the next variant; it was not run.
+corner after the tree stage's repair. The run was stopped after the tree.
+
+Run 57 (branch run57) held only the 558 cells handed from channel B to
+channel A, and let the 653 cells handed to channel C move in the pass.
+Channel B handing nothing to channel C was not tried, because channel A
+(54.5% at global placement) cannot take the rest of channel B's share.
+
+============================  =========  =========  =========
+figure                        run 55     run 56     run 57
+============================  =========  =========  =========
+channel B, placement          56.9%      51.8%      55.9%
+channel C, placement          48.5%      65.9%      48.7%
+channel B, tree               62.7%      57.7%      62.7%
+channel C, tree               57.7%      77.5%      58.0%
+bin interface, tree           52.2%      56.2%      57.8%
+placement setup (ns)          +0.186     -0.637     -0.693
+tree setup (ns)               +0.199     -0.639     +0.200
+tree hold (ns)                +0.017     -0.857     -0.116
+============================  =========  =========  =========
+
+Channel B gained one point at placement and none after the tree, because
+the tree and the placement repair put back what the held cells left, so the
+run was stopped there. Holding cells at the region borders does not lower
+channel B's fill after the tree unless channel C keeps them, which it
+cannot at 54 um.
 
 What stays open
 ---------------
 
 - Utilization: channel B 63.8% (ceiling 60%) and the bin interface
-  49.6% (floor 50%). Runs 50 to 53, 55 and 56 are the latest attempts;
+  49.6% (floor 50%). Runs 50 to 53 and 55 to 57 are the latest attempts;
   each row in signoff/pending lists every attempt, with its best figure and
   cause.
 - The idle power ratio, 20.2% against 15% (estimate), which needs a change

@@ -130,6 +130,8 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 55   same                         repaired 2    RSZ-0074
 56   B's handed cells held (55)   placement     -0.637    -4.930    -0.712                        0.751
 56   same                         clock tree    -0.639    -2.695    -0.857                        0.838
+57   B to A cells held (55)       placement     -0.693    -4.723    -0.703                        0.742
+57   same                         clock tree    +0.200    0.000     -0.116                        0.832
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -180,5 +182,5 @@ the north band for the bin interface, stopped at global routing) and run 53
 (channel B's cells held through the timing-driven placement pass, which
 diverged), run 54 (run 49's flow from an empty build folder through
 sign-off), run 55 (the north band split at 70%, stopped in its second route
-repair round) and run 56 (channel B's handed cells held, stopped after the
-tree).
+repair round) run 56 (channel B's handed cells held, stopped after the tree) and
+run 57 (only those handed to channel A held, stopped after the tree).

@@ -114,7 +114,9 @@ RSZ-0074 on a clock net whose stored global route missed a delay cell's pin,
 so the split is not in the flow yet. Run 56 held the cells handed out of
 channel B through the timing-driven placement pass: channel B came to 57.7%
 after the tree, but channel C to 77.5% and setup to -0.639 ns, and it was
-stopped there (runs/23_scan_heads_run_49.rst).
+stopped there. Run 57 held only those handed to channel A and left channel
+B at 62.7% after the tree, as without holding
+(runs/23_scan_heads_run_49.rst).
 
 Run 48 held the TMCC decoder's cells in channel A through the
 timing-driven placement pass (commit 86be4dc), which kept its product out
