@@ -158,7 +158,7 @@ proc report_stage {name} {
 # rounding to whole rows goes to the north band.
 proc floorplan_geometry {} {
     global edge_margin sram_width sram_height column_gap south_margin \
-        channel_a channel_b channel_c macro_pair_space slot_rows
+        channel_a channel_b channel_c macro_pair_space slot_rows time_domain_width
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -183,7 +183,7 @@ proc floorplan_geometry {} {
     dict set geometry gaps [list \
         [expr {[dict get $geometry column W] + $sram_width + $column_gap / 2}] \
         [expr {[dict get $geometry column C] + $sram_width + $column_gap / 2}]]
-    dict set geometry split [expr {$x0 + 2.0 * ($x1 - $x0) / 3}]
+    dict set geometry split [expr {$x0 + $time_domain_width * ($x1 - $x0)}]
 
     # slots: lower left, orientation, centre of the pin edge
     foreach {row orient} $slot_rows {

@@ -46,6 +46,10 @@ set channel_a 80.0
 set channel_b 166.0
 set channel_c 54.0
 set south_margin 8.0
+# The bin interface takes the north band east of this share of the width. At
+# two thirds it held 48.5% of its free area after the tree (run 54), under
+# the 50% floor, and at 70% 52.2% (run 55).
+set time_domain_width 0.70
 # die margins keep the core on the site and track grids
 set die_margin_x 3.36
 set die_margin_y 3.78
