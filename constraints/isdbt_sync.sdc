@@ -49,8 +49,9 @@ if {$mode eq "func"} {
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
-# The macro Liberty gives A_DOUT a load limit of 6.4e-14 pF, its value in
-# farads. The pin is held to 0.064 pF, the end of its delay tables.
+# The platform's macro Liberty, which sign-off reads, gives A_DOUT a load
+# limit of 6.4e-14 pF, its value in farads. The pin is held to 0.064 pF, the
+# PDK Liberty's limit and the end of its delay tables.
 set_max_capacitance 0.064 [get_pins */A_DOUT*]
 
 # port budgets from the mean clock arrival

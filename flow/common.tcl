@@ -11,35 +11,14 @@ proc fail {message} {
     exit 1
 }
 
-# The macro's Liberty gives A_DOUT a load limit of 6.4e-14 pF, its value in
-# farads, which stops the resizer. The flow reads a copy that says 0.064 pF.
-proc corrected_lib {lib} {
-    global build_dir sram_master
-    if {![string match ${sram_master}_* [file tail $lib]]} {
-        return $lib
-    }
-    set copy $build_dir/kit/[file tail $lib]
-    file mkdir [file dirname $copy]
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    if {![regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : "0.064"} text]} {
-        fail "$lib no longer has the A_DOUT load limit that the flow corrects"
-    }
-    set file [open $copy w]
-    puts -nonewline $file $text
-    close $file
-    return $copy
-}
-
 proc read_libs {} {
     global slow_libs fast_libs
     define_corners slow fast
     foreach lib $slow_libs {
-        read_liberty -corner slow [corrected_lib $lib]
+        read_liberty -corner slow $lib
     }
     foreach lib $fast_libs {
-        read_liberty -corner fast [corrected_lib $lib]
+        read_liberty -corner fast $lib
     }
 }
 

@@ -4,12 +4,18 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef $platform_dir/lef/$sram_master.lef
+# The macro Liberty is read from the PDK, because the platform's copy gives
+# the A_DOUT load limit in farads (6.4e-14) and that stops the resizer.
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set slow_libs [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+    $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
+set typ_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib]
 set fast_libs [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+    $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
 # the Makefile's THREADS
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 

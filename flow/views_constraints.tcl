@@ -5,7 +5,7 @@ set mode $::env(SIGNOFF_MODE)
 file mkdir $views_dir
 
 foreach lib $slow_libs {
-    read_liberty [corrected_lib $lib]
+    read_liberty $lib
 }
 read_db $build_dir/8_final.odb
 read_spef $build_dir/8_final_slow.spef

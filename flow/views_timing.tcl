@@ -11,9 +11,7 @@ switch $corner {
         set library ${top}_slow_1p08V_125C
     }
     typ {
-        set libs [list \
-            $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-            $platform_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+        set libs $typ_libs
         set spef $build_dir/8_final.spef
         set library ${top}_typ_1p20V_25C
     }
@@ -30,7 +28,7 @@ switch $corner {
 # Only this corner's Liberty is loaded, because with several corners in one
 # session the fast model gets the slow corner's clock to output.
 foreach lib $libs {
-    read_liberty [corrected_lib $lib]
+    read_liberty $lib
 }
 read_db $build_dir/8_final.odb
 read_spef $spef

@@ -35,7 +35,7 @@ sdc = ["constraints/isdbt_sync.sdc"]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/A_DOUT*"]
-reason = "the macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, its value in farads, which no load meets; the SDC holds the pin to 0.064 pF, the end of its delay tables"
+reason = "the [[macro]] entry takes the macro's Liberty from the platform, $FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib (and its typ_1p20V_25C and fast_1p32V_m55C files), which gives A_DOUT a max_capacitance of 6.4e-14 in pF, its value in farads, so no load meets it; the SDC holds the pin to 0.064 pF, the limit in the PDK's RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib and the end of the pin's delay tables"
 
 [power]
 mode = "func"
