@@ -184,3 +184,49 @@ diverged), run 54 (run 49's flow from an empty build folder through
 sign-off), run 55 (the north band split at 70%, stopped in its second route
 repair round) run 56 (channel B's handed cells held, stopped after the tree) and
 run 57 (only those handed to channel A held, stopped after the tree).
+
+Course of the runs
+------------------
+
+Runs 15 to 28 showed that routing was decided by the traffic across the
+macro rows, which block Metal1 to Metal4, so that nets between bands cross
+a row only in the two 80 um column gaps or at the edges. Runs 30 to 34
+removed the two causes found. Unit regions fence a first global placement,
+and each clock gate whose loads lie in several bands drives one buffer a
+band in the column gap nearest its loads. Run 48 held the TMCC decoder's
+cells in channel A through the timing-driven placement pass (commit
+86be4dc), which kept its product out of the north band (runs 44 and 45),
+and its route repair buffered macro pins over their design-rule margin and
+tree delay cells on slow clock nets (commit 26cc03e, run 47). Run 49
+changed only the route repair (commit b5d996f). Runs 50 to 53 and 55 to 57
+are attempts on the utilization of channel B and the bin interface. Of
+these only run 55's split of the north band at 70% of the width is in the
+flow (commit fb2a1ba), and no full run has been made with it, since run 55
+stopped in its second route repair round at RSZ-0074.
+
+Releases
+--------
+
+=======  ========  ===  ==============================================================
+release  commit    run  state
+=======  ========  ===  ==============================================================
+1.0      d9b887b   42   not signed off: setup -0.710 ns, clock pin slew, macro pin
+                        slew and capacitance
+1.1      2c0799e   48   not signed off: setup -0.013 ns, port register skew 0.546 ns,
+                        and the three own checks that fail in run 49
+1.2      ed666f4   49   SIGNOFF PASS in the sign-off (30 checks) and in the release run
+                        (31 checks, the record check among them); not signed off as a
+                        whole: channel B 63.8%, the bin interface 49.6% and the idle
+                        power ratio 20.2% (estimate)
+=======  ========  ===  ==============================================================
+
+Release 1.2 was built by ``make views`` and ``make signoff`` at commit
+e0a3897, which adds only the removal of two pending rows, at 10 threads and
+8 sign-off jobs. Its stages up to the detailed route are run 48's, built
+from an empty build folder on commit ce957eb. Commit b5d996f changed only
+the route repair script, so make built the two repair rounds and the final
+stage again, and ed666f4 adds the views that the run built. The release run
+(``signoff run signoff/isdbt_sync.toml --release``, 6 jobs) followed on the
+same build at commit cc7ff9d, with runs/signoff.csv renewed from the
+sign-off. ``make own_checks`` passed scan shift and capture, gating, reset,
+macro enables and the view read-back, and failed on the three rows above.

@@ -13,22 +13,11 @@ core.
 
 ## Targets and results
 
-Figures are those of run 49 (runs/23_scan_heads_run_49.rst): `make views`
-and `make signoff` at 10 threads, on commit e0a3897 (run 49's views of
-commit ed666f4, and two pending rows removed), and `signoff run
-signoff/isdbt_sync.toml --release` on the same build at commit cc7ff9d,
-which renews runs/signoff.csv from that run and changes no build input. Run
-49's stages up to the detailed route are run 48's, built from an empty build
-folder on commit ce957eb, whose inputs to those stages are unchanged; commit
-b5d996f changed only the route repair script, and make built the two repair
-rounds and the final stage again. The sign-off ended SIGNOFF PASS, and so
-did the release run (31 checks passed, the record check among them). Run
-54 (same file) is `make signoff SIGNOFF_ARGS=--record` at 10 threads from an
-empty build folder on commit 2e3fa0e, whose build inputs are those of run
-49. Its final database is byte-identical to run 49's, it ended SIGNOFF PASS
-with 30 checks passed, its record left runs/signoff.csv unchanged, and its
-own checks gave the same figures, so every figure below stands for both
-runs. Three own checks fail, listed in signoff/pending.
+The figures are those of run 49, the build of release 1.2, and of run 54,
+which built the same inputs from an empty build folder into a
+byte-identical final database with the same figures
+(runs/23_scan_heads_run_49.rst). Both ended SIGNOFF PASS. Three own checks
+fail, listed in signoff/pending.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -65,138 +54,60 @@ of the final database.
 
 ## Status
 
-Not signed off as a whole. The sign-off command passed run 49, on commit
-ed666f4, the release 1.2 build below: SIGNOFF PASS, 30 checks passed, with
-frozen, levels, faults and record not applicable. Three own checks fail,
-and each stands in signoff/pending with its attempts:
+The block is not signed off as a whole. The sign-off command passes run 49,
+but three own checks fail, and each stands in signoff/pending with its
+figure, its attempts and its cause: channel B at 63.8% of its free area
+(ceiling 60%), the bin interface at 49.6% (floor 50%) and the idle power
+ratio at 20.2% of full-seg standard-cell power against 15% (estimate,
+typical corner). The testbench's total run time is also open (112 s
+against 40 s). The flow now splits the north band at 70% of the width
+(run 55), and no full run has been made with that split. The history of
+the runs and releases is kept in runs/README.rst.
 
-- channel B at 63.8% of its free area, over the 60% ceiling;
-- the bin interface at 49.6%, under the 50% floor;
-- the idle power ratio, 20.2% of full-seg standard-cell power against
-  15% (estimate, typical corner).
+## Release
 
-Run 49 changed the route repair only (commit b5d996f). It balances the
-core clock's registers behind `scan_in`, `rst_n` and `scan_out` as well as
-those on the functional ports, which took the head of scan chain 7 from
-0.546 ns before the mean to within the limit (worst port register now
-0.452 ns, at the slow corner), and it resizes a hold cell on a path within
-0.15 ns of a setup miss while every hold path through it keeps 0.08 ns,
-which took run 48's worst path (`fft_bin_valid` to the FFT capture gate's
-enable, -0.013 ns) to +0.312 ns at the first repair round's estimate.
-Setup is now +0.213 ns, on a read path from data macro 9 to
-`u_interp.data_rdata[600]`, and the flow's final extraction read the same
-figure to the ps. Hold is +0.003 ns at the fast corner in func (a
-`u_interp.data_keep` register to data macro 9's `A_DIN[29]`), thin but met;
-the repair's hold margin is 0.03 ns at its estimate, and the last route of
-the repaired nets took the rest.
+Release 1.2 is commit ed666f4, built as run 49 (SIGNOFF PASS in the
+sign-off and in the release run, not signed off as a whole for the three
+own checks above). The hand-off views in `views/` (LEF abstract and
+Liberty models) and those that `make views` writes (GDS, netlists, SPEF,
+SDC) are run 49's.
 
-Runs 50 and 51 gave channel B 14 um more height for its utilization and
-were stopped at placement, which they left at -0.607 and -4.197 ns against
-run 48's +0.231 ns; the band heights went back to run 48's (commit
-9e158dc). Run 52 handed the bin interface one point more of the north band
-(global placement 50.7%, against 48.7%); its placement and tree stayed
-near run 48's, and global routing overflowed 1,213 times (run 48: 5), where
-it was stopped. Run 53 held channel B's cells through the timing-driven
-placement pass, which diverged (runs/23_scan_heads_run_49.rst).
+## Tools
 
-Run 54, `make signoff` of the same flow from an empty build folder, came
-out byte-identical to run 48 in its netlist and its databases through the
-clock tree and at its detailed route, and to run 49 in both repair rounds
-and the final database; its global route database differs in its bytes
-while every figure that stage reports is the same. It ended SIGNOFF PASS
-with run 49's figures, and its own checks failed on the same three rows.
+The project needs the installed `signoff` command (the project's
+sign-off), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout, with
+the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow's platform files
+in `$FLOW_HOME`. The make files and checks also use make, jq and Python 3
+with NumPy.
 
-Run 55 moved the split of the north band from two thirds to 70% of the
-width, so that the bin interface filled 52.2% after the tree (run 54:
-48.5%) with setup +0.199 ns and hold +0.017 ns there, and +0.255 ns and
-+0.002 ns after its first route repair round. Its second round stopped at
-RSZ-0074 on a clock net whose stored global route missed a delay cell's pin,
-so the split is not in the flow yet. Run 56 held the cells handed out of
-channel B through the timing-driven placement pass: channel B came to 57.7%
-after the tree, but channel C to 77.5% and setup to -0.639 ns, and it was
-stopped there. Run 57 held only those handed to channel A and left channel
-B at 62.7% after the tree, as without holding
-(runs/23_scan_heads_run_49.rst).
+## Building and testing
 
-Run 48 held the TMCC decoder's cells in channel A through the
-timing-driven placement pass (commit 86be4dc), which kept its product out
-of the north band (runs 44 and 45), and the route repair buffered macro
-pins over their design-rule margin and tree delay cells on slow clock nets
-(commit 26cc03e, run 47).
-
-Runs 15 to 28 showed that routing was decided by the traffic across the
-macro rows, which block Metal1 to Metal4, so that nets between bands cross a
-row only in the two 80 um column gaps or at the edges
-(runs/18_closure_run_20.rst). Runs 30 to 34 removed the two causes found
-(runs/19_regions_run_30.rst, runs/20_band_trees_run_34.rst): unit regions
-fence a first global placement, and each clock gate whose loads lie in
-several bands drives one buffer a band in the column gap nearest its loads.
-
-## Release 1.2
-
-Release 1.2 is commit ed666f4, built as run 49 (`make views` and `make
-signoff` at commit e0a3897, which adds only the removal of two pending
-rows, 10 threads, 8 sign-off jobs). Its stages up to the detailed route
-are run 48's, built from an empty build folder on commit ce957eb; commit
-b5d996f changed only the route repair script, so make built the two repair
-rounds and the final stage again, and ed666f4 adds the views that run
-built. The sign-off ended SIGNOFF PASS with 30 checks passed. It was
-followed by `signoff run signoff/isdbt_sync.toml --release` on the same
-build at commit cc7ff9d (6 jobs), with runs/signoff.csv renewed from the
-sign-off: it ended SIGNOFF PASS with 31 checks passed, the record check
-among them. `make own_checks` on run 49 passed scan shift and
-capture, gating, reset, macro enables and the view read-back (`make
-views_check`), and failed on channel B (63.8%), the bin interface (49.6%)
-and the idle power ratio (20.2%, estimate), so the block is not signed
-off as a whole. The hand-off views in `views/` (LEF abstract and Liberty
-models) and those that `make views` writes (GDS, netlists, SPEF, SDC) are
-run 49's.
-
-Release 1.1 was commit 2c0799e, run 48, not signed off (setup -0.013 ns,
-port register skew 0.546 ns, and the same three own checks;
-runs/22_tmcc_hold_run_48.rst).
-Release 1.0 was commit d9b887b, run 42, also not signed off (setup -0.710
-ns, clock pin slew, macro pin slew and capacitance; runs/21_long_drives_run_42.rst).
-
-## Using the repository
-
-Tools: the installed `signoff` command (the project's sign-off), OpenROAD,
-Yosys, Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 PDK in
-`$PDK_ROOT`. `build/` holds every result and can be a link to a cache folder.
-
-The test command, which CI runs through `.ci/run`:
+`build/` holds every result and can be a link to a cache folder. The test
+command, which CI runs through `.ci/run`:
 
     make test
 
-`make signoff` builds the synthesized netlist, the routed database and its
-GDS, runs `signoff run signoff/isdbt_sync.toml` and then the own checks
-(`make own_checks`: utilization, scan shift and capture, clock gating, reset,
-macro enables and routed power). In run 48, at 10 threads (`THREADS`),
-global placement took 7 minutes, placement 3, the tree 11, global routing
-20 and detailed routing 23; in run 49 the first route repair round took
-43 minutes and the second 21. Run 49's sign-off took 57 minutes at 8
-jobs (`SIGNOFF_JOBS`, 4 by default), nearly all of it in its DRC deck with
-the kit's extra rules, and the own checks 44 minutes after it, most of
-them in the routed power check's simulations; the release run
-(`--release`, which leaves those rules out) took 38 minutes at 6
-jobs beside the own checks. Every stage's stamp holds the thread count, so a `make`
-call with another `THREADS` builds again from the floorplan. `make test`
-took 51 minutes from a clean clone at 4 threads and 3 jobs (`THREADS=4
-FUNCTION_JOBS=3`) beside other runs.
+`make signoff` builds the synthesized netlist, the routed database, its GDS
+and the hand-off views, runs `signoff run signoff/isdbt_sync.toml` and then
+the own checks. Every openroad stage runs with `THREADS` threads (8 by
+default), and each stage's stamp holds the thread count, so a `make` call
+with another `THREADS` builds again from the floorplan. `SIGNOFF_JOBS` (4
+by default) sets the sign-off's jobs. At 10 threads the flow's stages took
+about two hours in runs 48 and 49, the sign-off 57 minutes at 8 jobs and
+the own checks 44 minutes. `make test` took 51 minutes from a clean clone
+at `THREADS=4 FUNCTION_JOBS=3`, beside other runs.
 
-`make signoff` also builds the hand-off views (`make views`: GDS, LEF abstract, Liberty
-models per corner, netlists with and without supplies, SPEF per corner and
-the SDC of each mode in `build/views`), and `make views_check`, part of the
-own checks, reads each of them back. The LEF abstract and Liberty models are
-committed in `views/`, and sign-off holds them equal to the ones just built.
-
-From the final database, `make integration_tables` writes the pin and supply
-tables of `doc/integration_pins.rst` and the port slacks of
+The LEF abstract and Liberty models are committed in `views/`, and
+sign-off holds them equal to the ones just built. From the final database,
+`make integration_tables` writes the pin and supply tables of
+`doc/integration_pins.rst` and the port slacks of
 `doc/integration_slack.rst`, and `make power_summary` writes
 `doc/power_summary.rst` from the full-seg, one-segment and idle runs on the
 routed netlist with its SPEF.
 
-Documents: `doc/specification.rst` (the design), `doc/interface.rst` (ports,
-registers and word formats), `doc/integration.rst` (notes for chip
-integration) and `doc/design_review.rst`. Runs are recorded in
-`runs/`.
+## Documents
+
+`doc/specification.rst` describes the design, `doc/interface.rst` the
+ports, registers and word formats, `doc/integration.rst` the notes for
+chip integration, and `doc/design_review.rst` the review of the plan. Runs
+are recorded in `runs/`.
