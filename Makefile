@@ -1,32 +1,3 @@
-# Targets
-#   synth            netlist and cell count per unit (build/synth)
-#   floorplan        outline, macros, pins, scan flops and power grid (build/pnr)
-#   global_place     global placement and scan chains
-#   place            repair and detailed placement, with a picture
-#   cts              clock tree, port register balance and repair
-#   global_route     global route, repair on routed parasitics, antennas, fill
-#   route            detailed route, then two rounds of repair on extracted
-#                    parasitics, each with a second route of the nets that the
-#                    repair or the router left
-#   final            final database, DEF, netlist, extracted timing, picture
-#   gds              GDS streamed by KLayout from the final DEF
-#   views            hand-off views of the final database in build/views: GDS,
-#                    LEF abstract, Liberty models, netlists, SPEF and SDC
-#   signoff          the whole sign-off on the final database and GDS, and own_checks
-#   own_checks       utilization, scan, gating, reset, macro enables and power of
-#                    the final database and routed netlist
-#   congestion       global route of the placed design, for overflow and timing
-#   check            floorplan and scan check of the placed design
-#   check_damaged    the same check on a damaged copy, which must fail
-#   views_check      every hand-off view read back by OpenROAD, OpenSTA and Yosys
-#   views_check_damaged  the same on damaged views, which must fail
-#   early            signoff --early on the globally placed database
-#   ci               the flow through global placement, early and check
-#   clean            remove build/synth and build/pnr
-#
-# A stage runs again when the content of its inputs changes: each stage keeps
-# the hashes of its inputs in a stamp file, whose date moves only when they do.
-
 FARROW_TAPS ?= 3
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 BUILD ?= build
@@ -61,6 +32,8 @@ route: $(PNR)/7_route_fix.odb
 final: $(PNR)/8_final.odb $(PNR)/8_final.png
 gds: $(PNR)/8_final.gds
 
+# A stage runs again when the content of its inputs changes: each stage keeps
+# the hashes of its inputs in a stamp file, whose date moves only when they do.
 define stamp
 	@mkdir -p $(@D)
 	@{ echo '$(2)'; sha256sum $(1); } > $@.new

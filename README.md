@@ -89,7 +89,30 @@ command, which CI runs through `.ci/run`:
 
 `make signoff` builds the synthesized netlist, the routed database, its GDS
 and the hand-off views, runs `signoff run signoff/isdbt_sync.toml` and then
-the own checks. Every openroad stage runs with `THREADS` threads (8 by
+the own checks. The make targets:
+
+| target | what it builds or checks |
+|---|---|
+| `synth` | netlist and cell count per unit (`build/synth`) |
+| `floorplan` | outline, macros, pins, scan flops and power grid (`build/pnr`) |
+| `global_place` | global placement and scan chains |
+| `place` | repair and detailed placement, with a picture |
+| `cts` | clock tree, port register balance and repair |
+| `global_route` | global route, repair on routed parasitics, antennas and fill |
+| `route` | detailed route, then two repair rounds on extracted parasitics |
+| `final` | final database, DEF, netlist, extracted timing and a picture |
+| `gds` | GDS streamed by KLayout from the final DEF |
+| `views` | hand-off views in `build/views` (GDS, LEF abstract, Liberty models, netlists, SPEF, SDC) |
+| `signoff` | the whole sign-off on the final database and GDS, then `own_checks` |
+| `own_checks` | utilization, scan, gating, reset, macro enables and power of the final database and routed netlist |
+| `congestion` | global route of the placed design, for overflow and timing |
+| `check`, `check_damaged` | floorplan and scan check of the placed design, and of a damaged copy, which must fail |
+| `views_check`, `views_check_damaged` | every hand-off view read back, and damaged views, which must fail |
+| `early` | `signoff run --early` on the globally placed database |
+| `ci` | the flow through global placement, `early` and `check` |
+| `clean` | removes `build/synth` and `build/pnr` |
+
+Every openroad stage runs with `THREADS` threads (8 by
 default), and each stage's stamp holds the thread count, so a `make` call
 with another `THREADS` builds again from the floorplan. `SIGNOFF_JOBS` (4
 by default) sets the sign-off's jobs. At 10 threads the flow's stages took
