@@ -1064,107 +1064,251 @@ cycles in which its data moves, and its register groups have their own gates
 from their enables. The macros and their capture registers run on their
 owner's gated clock, and the owner keeps that clock open for the read cycle and
 the capture cycle. Only handshake bits, gate enables and reset synchronizers
-are clocked in every cycle, at most 50 flip-flops in all (29 in the
-synthesized netlist at FARROW_TAPS = 3). A unit that keeps a local copy of a
+are clocked in every cycle, at most 50 flip-flops in all. The count of each
+build is given in its run record. A unit that keeps a local copy of a
 configuration bit loads it through a gate opened only when that bit changes,
 so the copy adds no always-clocked flip-flop.
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clk network has a trunk, which runs in every cycle, and branches below
-the gates, which run only while their gate is open. The trunk reaches only
-the 14 gates that clk drives directly (the eleven unit root gates, u_fft's
-capture and data gates and the FIFO's synchronizer gate) and the buffers of
-the always-clocked registers, one for each group of them.
+The clk network has an ungated trunk and gated branches. The trunk is the root
+buffer, the cluster buffers, their wire and the north leg, and it runs in every
+cycle. Everything below a clock gate runs only while that gate is open.
 
-The macros block Metal1 to Metal4, so a clock net can cross a macro row only
-in a column gap or where column W is empty. The tree is therefore built by
-band: the north band (with the empty slots W1 and W2), channel A, channel B
-and channel C. A root buffer is placed at the clk port, and trunk buffers
-for the north band hang on it, each at the centroid of up to five
-neighbouring loads. A load in a channel is reached through the column gap
-nearest to it, with one buffer in each channel on the way down the gap.
-Every root gate is placed at the centroid of its loads in the band that
-holds most of them, and every buffer and delay cell below the gates is kept
-in the band of most of its own loads.
+The root buffer (``sg13g2_buf_8``) stands at the clk port on the north edge,
+about 1,267 um from the west. Beside it, within about 100 um, a cluster holds
+every gate that clk drives directly except u_fft's capture and data gates:
 
-Every gate's output, the always-clocked registers and tuner_clk get a tree
-of their own, with at most 8 sinks a buffer because the kit's Liberty fanout
-limit of 8 binds clock nets too. A gate whose loads lie in more than one band
-drives, through a buffer beside it, one buffer a band: in its own band at the
-centre of its loads there, and in every other band in the column gap nearest
-those loads. Each band buffer gets the tree, so that no tree wire crosses a
-macro row, and the gate's net crosses rows only in a gap. Band buffers are
-``sg13g2_buf_16``, a size that the tree builder does not use, because it
-builds no tree on a net whose driver is one of its own buffers. The branches are then balanced to the latest
-1% of register arrivals. Balancing delay is made of ``sg13g2_dlygate4sd1_1``,
-``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_1``
-cells. It is placed top down, first between each gate and its tree and then
-ahead of the leaf buffers, so that it stops with the gate above it. A gate
-whose enable misses its gating check takes delay cells from below its output
-to its clock input. This is needed for u_fft's root, capture and data
-gates, whose enables come from the north ports, and for four gates of
-u_corr. Macros are clocked 0.4 ns ahead of their capture registers (slow
-corner, placement estimate), so that the data, mask and address inputs, which
-hold for up to 0.39 ns at the fast corner, need fewer hold buffers and the
-read gains the same time. The inputs keep over 2.6 ns of setup slack after the
-tree. A macro that would arrive earlier gets delay at its clock pin.
+* the root gates of u_cfg, u_corr, u_derot, u_farrow, u_fft, u_interp,
+  u_loops, u_pilot, u_seq, u_tmcc and u_tuner, each with its enable flip-flop
+  beside it,
+* the FIFO's synchronizer gate,
+* the always-clocked registers that are not north port registers: the core
+  reset synchronizer, ``u_tuner.tuner_up``, the first stage of u_tuner's up
+  synchronizer and the FIFO's ``sync_phase``, which is the synchronizer
+  gate's enable.
+
+Cluster buffers (``sg13g2_buf_8``) drive at most 8 loads each, because the
+Liberty fanout limit of 8 binds clock nets too. The routed trunk wire is held
+to about 0.15 pF, which is about 240 um in the cluster and 780 um on the north
+leg at the platform's 0.145 fF/um. No delay cell lies between the trunk and a
+gate's clock pin.
+
+Root enables. The enable of a root gate is a flip-flop clocked by the trunk
+and placed beside its gate. Its D input is the next cycle's enable, computed
+in the unit one cycle earlier. No root enable flip-flop takes a north input,
+because it would then capture that input about 2.1 ns before the mean clock
+arrival, outside the window of the port registers. u_fft's root enable stays
+combinational from its registered take bits.
+
+North leg. One ungated leg of buffers runs from the root east along the north
+edge to the bin pins (2,084 to 2,090 um). It clocks u_fft's capture and data
+gates, which are placed at the bin pins because their enables come from
+``fft_bin_valid`` in the same cycle. It also clocks the two registers of the
+north link that run in every cycle, ``fft_bin_ready`` and the bin take bit.
+These are port registers, so delay cells on their clock bring them to the clk
+mean. The core reset synchronizer in the cluster takes ``rst_n`` and is
+brought to the mean the same way. The east queue and the sample-side
+handshakes sit behind gates with registered enables (queue not empty, sample
+valid), which stay closed in idle.
+
+Spines. Each gated net reaches its unit as a chain of ``sg13g2_buf_16``
+repeaters at most 400 um apart. The chain runs along the north band to the
+column gap nearest the unit's loads, down that gap, and to one band buffer
+(``sg13g2_buf_16``) in each band that holds its loads. The bands are the north
+band with the empty slots W1 and W2, channel A, channel B and channel C. The
+macros block Metal1 to Metal4, Metal5 runs east to west over the rows and
+carries the grid's stripes, and no signal uses TopMetal1, so spines cross the
+macro rows only in the two column gaps or through W1 and W2. Their tracks are
+counted in the gap budget with the buses, scan chains and resets. Each band
+buffer gets a tree from the tree builder, with at most 8 sinks a buffer, so no
+tree wire crosses a macro row.
+
+Balance. Branches are balanced at the slow corner to the latest 1% of
+register arrivals, with ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1`` cells placed below the gates, so that balancing delay
+runs only while its gate is open. A long branch is made faster with stronger
+spine buffers, never a short one slower with delay ahead of its gate. The
+always-clocked registers get no balancing delay, and the hold of the paths
+from them is repaired instead. The north port registers and the core reset
+synchronizer are the exception, as described above. Macros are clocked 0.4 ns
+ahead of their capture registers, so that the data, mask and address inputs,
+which hold for up to 0.39 ns at the fast corner, need fewer hold buffers and
+the read gains the same time. A macro that would arrive earlier gets delay at
+its clock pin.
 
 tuner_clk has its own tree. In shift both clock ports carry the tester's
-clock, so the tuner_clk root is padded with delay cells to the mean latency
-of clk.
+clock and are timed as one clock, so the tuner_clk root is padded with delay
+cells to the clk mean, and nowhere else. The tuner_clk mean is held within
+0.15 ns of the clk mean on routed parasitics. Each scan chain shifts its
+tuner_clk flip-flops first, so it passes between the two clocks at most once.
+Where it passes from a tuner_clk flip-flop into a clk flip-flop, the chain
+takes one ``sg13g2_dllrq_1`` lockup latch, ``scan_lockup_N`` on chain N, with
+its reset tied high by ``scan_lockup_N_tie``. The latch is placed at the last
+tuner_clk flip-flop of the chain and its ``GATE_N`` is on that flip-flop's
+clock net, so it is open while tuner_clk is low. Run 49 had three.
 
-Port budgets count from the mean clock arrival, so the registers on port
-paths are balanced to the clk mean. The tree stage balances on placement
-parasitics. On routed parasitics the branches that are mostly wire become
-faster and the branches built of delay cells do not, so the global-route
-stage takes tuner_clk root delay cells out or makes them smaller until the
-tuner_clk mean is within 0.15 ns of the clk mean.
+Latency
+~~~~~~~
 
-The clk cells of the tree stage are counted below, with the cells that
-draw power in the idle run (tree-stage netlist without parasitics, estimate).
+The target latency is set by the farthest register group, a macro's capture
+register at the far end of channel C, about 2.6 mm of route from the root
+(430 um east, 1,350 um down the east gap and 830 um along channel C). The mean
+clk arrival must be at most 2.5 ns at the slow corner, against 4.343 ns in run
+49. The stages below are taken from the slow Liberty
+(``sg13g2_stdcell_slow_1p08V_125C``), with the platform's clock wire of
+2.49 ohm/um and 0.145 fF/um, the capacitance scaled by 1.12 for the slow
+corner as the flow's extraction is, and distributed RC delay on each wire. Arrival is
+counted from the clk port, whose pin is driven by ``sg13g2_buf_4``. The band
+buffer's tree is taken as one level of ``sg13g2_buf_8`` to the gates of u_interp
+in channel C, and the capture gate's tree as two levels for its 64 flip-flops
+(estimate).
 
-=====================================  =====  ===========
-cells                                  count  run in idle
-=====================================  =====  ===========
-trunk buffers (``sg13g2_buf_8``)       6      6
-delay cells ahead of gates             19     11
-clock gates (``sg13g2_slgcp_1``)       168    14
-tree buffers                           1,664  3
-delay cells below gates and at leaves  892    18
-=====================================  =====  ===========
+=======================================  ================  ==========  =====  =======
+stage                                    cell              load (fF)   delay  arrival
+                                                                       (ns)   (ns)
+=======================================  ================  ==========  =====  =======
+root buffer at the clk port              sg13g2_buf_8      81          0.15   0.15
+cluster buffer                           sg13g2_buf_8      46          0.15   0.30
+u_interp root gate                       sg13g2_slgcp_1    18          0.21   0.51
+spine, 5 repeaters 356 um apart          sg13g2_buf_16     74 each     0.18   1.42
+band buffer in the east gap, channel C   sg13g2_buf_16     167         0.21   1.64
+tree buffer                              sg13g2_buf_8      102         0.21   1.85
+capture gate of the macro                sg13g2_slgcp_1    10          0.19   2.04
+tree buffer below the gate               sg13g2_buf_8      109         0.19   2.23
+leaf buffer                              sg13g2_buf_4      32          0.20   2.43
+=======================================  ================  ==========  =====  =======
+
+Delays include the wire to the next stage. The farthest group arrives at about
+2.43 ns (estimate), and every other group is brought up to the target with
+delay cells below its gate, so the mean lies near 2.43 ns and within the aim.
+The same chain gives about 1.64 ns at the typical corner and 1.15 ns at the
+fast corner (estimate). Most of the delay is in cells rather than wire, and
+the gates, the spine and the three tree levels take about 0.2 ns each.
+
+Every register group is balanced to within 0.15 ns of the target at the slow
+corner, so the registers on the two sides of a path between units differ by
+at most 0.3 ns there. Two units' branches share only the root buffer and at
+most one cluster buffer, so about 2.1 ns of the clock on each side of a path
+between units is uncommon, and 5% OCV on both sides takes about 0.2 ns from
+every such path. The slack check counts it. At the fast corner the branches of delay cells and those of buffers
+and wire do not scale alike, and hops from the early flip-flops of the cluster
+into unit flip-flops are short in shift, so hold is repaired at the fast
+corner rather than balanced.
+
+The north port registers have the clk mean as their latency target, within
+0.15 ns at the tree stage and within the sign-off limit of 0.5 ns at every
+corner. The north link has 35% of the period from the mean, 3.045 ns, and the
+other budgets follow from the clocks above (slow corner, setup from the
+Liberty, estimate):
+
+=====================================  =========  ==============================================
+path                                   budget     derivation (ns)
+=====================================  =========  ==============================================
+north input, pin to capture register   2.30 ns    3.045 - 0.26 uncertainty - 0.34 setup - 0.15
+                                                  for a register ahead of the mean
+north output, register to pin          2.64 ns    3.045 - 0.26 - 0.15 for a register behind the
+                                                  mean, for clock to output and the wire into
+                                                  15 fF
+``fft_bin_valid`` to the bin gates     0.69 ns    gate clocked at 0.62 on the north leg, 0.59
+                                                  with OCV: 8.695 + 0.59 - 0.26 - 0.19 setup -
+                                                  (2.5 + 5.65)
+root enable flip-flop, D input         5.8 ns     flip-flop clocked at 0.30: 8.695 + 0.30 - 2.5
+                                                  launch - 0.26 - 0.11 OCV on 2.2 ns of uncommon
+                                                  clock - 0.34 setup
+=====================================  =========  ==============================================
+
+The input's drive, an input buffer and the enable's AND beside the bin pins
+take about 0.4 to 0.55 ns, so the bin gates keep 0.15 to 0.3 ns of slack. At
+run 49's mean of 4.34 ns the same path fails, which is why run 49 delays those
+gates' clocks. The root enable budget covers the launching register's clock to
+output, the enable logic and up to 2.6 mm of buffered wire. The delay cells
+of the north leg come to about 1.8 ns (three ``sg13g2_dlygate4sd3_1`` at
+0.58 ns each), from the leg's 0.62 ns to the mean, and those of the core reset
+synchronizer to about 2.1 ns from the cluster's 0.30 ns.
 
 Idle budget
 ~~~~~~~~~~~
 
-In idle only the trunk, the clock inputs of the 14 gates that it reaches and
-the always-clocked registers switch. The trunk carries 0.18 pF of pins and
-1.34 pF of wire (placement estimate, typical corner), so its switching power
-is C V^2 f = 1.52 pF x (1.2 V)^2 x 115 MHz = 0.25 mW, of which the wire is
-0.22 mW. The power check on the tree-stage netlist has no wire and gives the
-parts below (typical corner, estimate).
+In idle the trunk, the north leg, the clock inputs of the 14 gates that they
+reach, the always-clocked registers, the FIFO's synchronizer branch and the
+tuner_clk tree switch. The parts below are estimates at the typical corner
+(1.20 V, 115 MHz). A cell of a kind that run 49 already had takes the power
+that it drew in run 49's routed idle run: 8.8 uW for an ``sg13g2_buf_8`` on
+the trunk, 5.07 uW for a flip-flop clocked in every cycle, 1.76 uW for a
+closed gate and 5.2 uW for an ``sg13g2_dlygate4sd3_1`` in every cycle. Wire
+and pins add C V^2 f, 0.166 uW per fF, and new ``sg13g2_buf_16`` cells take
+their energy from the typical Liberty.
 
-=========================================  =========
-part                                       idle (mW)
-=========================================  =========
-trunk buffers and their pin loads          0.069
-delay cells ahead of gates                 0.054
-delay cells below the register buffer      0.067
-gates' own clock power (14 gates)          0.029
-tree buffers and tuner_clk                 0.056
-rest of the block                          0.094
-total                                      0.369
-=========================================  =========
+===============================  =================  =========  ==========================================
+part                             rate               idle (mW)  content
+===============================  =================  =========  ==========================================
+trunk                            every cycle        0.074      root and 4 cluster buffers, 240 um of
+                                                               wire, 0.14 pF of pins
+root enable flip-flops           every cycle        0.051      10 flip-flops
+north leg with its delay         every cycle        0.066      3 buffers, 780 um of wire, the clock pins
+                                                               of 2 gates, 3 delay cells
+FIFO synchronizer spine          every other cycle  0.085      the gate, 3 ``sg13g2_buf_16`` over about
+                                                               750 um to slot W1, 2 leaf buffers and
+                                                               the 10 write-pointer flip-flops
+NCO phase accumulators           none in idle       0.000      behind the root gates of u_farrow and
+                                                               u_derot
+gates                            every cycle        0.023      clock inputs of the other 13 gates
+tuner_clk tree                   tuner_clk          0.044      run 49's tree
+logic and leakage                static             0.031
+other always-clocked registers   every cycle        0.060      7 flip-flops, 4 delay cells of the core
+                                                               reset synchronizer
+total                                               0.434
+===============================  =================  =========  ==========================================
 
-Full-seg falls with the clock network too (2.423 mW on the same netlist,
-against 4.138 mW with the tree of run 12), because the balancing delay runs
-only behind open gates. Idle is then 15.2% of full-seg and misses the 15%
-limit by 0.006 mW. With routed parasitics idle gains the trunk wire
-(about 0.22 mW) and full-seg gains the same plus the wire of every branch
-weighted by its gate's activity. The limit then holds only if the branch
-wire adds at least 1.3 mW to full-seg, so the trunk wire must be cut before
-the routed check can be expected to pass.
+The NCO accumulators load only with a sample, and run 49's idle run shows no
+clock activity on them. Logic and leakage are run 49's idle logic
+(0.099 mW) less its clk flip-flops clocked in every cycle (0.041 mW) and the
+synchronizer's flip-flops (0.027 mW), which are counted above. The other always-clocked registers are
+the core reset synchronizer (2), ``u_tuner.tuner_up`` and the first stage of
+its synchronizer, ``sync_phase``, ``fft_bin_ready`` and the bin take bit.
+
+The always-running power of run 49 was its whole idle power, 0.702 mW, and it
+runs in every workload. Taking 0.434 mW in its place, full-seg comes to about
+3.20 mW and one-segment to about 1.93 mW, so idle is about 13.6% and
+one-segment about 60.2% of full-seg (estimates). The 15% limit then leaves
+about 0.05 mW. The spines below the gates run only while their gates are open
+and are left out of these figures.
+
+The table below gives run 49's standard-cell power by unit, to show which
+parts scale with the active segments. Named cells are counted with their unit,
+clock cells with the gate above them, and unnamed cells with the unit of most
+of their neighbours (a probe on run 49's routed netlist and its power runs,
+typical corner, estimate).
+
+=======================================  ========  ===========  ===========
+part                                     full-seg  one-segment  one-segment
+                                         (mW)      (mW)         / full-seg
+=======================================  ========  ===========  ===========
+u_farrow                                 0.805     0.524        65%
+u_interp                                 0.745     0.060        8%
+ungated clk network of run 49            0.490     0.490        100%
+u_tuner                                  0.374     0.321        86%
+u_derot                                  0.331     0.381        115%
+u_corr                                   0.238     0.133        56%
+u_fft                                    0.234     0.198        85%
+u_seq                                    0.105     0.010        10%
+u_pilot                                  0.064     0.012        19%
+tuner_clk tree above its gates           0.042     0.042        100%
+u_tmcc                                   0.021     0.004        17%
+u_core_rst, u_loops, u_cfg               0.019     0.019        100%
+standard cells, run 49                   3.468     2.195        63.3%
+revised structure (estimate)             3.20      1.93         60.2%
+=======================================  ========  ===========  ===========
+
+The carrier-path units scale with the active segments, and the time-domain
+units run at the sample rate in both workloads. The last row takes run 49's
+always-running 0.702 mW out of both columns and puts the 0.434 mW above in
+its place.
+
+Resets and test
+~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``tuner_rst_n`` are asserted asynchronously and released through
 ``reset_sync`` in their own domain. A reset of one domain alone clears that
