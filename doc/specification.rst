@@ -1349,7 +1349,7 @@ grid, so the north band takes what the rounding leaves.
 =================  ============  ====================================
 from north         height (um)   faces
 =================  ============  ====================================
-north band         115.26        time domain (west two thirds), bin interface (east third)
+north band         115.26        time domain (west 70% of the width), bin interface (east 30%)
 row 1 (R0)         191.34        channel A
 channel A          80.40
 row 2 (MX)         191.34        channel A
@@ -1370,9 +1370,9 @@ macro rows that its nets would otherwise have to cross in a column gap.
 ===============  ==================================  ============================================
 region           extent                              units placed there
 ===============  ==================================  ============================================
-time domain      north band, west two thirds         u_fft sample side, u_derot, u_loops
+time domain      north band west of 70%              u_fft sample side, u_derot, u_loops
                  column W of rows 1 and 2            u_tuner, u_farrow, u_corr
-bin interface    north band, east third              u_fft bin side, u_cfg, u_seq
+bin interface    north band east of 70%              u_fft bin side, u_cfg, u_seq
 channel A        rows 1 and 2 east of the west gap   capture and write-word logic of the macros
                                                      that face it, channel A read gather, u_tmcc
 channel B        channel B                           capture and write-word logic of the macros
@@ -1413,15 +1413,50 @@ between its supply pins, and an 8 by 4 um keep-out for cells.
 Utilization is the area of every standard cell after scan, the clock tree,
 repair and hold padding, without fill, over the core area less the macros
 (1,585,669 um2). The block is held at 50 to 60%, 53% at freeze, and so is
-each region: the time domain (north band west of two thirds of the width,
+each region: the time domain (north band west of 70% of the core width,
 slots W1 and W2 and channel A west of the first gap), the bin interface (the
-rest of the north band) and channels A, B and C across the core. The column
-gaps beside the macro rows are left out, because cells are kept out of them.
-Channel C is sized from run 12's routed cell area in it, which fills 56.2%
-of it now. Channel B grows as far as the time domain allows, and run 12's
-routed area in it would still fill 61.6%, so channel B meets its ceiling only
-with less area from the tree and the repairs. The north band gives up what
-they take.
+rest of the north band) and channels A, B and C across the core. The ceiling
+holds at every stage and the floor from the clock tree on, since the limits
+count the tree and its repair. A region's utilization is the area of the
+cells whose centre lies in it over the region's area less the macros inside
+it. Keep-outs are not subtracted. The column gaps beside the macro rows are
+left out, because cells are kept out of them.
+
+The placement regions of global placement report their fill over their area
+less the macros and their keep-outs. For the bin interface that is
+84,433 um2, since the 4 um keep-out of macro row 1 runs along its south edge,
+so over the same cells its placement figure reads 3.6% higher than the
+floorplan check's. The placement fill is a guide for the region shares, and
+the limits hold on the floorplan check's figure.
+
+The north band is split at 70% of the core width, 1,770.72 um from the
+core's west edge. At two thirds the bin interface held 48.5% of its free area
+after the tree (run 54), under its floor, and at 70% it held 52.2% (run 55).
+The time domain gains 9,719 um2 of free area. The table gives each region's
+free area at 70%, the fill of run 49's routed cells, which were placed with
+the split at two thirds, and the fill of the same cells taken into the
+regions at 70%.
+
+=============  ===============  ===================  ==================
+region         free area (um2)  run 49, two thirds   run 49's cells at
+                                                     70% (estimate)
+=============  ===============  ===================  ==================
+time domain    589,672          56.5%                55.6%
+bin interface  87,468           49.6%                55.1%
+channel A      185,418          54.0%                54.0%
+channel B      420,116          63.8%                63.8%
+channel C      137,509          58.8%                58.8%
+=============  ===============  ===================  ==================
+
+Channel C is sized from run 12's routed cell area in it. Run 49's routed
+cells fill channel B (166.08 um) to 63.8%, about 268,000 um2, which needs
+about 10.5 um more height, to about 176.6 um, for 60%. At the 70% split the
+north band can give that height to channel B, because the time domain would
+then fill about 57.4% on run 49's cells. The bin interface limits it. On run
+49's routed cells it reaches its ceiling at about 9.4 um, with channel B then
+at 60.4%, and would fill 60.6% at 10.5 um, while on run 55's cells after the
+tree it would fill about 57%. Its fill after the tree and the route therefore
+decides the height. The north band gives up what channel B takes.
 
 Static IR drop
 --------------
