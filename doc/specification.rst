@@ -1424,9 +1424,9 @@ left out, because cells are kept out of them.
 
 The placement regions of global placement report their fill over their area
 less the macros and their keep-outs. For the bin interface that is
-84,433 um2, since the 4 um keep-out of macro row 1 runs along its south edge,
-so over the same cells its placement figure reads 3.6% higher than the
-floorplan check's. The placement fill is a guide for the region shares, and
+84,433 um2 against 87,469 um2, since the 4 um keep-out of macro row 1 runs
+along its south edge, so over the same cells its placement figure reads 3.6%
+higher than the floorplan check's. The placement fill is a guide for the region shares, and
 the limits hold on the floorplan check's figure.
 
 The north band is split at 70% of the core width, 1,770.72 um from the
@@ -1434,29 +1434,42 @@ core's west edge. At two thirds the bin interface held 48.5% of its free area
 after the tree (run 54), under its floor, and at 70% it held 52.2% (run 55).
 The time domain gains 9,719 um2 of free area. The table gives each region's
 free area at 70%, the fill of run 49's routed cells, which were placed with
-the split at two thirds, and the fill of the same cells taken into the
-regions at 70%.
+the split at two thirds, the fill of the same cells taken into the regions at
+70%, and run 55's fill after the tree (floorplan check on run 55's tree
+database).
 
-=============  ===============  ===================  ==================
-region         free area (um2)  run 49, two thirds   run 49's cells at
-                                                     70% (estimate)
-=============  ===============  ===================  ==================
-time domain    589,672          56.5%                55.6%
-bin interface  87,468           49.6%                55.1%
-channel A      185,418          54.0%                54.0%
-channel B      420,116          63.8%                63.8%
-channel C      137,509          58.8%                58.8%
-=============  ===============  ===================  ==================
+=============  ===============  ==========  ==================  ==========
+region         free area (um2)  run 49,     run 49's cells at   run 55,
+                                two thirds  70% (estimate)      tree
+=============  ===============  ==========  ==================  ==========
+time domain    589,672          56.5%       55.6%               57.7%
+bin interface  87,469           49.6%       55.1%               52.2%
+channel A      185,419          54.0%       54.0%               51.2%
+channel B      420,116          63.8%       63.8%               62.7%
+channel C      137,509          58.8%       58.8%               57.7%
+=============  ===============  ==========  ==================  ==========
+
+The time domain held 57.7% after the tree in run 55, against 56.0% at two
+thirds in run 54, because at 70% the north band's west part keeps more of its
+own cells. It hands cells to the bin interface only until it holds 51% of its
+own free area, and it handed 113 cells against 163.
 
 Channel C is sized from run 12's routed cell area in it. Run 49's routed
-cells fill channel B (166.08 um) to 63.8%, about 268,000 um2, which needs
-about 10.5 um more height, to about 176.6 um, for 60%. At the 70% split the
-north band can give that height to channel B, because the time domain would
-then fill about 57.4% on run 49's cells. The bin interface limits it. On run
-49's routed cells it reaches its ceiling at about 9.4 um, with channel B then
-at 60.4%, and would fill 60.6% at 10.5 um, while on run 55's cells after the
-tree it would fill about 57%. Its fill after the tree and the route therefore
-decides the height. The north band gives up what channel B takes.
+cells fill channel B (166.08 um) to 63.8% (268,005 um2), which would need
+about 10.5 um more height, to about 176.6 um, for 60%. Height taken from the
+north band is limited by the two regions above it:
+
+* On run 49's routed cells the time domain would fill 57.4% with 10.5 um less
+  band, and the bin interface reaches 60% at about 9.3 um, with channel B
+  then at 60.4%.
+* On run 55's cells after the tree, with the growth from run 54's tree to run
+  49's routed database added (3,333 um2 in the time domain, 1,099 um2 in the
+  bin interface, 6,503 um2 in channel B), the time domain reaches 60% at about
+  9.7 um, with channel B then at about 60.7%.
+
+The north band can therefore give channel B about 9 um, and the rest must
+come from less area of the tree and the repairs in channel B. The lower
+latency of the revised clock structure needs less balancing delay there.
 
 Static IR drop
 --------------
