@@ -7,7 +7,12 @@ with a failing case, with the fix taken and the test or run that covers it.
 Rows R14 to R17 come from a second reading of the plan. Rows R18 to R27 come
 from a reading of the clock structure (specification, sections Clock structure
 and Idle budget) against the requirements alone, after the tree of
-runs/08_clock_structure.rst. A run named in the
+runs/08_clock_structure.rst. Rows R28 to R30 come from a reading of the
+split of the north band at 70% of the width (run 55 in
+runs/23_scan_heads_run_49.rst) against the requirements and the
+specification. Rows CR1 to CR3 come from a reading of the revised clock
+structure (specification, sections Clock structure, Latency and Idle budget)
+against the pin table, the Liberty and the constraints. A run named in the
 last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
 
 .. list-table::
@@ -112,33 +117,33 @@ last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
    * - R19
      - high
      - The root gates sit at the centroids of their loads, so the trunk that runs in every cycle carries 1.3 pF of wire, 88% of its power.
-     - Gates beside the root buffer, long nets below the gates.
-     - trial 2 in runs/08_clock_structure.rst: enable checks failed by up to 4.3 ns with the gates at the root; open
+     - The revised structure puts every gate that clk drives, except u_fft's capture and data gates, in a cluster within about 100 um of the root buffer at the clk port, with each root enable a flop beside its gate computed one cycle early, so that no enable check carries the units' latency. Long nets run below the gates as ``sg13g2_buf_16`` spines, and the routed trunk wire is held to about 0.15 pF (specification, Clock structure).
+     - routed idle power by part and sign-off slack on the root enable paths, on the first run of the revised clock structure; open (trial 2 in runs/08_clock_structure.rst failed its enable checks by up to 4.3 ns with combinational enables)
    * - R20
      - high
      - 29 delay cells run in every cycle (11 ahead of u_fft's gates, 18 below the register buffer), a third of idle power, and the register branch's delay is also taken out of every gating check.
-     - Clock the always-clocked registers without balancing delay and repair hold where needed.
-     - open
+     - No delay cell lies between the trunk and a gate. The always-clocked registers get no balancing delay and the hold of paths from them is repaired. Only the north port registers and the core reset synchronizer take delay cells, to reach the mean (CR2), and balancing delay sits below the gates.
+     - routed idle power by part and hold at the fast corner, on the first run of the revised clock structure; open
    * - R21
      - medium
      - The north outputs that the FFT neighbor uses leave 2.78 ns for clock latency, clock to output and wire, and the specification gives no latency target for the north port registers.
-     - A latency target for the north port registers, with each north budget derived from it.
-     - sign-off clocks and slack checks, not yet run on this tree; specification not yet changed
+     - The north port registers target the clk mean (at most 2.5 ns at the slow corner), within 0.15 ns at the tree stage and 0.5 ns at sign-off. The north input keeps 2.30 ns from pin to register and the north output 2.64 ns from register to pin (specification, Latency).
+     - sign-off clocks (port registers) and slack, on the first run of the revised clock structure; open
    * - R22
      - medium
      - Balancing to the latest 1% of register arrivals states no skew limit or corner, and between units nearly all insertion delay is uncommon, which 5% OCV turns into about 0.1 ns per nanosecond.
-     - State the target latency, the skew limit at unit crossings and the corner of the balance.
-     - open
+     - The mean clk arrival is at most 2.5 ns at the slow corner, 2.43 ns for the farthest group by the stages of the specification (estimate). Branches are balanced at the slow corner to within 0.15 ns of the target, so registers differ by at most 0.3 ns at a crossing between units, and the 5% OCV on about 2.1 ns of uncommon clock, about 0.2 ns a path, is counted in the slack. Hold is repaired at the fast corner.
+     - sign-off clocks and slack at every corner, on the first run of the revised clock structure; open
    * - R23
      - medium
      - The specification gives no one-segment power figure for the new tree, so the 65% limit cannot be checked from it.
-     - A one-segment column by unit in the power budget.
-     - routed power check, not yet run on this tree
+     - Full-seg and one-segment by unit from run 49's routed power, with the revised structure's always-running power in place of run 49's: one-segment about 60.2% of about 3.20 mW (specification, Idle budget, estimate).
+     - routed power check, on the first run of the revised clock structure; open
    * - R24
      - medium
      - The tuner_clk padding bounds nothing at a chain crossing, and the specification's clocking sections do not name the lockup latches.
-     - Name the lockup latches at every chain crossing in the clocking sections, and reconsider the padding, which runs in every tuner cycle.
-     - scan shift check (scripts/scan) and sign-off hold in shift, not yet run on this tree
+     - The clocking section names the lockup latches (``scan_lockup_N``, one ``sg13g2_dllrq_1`` on each chain that passes from tuner_clk flops into clk flops, open while tuner_clk is low). tuner_clk is padded at its root only, to the new clk mean, so less padding runs in every tuner cycle.
+     - scan shift check (scripts/scan) and sign-off hold in shift, on the first run of the revised clock structure; open
    * - R25
      - low
      - Neither document gives the clock-pin slew limit, and size-1 clock drivers among the macros can meet the fanout rule and fail slew.
@@ -147,10 +152,40 @@ last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
    * - R26
      - low
      - The text and the table disagree on the number of trunk buffers, and the idle list leaves out the FIFO write-pointer synchronizer branch.
-     - Recount the idle cells from the netlist and list every branch that runs in idle with its rate.
-     - open
+     - Idle is listed by part with the rate of each (the FIFO synchronizer's spine at half rate among them), about 0.434 mW in all. Cell counts of the new tree will come from its run.
+     - routed idle power by part, on the first run of the revised clock structure; open
    * - R27
      - low
      - The specification does not say whether the macro and north bin capture registers shift while they hold in test_mode.
      - State that they are on the chains and hold only in capture cycles.
      - scan shift and capture checks (scripts/scan); specification not yet changed
+   * - R28
+     - medium
+     - The specification sized channel B from run 12's routed area (61.6% at 166 um, 59.9% with about 4.6 um more), but run 49's routed cells fill it to 63.8% (268,005 um2), which needs about 10.5 um more for 60%. The 70% split gives the time domain room for most of it. On run 49's routed cells the bin interface reaches 60% at about 9.3 um (channel B then 60.4%), and on run 55's cells after the tree, with run 49's growth from the tree to the route added, the time domain reaches 60% at about 9.7 um (channel B about 60.7%).
+     - Channel B is sized from run 49's routed cells. It can take about 9 um from the north band, and the rest must come from less tree and repair area in channel B, where the lower latency of the revised clock structure needs less balancing delay (specification, Floorplan). The height is not yet changed in the flow.
+     - floorplan check after the route of a run with the taller channel B; open
+   * - R29
+     - low
+     - The floorplan check divides a region's cells, counted by their centre, by its area less the macros inside it, keep-outs included (bin interface 97,187 um2 at two thirds, 87,469 um2 at 70%). The placement regions subtract the keep-outs as well (93,985 and 84,433 um2). Run 49's 49.6% is 48,232 um2 on the check's basis, while the run 55 record gives 46,600 um2, which is 49.6% of the placement basis, and its 55.2% at 70% is 46,600 over 84,433 um2 (55.1% on the check's basis).
+     - The specification states the floorplan check's basis and that the limits hold on it; the placement fill is a guide for the region shares (specification, Floorplan).
+     - floorplan check (scripts/check_floorplan.tcl) on run 55's tree database: 45,692 of 87,469 um2, 52.2%
+   * - R30
+     - low
+     - The specification gave the time domain as the north band west of two thirds. At 70% its free area grows by 9,719 um2 to 589,672 um2 on the check's basis (9,552 um2 on the placement basis, less the keep-out of macro E1), so run 49's routed cells (56.5%) would fill about 55.6%. The north band's west part hands cells to the bin interface only until it holds 51% of its own free area, so at 70% it keeps more of them (113 cells handed against 163), and run 55's time domain held 57.7% after the tree against run 54's 56.0% at two thirds.
+     - The specification gives the time domain as the north band west of 70% with slots W1, W2 and channel A west of the first gap, with run 49's fill at the new split (55.6%) and run 55's after the tree (57.7%), both within 50 to 60%.
+     - floorplan check after the route of a run at 70% (run 55 stopped in its second route repair round); open
+   * - CR1
+     - high
+     - u_fft's bin gates in the root cluster would stand 720 to 920 um from the bin pins (2,084 to 2,090 um). ``fft_bin_valid`` arrives 5.65 ns after a 2.5 ns mean (8.15 ns), and a cluster gate clocked at 0.4 ns keeps 0.41 ns with OCV against 0.55 to 0.7 ns of input buffer, wire and enable AND (-0.14 to -0.3 ns). A registered u_fft root enable would capture north inputs 2.1 ns before the mean, outside the 0.5 ns window of the port registers.
+     - u_fft's capture and data gates stand at the bin pins on an ungated north leg (clocked at about 0.62 ns, 0.15 to 0.3 ns of slack, estimate). u_fft's root enable stays combinational from its registered take bits, and no root enable flop takes a north input (specification, Clock structure and Latency).
+     - sign-off slack (func, slow) on the ``fft_bin_valid`` to gate-enable paths and sign-off clocks (port registers), on the first run of the revised clock structure; open
+   * - CR2
+     - medium
+     - ``fft_bin_ready`` and the bin take bit run in every cycle while ready is high (all of idle), and the core reset synchronizer takes ``rst_n``, so all are port registers. On the trunk they would arrive 0.4 to 0.65 ns after the edge, 1.85 to 2.1 ns before a 2.5 ns mean at the slow corner, and excused from the window, ``fft_bin_ready``'s output hold fails by about 0.8 ns at the fast corner.
+     - They hang on the north leg (the reset synchronizer in the cluster beside the root) behind delay cells that bring them to the mean, about 1.8 and 2.1 ns, counted in the idle budget. The east queue and the sample-side handshakes sit behind gates with registered enables.
+     - sign-off clocks (port registers within 0.5 ns of the mean at every corner), hold at the fast corner and routed idle power by part, on the first run of the revised clock structure; open
+   * - CR3
+     - medium
+     - A spine from the cluster to channel C straight over rows 1 to 5 (about 1,150 um) has no route: Metal5 runs east to west and carries the grid's stripes, and TopMetal1 carries no signal.
+     - Spines cross the macro rows only in the two column gaps or through the empty slots W1 and W2, with their tracks counted in the gap budget beside the buses, scan chains and resets.
+     - global route of the revised tree: overflow and the congestion map in the gaps, on the first run of the revised clock structure; open
