@@ -1154,16 +1154,16 @@ Latency
 
 The target latency is set by the farthest register group, a macro's capture
 register at the far end of channel C, about 2.6 mm of route from the root
-(430 um east, 1,350 um down the east gap and 830 um along channel C). The mean
-clk arrival must be at most 2.5 ns at the slow corner, against 4.343 ns in run
-49. The stages below are taken from the slow Liberty
-(``sg13g2_stdcell_slow_1p08V_125C``), with the platform's clock wire of
-2.49 ohm/um and 0.145 fF/um, the capacitance scaled by 1.12 for the slow
-corner as the flow's extraction is, and distributed RC delay on each wire. Arrival is
+(430 um east, 1,350 um down the east gap and 830 um along channel C). The mean clk
+arrival must be at most 2.5 ns at the slow corner, against 4.343 ns in run 49.
+The stages below are taken from the slow Liberty
+(``sg13g2_stdcell_slow_1p08V_125C``), with the platform's clock wire of 2.49
+ohm/um and 0.145 fF/um, the capacitance scaled by 1.12 for the slow corner as
+the flow's extraction is, and distributed RC delay on each wire. Arrival is
 counted from the clk port, whose pin is driven by ``sg13g2_buf_4``. The band
-buffer's tree is taken as one level of ``sg13g2_buf_8`` to the gates of u_interp
-in channel C, and the capture gate's tree as two levels for its 64 flip-flops
-(estimate).
+buffer's tree is taken as one level of ``sg13g2_buf_8`` to the gates of
+u_interp in channel C, and the capture gate's tree as two levels for its 64
+flip-flops (estimate).
 
 =======================================  ================  ==========  =====  =======
 stage                                    cell              load (fF)   delay  arrival
@@ -1192,16 +1192,16 @@ corner, so the registers on the two sides of a path between units differ by
 at most 0.3 ns there. Two units' branches share only the root buffer and at
 most one cluster buffer, so about 2.1 ns of the clock on each side of a path
 between units is uncommon, and 5% OCV on both sides takes about 0.2 ns from
-every such path. The slack check counts it. At the fast corner the branches of delay cells and those of buffers
-and wire do not scale alike, and hops from the early flip-flops of the cluster
-into unit flip-flops are short in shift, so hold is repaired at the fast
-corner rather than balanced.
+every such path. The slack check counts it. At the fast corner the branches of
+delay cells and those of buffers and wire do not scale alike, and in shift the
+paths from the cluster's early flip-flops into unit flip-flops need hold
+padding, so hold is repaired at the fast corner rather than balanced.
 
 The north port registers have the clk mean as their latency target, within
 0.15 ns at the tree stage and within the sign-off limit of 0.5 ns at every
-corner. The north link has 35% of the period from the mean, 3.045 ns, and the
-other budgets follow from the clocks above (slow corner, setup from the
-Liberty, estimate):
+corner. The north link keeps 35% of the period from the mean (8.695 - 5.65 =
+3.045 ns), and the other budgets follow from the clocks above (slow corner,
+setup from the Liberty, estimate):
 
 =====================================  =========  ==============================================
 path                                   budget     derivation (ns)
@@ -1263,11 +1263,12 @@ total                                               0.434
 ===============================  =================  =========  ==========================================
 
 The NCO accumulators load only with a sample, and run 49's idle run shows no
-clock activity on them. Logic and leakage are run 49's idle logic
-(0.099 mW) less its clk flip-flops clocked in every cycle (0.041 mW) and the
-synchronizer's flip-flops (0.027 mW), which are counted above. The other always-clocked registers are
-the core reset synchronizer (2), ``u_tuner.tuner_up`` and the first stage of
-its synchronizer, ``sync_phase``, ``fft_bin_ready`` and the bin take bit.
+clock activity on them. Logic and leakage are run 49's idle logic (0.099 mW)
+less its clk flip-flops clocked in every cycle (0.041 mW) and the
+synchronizer's flip-flops (0.027 mW), which are counted above. The other
+always-clocked registers are the core reset synchronizer (2),
+``u_tuner.tuner_up`` and the first stage of its synchronizer, ``sync_phase``,
+``fft_bin_ready`` and the bin take bit.
 
 The always-running power of run 49 was its whole idle power, 0.702 mW, and it
 runs in every workload. Taking 0.434 mW in its place, full-seg comes to about
@@ -1426,8 +1427,8 @@ The placement regions of global placement report their fill over their area
 less the macros and their keep-outs. For the bin interface that is
 84,433 um2 against 87,469 um2, since the 4 um keep-out of macro row 1 runs
 along its south edge, so over the same cells its placement figure reads 3.6%
-higher than the floorplan check's. The placement fill is a guide for the region shares, and
-the limits hold on the floorplan check's figure.
+higher than the floorplan check's. The placement fill is a guide for the
+region shares, and the limits hold on the floorplan check's figure.
 
 The north band is split at 70% of the core width, 1,770.72 um from the
 core's west edge. At two thirds the bin interface held 48.5% of its free area
