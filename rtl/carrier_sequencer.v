@@ -3,15 +3,19 @@ module carrier_sequencer (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        bin_valid,
+    input  wire        bin_valid_next,
     input  wire        bin_first,
     input  wire        bin_moved,
     input  wire [12:0] bin_k,
     input  wire [11:0] bin_re,
     input  wire [11:0] bin_im,
     input  wire        sym_start,
+    input  wire        sym_start_next,
     input  wire        sym_end,
+    input  wire        sym_end_next,
     input  wire        oneseg,
     input  wire        restart,
+    input  wire        restart_next,
     output reg         car_valid,
     output reg  [12:0] car_k,
     output reg  [3:0]  car_entry,
@@ -22,6 +26,7 @@ module carrier_sequencer (
     output reg  [11:0] car_im,
     output reg  [3:0]  car_fill,
     output reg         sym_done,
+    output wire        sym_done_next,
     output reg         idx_known,
     output reg  [1:0]  sym_index
 );
@@ -234,10 +239,32 @@ module carrier_sequencer (
     reg  [1:0]  best_phase;
 
     wire        step_busy;
-    wire        root_enable;
+    wire [2:0]  step_load;
+    wire [2:0]  step_next;
+    wire        search_load;
+    wire        car_valid_next;
+    wire        search_valid_next;
+    wire        magnitude_valid_next;
+    reg         root_enable;
 
     assign step_busy = (step != 3'd0);
-    assign root_enable = bin_valid | car_valid | search_valid | magnitude_valid | sym_start | sym_end | restart | step_busy;
+
+    // root enable, registered from the next cycle's terms
+    assign step_load = step_busy ? step + 3'd1 : (sym_end ? 3'd1 : step);
+    assign step_next = root_enable ? step_load : step;
+    assign car_valid_next = root_enable ? bin_valid : car_valid;
+    assign search_valid_next = root_enable ? search_load : search_valid;
+    assign magnitude_valid_next = root_enable ? search_valid : magnitude_valid;
+    assign sym_done_next = root_enable ? (step == DONE_STEP) : sym_done;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_enable <= 1'b0;
+        end else begin
+            root_enable <= bin_valid_next | car_valid_next | search_valid_next | magnitude_valid_next
+                         | sym_start_next | sym_end_next | restart_next | (step_next != 3'd0);
+        end
+    end
 
     clock_gate u_root_gate (
         .clk         (clk),
@@ -293,6 +320,7 @@ module carrier_sequencer (
     assign table_hit = (table_entry[6:0] == bin_k[6:0]);
     assign is_cp = (bin_k == CP_CARRIER);
     assign pilot_position = (mod12_now == 4'd0) | (mod12_now == 4'd3) | (mod12_now == 4'd6) | (mod12_now == 4'd9);
+    assign search_load = bin_valid & pilot_position & ~is_cp;
 
     always @(*) begin
         case (mod12_now)
@@ -357,7 +385,7 @@ module carrier_sequencer (
             magnitude_valid <= 1'b0;
         end else begin
             car_valid <= bin_valid;
-            search_valid <= bin_valid & pilot_position & ~is_cp;
+            search_valid <= search_load;
             magnitude_valid <= search_valid;
         end
     end
@@ -522,11 +550,7 @@ module carrier_sequencer (
             idx_known <= 1'b0;
             sym_index <= 2'd0;
         end else begin
-            if (step_busy) begin
-                step <= step + 3'd1;
-            end else if (sym_end) begin
-                step <= 3'd1;
-            end
+            step <= step_load;
             sym_done <= (step == DONE_STEP);
 
             if (sym_start) begin
@@ -549,5 +573,37 @@ module carrier_sequencer (
             end
         end
     end
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // registered enable against its combinational form, and values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assume (bin_valid == (formal_run ? $past(bin_valid_next) : 1'b0));
+            assume (sym_start == (formal_run ? $past(sym_start_next) : 1'b0));
+            assume (sym_end == (formal_run ? $past(sym_end_next) : 1'b0));
+            assume (restart == (formal_run ? $past(restart_next) : 1'b0));
+            assert (root_enable == (bin_valid | car_valid | search_valid | magnitude_valid | sym_start | sym_end
+                                    | restart | step_busy));
+        end
+        if (rst_n & formal_run) begin
+            assert (sym_done == $past(sym_done_next));
+            cover (root_enable);
+        end
+    end
+`endif
 
 endmodule

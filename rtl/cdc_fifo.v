@@ -7,13 +7,18 @@ module cdc_fifo (
 
     input  wire        clk,
     input  wire        read_clk,
+    input  wire        read_open,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enable,
+    input  wire        enable_next,
     output wire        read_valid,
+    output wire        read_valid_next,
     input  wire        read_ready,
+    input  wire        read_ready_next,
     output wire [19:0] read_data,
-    output wire        read_move
+    output wire        read_move,
+    output wire        read_move_next
 );
 
     reg  [4:0]  write_gray;
@@ -27,6 +32,11 @@ module cdc_fifo (
     wire [4:0]  write_bin_sync;
     wire [4:0]  read_bin_next;
     wire [4:0]  write_gray_sync;
+    reg  [4:0]  write_gray_seen;
+    wire [4:0]  write_gray_seen_next;
+    wire [4:0]  read_gray_load;
+    wire [4:0]  read_gray_next;
+    wire        read_differs_next;
     wire        read_take;
     reg         sync_phase;
     wire        sync_clk;
@@ -119,25 +129,44 @@ module cdc_fifo (
         .q     (write_gray_sync)
     );
 
-    assign write_bin_sync = {write_gray_sync[4],
-                             write_gray_sync[4] ^ write_gray_sync[3],
-                             ^write_gray_sync[4:2],
-                             ^write_gray_sync[4:1],
-                             ^write_gray_sync[4:0]};
+    // The synchronized pointer is registered once more on the same gated clock,
+    // so that the read gate's registered enable can see the next pointer value
+    // without using the first synchronizer stage in logic.
+    always @(posedge sync_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_gray_seen <= 5'd0;
+        end else begin
+            write_gray_seen <= write_gray_sync;
+        end
+    end
+
+    assign write_bin_sync = {write_gray_seen[4],
+                             write_gray_seen[4] ^ write_gray_seen[3],
+                             ^write_gray_seen[4:2],
+                             ^write_gray_seen[4:1],
+                             ^write_gray_seen[4:0]};
     assign read_bin_next = read_bin + 5'd1;
 
-    assign read_valid = enable & (read_gray != write_gray_sync);
+    assign read_valid = enable & (read_gray != write_gray_seen);
     assign read_take = read_valid & read_ready;
 
     // while the tuner side is down the read pointer follows the write pointer, which drops every stored word
-    assign read_move = read_take | (~enable & (read_gray != write_gray_sync));
+    assign read_move = read_take | (~enable & (read_gray != write_gray_seen));
+
+    // pointers after this edge, for the registered read enable
+    assign read_gray_load = ~enable ? write_gray_seen : (read_take ? read_bin_next ^ (read_bin_next >> 1) : read_gray);
+    assign read_gray_next = read_open ? read_gray_load : read_gray;
+    assign write_gray_seen_next = sync_phase ? write_gray_sync : write_gray_seen;
+    assign read_differs_next = (read_gray_next != write_gray_seen_next);
+    assign read_valid_next = enable_next & read_differs_next;
+    assign read_move_next = read_differs_next & (~enable_next | read_ready_next);
 
     always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_gray <= 5'd0;
             read_bin <= 5'd0;
         end else if (!enable) begin
-            read_gray <= write_gray_sync;
+            read_gray <= write_gray_seen;
             read_bin <= write_bin_sync;
         end else if (read_take) begin
             read_gray <= read_bin_next ^ (read_bin_next >> 1);

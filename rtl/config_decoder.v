@@ -5,6 +5,8 @@ module config_decoder (
     input  wire        cfg_valid,
     input  wire [23:0] cfg_word,
     input  wire        cfg_between,
+    input  wire        cfg_valid_next,
+    input  wire        cfg_between_next,
     output wire        oneseg,
     output wire [1:0]  guard,
     output wire        loops_enable,
@@ -14,7 +16,9 @@ module config_decoder (
     output wire [3:0]  freq_ki,
     output wire [11:0] corr_threshold,
     output reg         reacquire,
-    output reg         mask_change
+    output reg         mask_change,
+    output wire        reacquire_next,
+    output wire        mask_change_next
 );
 
     localparam [3:0]  CONTROL_RESET   = 4'b1010;
@@ -45,10 +49,27 @@ module config_decoder (
     wire        take_check;
     wire        apply;
     wire        abort;
+    wire        reacquire_set;
+    wire        mask_change_set;
+    wire        in_packet_next;
+    reg         root_enable;
+
+    // root enable, registered from the next cycle's terms
+    assign in_packet_next = root_enable ? (take_header | (in_packet & ~take_check & ~abort)) : in_packet;
+    assign reacquire_next = root_enable ? reacquire_set : reacquire;
+    assign mask_change_next = root_enable ? mask_change_set : mask_change;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_enable <= 1'b0;
+        end else begin
+            root_enable <= cfg_valid_next | (in_packet_next & ~cfg_between_next) | reacquire_next | mask_change_next;
+        end
+    end
 
     clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (cfg_valid | (in_packet & ~cfg_between) | reacquire | mask_change),
+        .enable      (root_enable),
         .test_enable (scan_en),
         .gated_clk   (root_clk)
     );
@@ -62,6 +83,8 @@ module config_decoder (
     assign take_write = cfg_valid & ~abort & in_packet & (word_index <= write_count);
     assign take_check = cfg_valid & ~abort & in_packet & (word_index > write_count);
     assign apply = take_check & (cfg_word == check);
+    assign reacquire_set = apply & (next_control[2:1] != control[2:1]);
+    assign mask_change_set = apply & (next_control[0] != control[0]);
 
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -136,8 +159,8 @@ module config_decoder (
             reacquire <= 1'b0;
             mask_change <= 1'b0;
         end else begin
-            reacquire <= apply & (next_control[2:1] != control[2:1]);
-            mask_change <= apply & (next_control[0] != control[0]);
+            reacquire <= reacquire_set;
+            mask_change <= mask_change_set;
         end
     end
 
@@ -149,5 +172,35 @@ module config_decoder (
     assign freq_kp = freq_loop[3:0];
     assign freq_ki = freq_loop[7:4];
     assign corr_threshold = threshold;
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // registered enable against its combinational form, and values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assume (cfg_valid == (formal_run ? $past(cfg_valid_next) : 1'b0));
+            assume (cfg_between == (formal_run ? $past(cfg_between_next) : 1'b1));
+            assert (root_enable == (cfg_valid | (in_packet & ~cfg_between) | reacquire | mask_change));
+        end
+        if (rst_n & formal_run) begin
+            assert (reacquire == $past(reacquire_next));
+            assert (mask_change == $past(mask_change_next));
+            cover (root_enable);
+        end
+    end
+`endif
 
 endmodule

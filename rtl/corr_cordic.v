@@ -1,5 +1,6 @@
 module corr_cordic (
     input  wire        clk,
+    input  wire        clock_open,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        start,
@@ -7,6 +8,7 @@ module corr_cordic (
     input  wire [13:0] x_in,
     input  wire [13:0] y_in,
     output wire        active,
+    output wire        active_next,
     output reg         done,
     output wire [15:0] angle
 );
@@ -22,11 +24,18 @@ module corr_cordic (
     wire        x_negative;
     wire        gate_enable;
     wire        cordic_clk;
+    wire        busy_load;
+    wire        done_load;
 
     assign active = busy | done;
     assign angle = z;
 
     assign gate_enable = start | busy | done;
+
+    // busy and done after this edge, for the correlator's registered root enable
+    assign busy_load = ~clear & (start | (busy & (iteration != 4'd14)));
+    assign done_load = ~clear & ~start & busy & ((iteration == 4'd14) | done);
+    assign active_next = (clock_open & gate_enable) ? (busy_load | done_load) : active;
 
     clock_gate u_cordic_gate (
         .clk         (clk),
@@ -61,21 +70,24 @@ module corr_cordic (
         endcase
     end
 
-    // the final iteration (i = 15) is left out because its angle step is zero and x, y are not used
     always @(posedge cordic_clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
             done <= 1'b0;
+        end else begin
+            busy <= busy_load;
+            done <= done_load;
+        end
+    end
+
+    // the final iteration (i = 15) is left out because its angle step is zero and x, y are not used
+    always @(posedge cordic_clk or negedge rst_n) begin
+        if (!rst_n) begin
             iteration <= 4'd0;
             x <= 15'd0;
             y <= 15'd0;
             z <= 16'd0;
-        end else if (clear) begin
-            busy <= 1'b0;
-            done <= 1'b0;
-        end else if (start) begin
-            busy <= 1'b1;
-            done <= 1'b0;
+        end else if (start & ~clear) begin
             iteration <= 4'd0;
             if (x_negative) begin
                 x <= -{x_in[13], x_in};
@@ -86,12 +98,8 @@ module corr_cordic (
                 y <= {y_in[13], y_in};
                 z <= 16'd0;
             end
-        end else if (busy) begin
+        end else if (busy & ~clear) begin
             iteration <= iteration + 4'd1;
-            if (iteration == 4'd14) begin
-                busy <= 1'b0;
-                done <= 1'b1;
-            end
             if (!y[14]) begin
                 x <= x + y_shifted;
                 y <= y - x_shifted;
@@ -101,8 +109,6 @@ module corr_cordic (
                 y <= y + x_shifted;
                 z <= z - step_angle;
             end
-        end else begin
-            done <= 1'b0;
         end
     end
 

@@ -3,14 +3,19 @@ module derotator (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        in_valid,
+    input  wire        in_valid_next,
     input  wire [11:0] in_i,
     input  wire [11:0] in_q,
     input  wire [19:0] freq_word,
     output reg         out_valid,
+    output wire        out_valid_next,
     output reg  [11:0] out_i,
     output reg  [11:0] out_q
 );
 
+    reg                root_enable;
+    wire               second_next;
+    wire               summing_next;
     wire               root_clk;
     wire               sample_clk;
     wire               second_clk;
@@ -53,10 +58,23 @@ module derotator (
     wire [17:0]        i_sum;
     wire [17:0]        q_sum;
 
+    // root enable, registered from the next cycle's terms
+    assign second_next = root_enable ? in_valid : second;
+    assign summing_next = root_enable ? second : summing;
+    assign out_valid_next = root_enable ? summing : out_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_enable <= 1'b0;
+        end else begin
+            root_enable <= in_valid_next | second_next | summing_next | out_valid_next;
+        end
+    end
+
     // clock gates
     clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (in_valid | second | summing | out_valid),
+        .enable      (root_enable),
         .test_enable (scan_en),
         .gated_clk   (root_clk)
     );
@@ -230,5 +248,33 @@ module derotator (
             end
         end
     end
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // registered enable against its combinational form, and values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assume (in_valid == (formal_run ? $past(in_valid_next) : 1'b0));
+            assert (root_enable == (in_valid | second | summing | out_valid));
+        end
+        if (rst_n & formal_run) begin
+            assert (out_valid == $past(out_valid_next));
+            cover (root_enable);
+        end
+    end
+`endif
 
 endmodule

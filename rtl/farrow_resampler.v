@@ -5,17 +5,24 @@ module farrow_resampler #(
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        in_valid,
+    input  wire        in_valid_next,
     output wire        in_ready,
+    output wire        in_ready_next,
     input  wire [9:0]  in_i,
     input  wire [9:0]  in_q,
     input  wire        tuner_up,
+    input  wire        tuner_up_next,
     input  wire        oneseg,
     input  wire        oneseg_change,
+    input  wire        oneseg_change_next,
     input  wire [23:0] ratio_offset,
     input  wire        phase_step_valid,
+    input  wire        phase_step_valid_next,
     input  wire [23:0] phase_step,
     input  wire        hold,
+    input  wire        hold_next,
     output reg         out_valid,
+    output wire        out_valid_next,
     output wire [11:0] out_i,
     output wire [11:0] out_q
 );
@@ -33,7 +40,14 @@ module farrow_resampler #(
     localparam FINAL = FRONT + TAPS - 2;
     localparam LAST = FINAL + ((TAPS == 3) ? 1 : 2);
 
+    reg               root_enable;
     wire              root_clk;
+    wire              need_zero_next;
+    wire              at_start_next;
+    wire              advancing_next;
+    wire [LAST:0]     busy_next;
+    wire              window_busy_next;
+    wire              eval_next;
     wire              pop;
     wire              eval;
     wire              need_zero;
@@ -59,6 +73,8 @@ module farrow_resampler #(
     // evaluation pipeline, one flag per cycle after the evaluation
     assign busy[0] = eval;
     assign busy[1] = advancing;
+    assign busy_next[0] = eval_next;
+    assign busy_next[1] = advancing_next;
 
     genvar s;
     generate
@@ -74,6 +90,7 @@ module farrow_resampler #(
             end
 
             assign busy[s] = late;
+            assign busy_next[s] = root_enable ? busy[s-1] : late;
         end
     endgenerate
 
@@ -82,8 +99,10 @@ module farrow_resampler #(
     generate
         if (FRONT < 2 && FINAL >= 3) begin : block
             assign window_busy = |busy[FINAL-1:2];
+            assign window_busy_next = |busy_next[FINAL-1:2];
         end else begin : free
             assign window_busy = 1'b0;
+            assign window_busy_next = 1'b0;
         end
     endgenerate
 
@@ -97,10 +116,24 @@ module farrow_resampler #(
         end
     end
 
+    // root enable, registered from the next cycle's terms
+    assign in_ready_next = tuner_up_next & ~need_zero_next & ~window_busy_next;
+    assign eval_next = tuner_up_next & ~hold_next & need_zero_next & ~advancing_next & ~window_busy_next;
+    assign out_valid_next = root_enable ? busy[LAST] : out_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_enable <= 1'b0;
+        end else begin
+            root_enable <= (in_valid_next & in_ready_next) | eval_next | (|busy_next[LAST:1]) | out_valid_next
+                         | phase_step_valid_next | (~tuner_up_next & ~at_start_next) | oneseg_change_next;
+        end
+    end
+
     // clock gates
     clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (pop | eval | busy_any | out_valid | phase_step_valid | (~tuner_up & ~at_start) | oneseg_change),
+        .enable      (root_enable),
         .test_enable (scan_en),
         .gated_clk   (root_clk)
     );
@@ -178,6 +211,7 @@ module farrow_resampler #(
         .TAPS (TAPS)
     ) u_nco (
         .clk              (root_clk),
+        .clock_open       (root_enable),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .restart          (~tuner_up),
@@ -189,7 +223,10 @@ module farrow_resampler #(
         .mu               (mu),
         .need_zero        (need_zero),
         .at_start         (at_start),
-        .advancing        (advancing)
+        .advancing        (advancing),
+        .need_zero_next   (need_zero_next),
+        .at_start_next    (at_start_next),
+        .advancing_next   (advancing_next)
     );
 
     // mu moves at the end of the cycle after the evaluation, so steps after that take a copy
@@ -274,5 +311,39 @@ module farrow_resampler #(
         .mu_final  (mu_final),
         .out       (out_q)
     );
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // registered enable against its combinational form, and values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assume (in_valid == (formal_run ? $past(in_valid_next) : 1'b0));
+            assume (tuner_up == (formal_run ? $past(tuner_up_next) : 1'b0));
+            assume (hold == (formal_run ? $past(hold_next) : 1'b0));
+            assume (phase_step_valid == (formal_run ? $past(phase_step_valid_next) : 1'b0));
+            assume (oneseg_change == (formal_run ? $past(oneseg_change_next) : 1'b0));
+            assert (root_enable == (pop | eval | busy_any | out_valid | phase_step_valid | (~tuner_up & ~at_start)
+                                    | oneseg_change));
+        end
+        if (rst_n & formal_run) begin
+            assert (in_ready == $past(in_ready_next));
+            assert (out_valid == $past(out_valid_next));
+            cover (root_enable);
+        end
+    end
+`endif
 
 endmodule

@@ -7,6 +7,7 @@ module fft_if (
     input  wire [11:0] in_i,
     input  wire [11:0] in_q,
     output reg         hold,
+    output wire        hold_next,
     input  wire [1:0]  guard,
     input  wire        win_load,
     input  wire [13:0] win_count,
@@ -27,16 +28,21 @@ module fft_if (
     input  wire        carrier_room,
     input  wire        status_done,
     output reg         bin_valid,
+    output wire        bin_valid_next,
     output reg         bin_first,
     output reg         bin_moved,
     output reg  [12:0] bin_k,
     output wire [11:0] bin_re,
     output wire [11:0] bin_im,
     output reg         sym_start,
+    output wire        sym_start_next,
     output reg         sym_end,
+    output wire        sym_end_next,
     output reg         cfg_valid,
+    output wire        cfg_valid_next,
     output wire [23:0] cfg_word,
-    output reg         cfg_between
+    output reg         cfg_between,
+    output wire        cfg_between_next
 );
 
     // skid buffer
@@ -100,6 +106,11 @@ module fft_if (
     wire        bin_enable;
     wire        bin_clk;
     wire        moved_clk;
+    wire        sample_open;
+    wire        bin_open;
+    wire        bin_valid_load;
+    wire        sym_start_load;
+    wire        cfg_valid_load;
 
     assign bin_transfer = fft_bin_valid & fft_bin_ready & ~test_mode;
 
@@ -253,6 +264,10 @@ module fft_if (
     assign fft_smp_i = entries[23:12];
     assign fft_smp_q = entries[11:0];
 
+    // the registered root enables downstream take these a cycle ahead
+    assign sample_open = root_enable & sample_enable;
+    assign hold_next = sample_open ? (count_next != 4'd0) : hold;
+
     // valid stays up until the word is taken, then drops for the one cycle in which the head moves
     always @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -355,6 +370,16 @@ module fft_if (
     assign carrier_take = bin_take & ~capture_tag & (capture_first | in_symbol);
     assign last_take = bin_take & ~capture_tag & ~capture_first & in_symbol & (bin_k == 13'd5615);
     assign in_segment = (bin_k >= 13'd2591) & (bin_k <= 13'd3022);
+    assign bin_valid_load = carrier_take & (capture_first ? ~oneseg : (~oneseg | in_segment));
+    assign sym_start_load = carrier_take & capture_first;
+    assign cfg_valid_load = bin_take & capture_tag;
+
+    assign bin_open = root_enable & bin_enable;
+    assign bin_valid_next = bin_open ? bin_valid_load : bin_valid;
+    assign sym_start_next = bin_open ? sym_start_load : sym_start;
+    assign sym_end_next = bin_open ? ending : sym_end;
+    assign cfg_valid_next = bin_open ? cfg_valid_load : cfg_valid;
+    assign cfg_between_next = bin_open ? between : cfg_between;
 
     assign count_enable = carrier_take;
 
@@ -389,12 +414,12 @@ module fft_if (
             cfg_valid <= 1'b0;
             cfg_between <= 1'b1;
         end else begin
-            bin_valid <= carrier_take & (capture_first ? ~oneseg : (~oneseg | in_segment));
+            bin_valid <= bin_valid_load;
             bin_first <= carrier_take & capture_first & ~oneseg;
-            sym_start <= carrier_take & capture_first;
+            sym_start <= sym_start_load;
             ending <= last_take;
             sym_end <= ending;
-            cfg_valid <= bin_take & capture_tag;
+            cfg_valid <= cfg_valid_load;
             if (moved_pop) begin
                 bin_moved <= moved_queue[0] & (moved_count != 3'd0);
             end
@@ -413,5 +438,34 @@ module fft_if (
             end
         end
     end
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n & formal_run) begin
+            assert (hold == $past(hold_next));
+            assert (bin_valid == $past(bin_valid_next));
+            assert (sym_start == $past(sym_start_next));
+            assert (sym_end == $past(sym_end_next));
+            assert (cfg_valid == $past(cfg_valid_next));
+            assert (cfg_between == $past(cfg_between_next));
+            cover (bin_valid);
+        end
+    end
+`endif
 
 endmodule

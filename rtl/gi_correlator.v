@@ -5,24 +5,30 @@ module gi_correlator (
     input  wire        test_mode,
     input  wire        oneseg,
     input  wire        smp_valid,
+    input  wire        smp_valid_next,
     input  wire [11:0] smp_i,
     input  wire [11:0] smp_q,
     input  wire [1:0]  guard,
     input  wire [11:0] threshold,
     input  wire        reacquire,
+    input  wire        reacquire_next,
     input  wire        win_step_valid,
+    input  wire        win_step_valid_next,
     input  wire [3:0]  win_step,
     output reg         win_load,
     output reg  [13:0] win_count,
     output reg         acq_valid,
+    output wire        acq_valid_next,
     output wire [19:0] acq_freq,
     output reg         acq_done,
     output reg         pos_valid,
+    output wire        pos_valid_next,
     output reg  [7:0]  pos_offset
 );
 
     // sample sequence
     reg  [2:0]  step;
+    reg  [2:0]  step_load;
     reg         word_edge;
     reg         delay_edge;
     wire        take;
@@ -101,6 +107,8 @@ module gi_correlator (
     reg         step_pending;
     reg  [3:0]  step_value;
     wire        step_apply;
+    wire        step_take;
+    wire        step_pending_load;
     wire [14:0] stepped;
     wire [13:0] stepped_up;
     wire [13:0] stepped_down;
@@ -120,6 +128,7 @@ module gi_correlator (
 
     // angle
     wire        cordic_active;
+    wire        cordic_active_next;
     wire        cordic_done;
     wire [15:0] angle;
     wire        cordic_start;
@@ -127,8 +136,17 @@ module gi_correlator (
     wire [15:0] angle_rounded;
 
     // gated clocks
-    wire        root_enable;
+    reg         root_enable;
     wire        root_clk;
+    wire        control_open;
+    wire        win_load_load;
+    wire        acq_valid_load;
+    wire        pos_valid_load;
+    wire        mem_capture_load;
+    wire [2:0]  step_next;
+    wire        step_pending_next;
+    wire        win_load_next;
+    wire        mem_capture_next;
     wire        hist_enable;
     wire        hist_clk;
     wire        delay_enable;
@@ -184,9 +202,24 @@ module gi_correlator (
     assign hist_last = (hist_pos == 13'd8191);
     assign half_period = {1'b0, period[13:1]};
 
-    // root gate
-    assign root_enable = smp_valid | reacquire | win_step_valid | (step != 3'd0) | cordic_active
-                       | step_pending | win_load | acq_valid | pos_valid | mem_capture;
+    // root enable, registered from the next cycle's terms
+    assign control_open = root_enable & control_enable;
+    assign step_next = root_enable ? step_load : step;
+    assign step_pending_next = control_open ? step_pending_load : step_pending;
+    assign win_load_next = control_open ? win_load_load : win_load;
+    assign acq_valid_next = control_open ? acq_valid_load : acq_valid;
+    assign pos_valid_next = control_open ? pos_valid_load : pos_valid;
+    assign mem_capture_next = control_open ? mem_capture_load : mem_capture;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_enable <= 1'b0;
+        end else begin
+            root_enable <= smp_valid_next | reacquire_next | win_step_valid_next | (step_next != 3'd0)
+                         | cordic_active_next | step_pending_next | win_load_next | acq_valid_next
+                         | pos_valid_next | mem_capture_next;
+        end
+    end
 
     clock_gate u_root_gate (
         .clk         (clk),
@@ -207,19 +240,27 @@ module gi_correlator (
                         | ((step == 3'd5) & ~delay_edge)
                         | ((step == 3'd4) & ~delay_edge & ~index_wrap);
 
+    always @(*) begin
+        if (reacquire) begin
+            step_load = 3'd0;
+        end else if (take & halted) begin
+            step_load = index_wrap ? 3'd5 : 3'd0;
+        end else if (take) begin
+            step_load = 3'd1;
+        end else if (sequence_end) begin
+            step_load = 3'd0;
+        end else if (step != 3'd0) begin
+            step_load = step + 3'd1;
+        end else begin
+            step_load = step;
+        end
+    end
+
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= 3'd0;
-        end else if (reacquire) begin
-            step <= 3'd0;
-        end else if (take & halted) begin
-            step <= index_wrap ? 3'd5 : 3'd0;
-        end else if (take) begin
-            step <= 3'd1;
-        end else if (sequence_end) begin
-            step <= 3'd0;
-        end else if (step != 3'd0) begin
-            step <= step + 3'd1;
+        end else begin
+            step <= step_load;
         end
     end
 
@@ -581,6 +622,11 @@ module gi_correlator (
 
     // strobes and window step
     assign cordic_start = track_start & ~reacquire;
+    assign win_load_load = cordic_start;
+    assign acq_valid_load = cordic_done & ~reacquire;
+    assign pos_valid_load = (step == 3'd5) & period_end & tracking & searching & ~reacquire;
+    assign step_take = ~reacquire & win_step_valid & tracking;
+    assign step_pending_load = step_take | (~reacquire & step_pending & ~step_apply);
 
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -591,21 +637,17 @@ module gi_correlator (
             acq_done <= 1'b0;
             pos_valid <= 1'b0;
         end else begin
-            win_load <= cordic_start;
-            acq_valid <= cordic_done & ~reacquire;
-            pos_valid <= (step == 3'd5) & period_end & tracking & searching & ~reacquire;
+            win_load <= win_load_load;
+            acq_valid <= acq_valid_load;
+            pos_valid <= pos_valid_load;
             if (reacquire) begin
                 acq_done <= 1'b0;
             end else if (cordic_done) begin
                 acq_done <= 1'b1;
             end
-            if (reacquire) begin
-                step_pending <= 1'b0;
-            end else if (win_step_valid & tracking) begin
-                step_pending <= 1'b1;
+            step_pending <= step_pending_load;
+            if (step_take) begin
                 step_value <= win_step;
-            end else if (step_apply) begin
-                step_pending <= 1'b0;
             end
         end
     end
@@ -652,19 +694,23 @@ module gi_correlator (
 
     // angle at the peak
     corr_cordic u_cordic (
-        .clk     (control_clk),
-        .rst_n   (rst_n),
-        .scan_en (scan_en),
-        .start   (cordic_start),
-        .clear   (reacquire),
-        .x_in    ({peak_re, 1'b0}),
-        .y_in    ({peak_im, 1'b0}),
-        .active  (cordic_active),
-        .done    (cordic_done),
-        .angle   (angle)
+        .clk         (control_clk),
+        .clock_open  (control_open),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .start       (cordic_start),
+        .clear       (reacquire),
+        .x_in        ({peak_re, 1'b0}),
+        .y_in        ({peak_im, 1'b0}),
+        .active      (cordic_active),
+        .active_next (cordic_active_next),
+        .done        (cordic_done),
+        .angle       (angle)
     );
 
     // memory control
+    assign mem_capture_load = ~reacquire & mem_read;
+
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             mem_read <= 1'b0;
@@ -677,7 +723,7 @@ module gi_correlator (
         end else begin
             mem_write <= hist_write_next | delay_write_next;
             mem_read <= hist_read_next | delay_read_next;
-            mem_capture <= mem_read;
+            mem_capture <= mem_capture_load;
         end
     end
 
@@ -719,5 +765,37 @@ module gi_correlator (
         .wdata     (mem_wdata),
         .rdata     (mem_rdata)
     );
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // registered enable against its combinational form, and values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assume (smp_valid == (formal_run ? $past(smp_valid_next) : 1'b0));
+            assume (reacquire == (formal_run ? $past(reacquire_next) : 1'b0));
+            assume (win_step_valid == (formal_run ? $past(win_step_valid_next) : 1'b0));
+            assert (root_enable == (smp_valid | reacquire | win_step_valid | (step != 3'd0) | cordic_active
+                                    | step_pending | win_load | acq_valid | pos_valid | mem_capture));
+        end
+        if (rst_n & formal_run) begin
+            assert (acq_valid == $past(acq_valid_next));
+            assert (pos_valid == $past(pos_valid_next));
+            cover (root_enable);
+        end
+    end
+`endif
 
 endmodule

@@ -3,16 +3,21 @@ module pilot_extractor (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        pil_valid,
+    input  wire        pil_valid_next,
     input  wire [3:0]  pil_entry,
     input  wire        pil_cp,
     input  wire        pil_use,
+    input  wire        pil_use_next,
     input  wire [11:0] pil_new_re,
     input  wire [11:0] pil_new_im,
     input  wire [11:0] pil_old_re,
     input  wire [11:0] pil_old_im,
     input  wire        sym_start,
+    input  wire        sym_start_next,
     input  wire        sym_done,
+    input  wire        sym_done_next,
     output reg         err_valid,
+    output wire        err_valid_next,
     output reg  [15:0] timing_err,
     output reg  [15:0] freq_err,
     output reg  [3:0]  err_entries
@@ -32,6 +37,8 @@ module pilot_extractor (
     localparam NORM_LAST = 5'd11;
 
     reg  [2:0]  phase;
+    reg  [2:0]  phase_next;
+    reg  [4:0]  count_next;
     reg         second;
     reg  [4:0]  count;
     reg  [3:0]  sel;
@@ -55,15 +62,45 @@ module pilot_extractor (
     wire        result_clk;
     wire        rotate_clk;
     wire        pilot_take;
+    reg  [2:0]  pilot_step_load;
+    wire [2:0]  pilot_step_next;
+    wire        busy_next;
+    reg         root_enable;
 
     assign busy = (phase != PHASE_IDLE);
     assign pilot_busy = (pilot_step != 3'd0);
     assign sum_valid = (pilot_step == 3'd6);
     assign pilot_take = pil_valid & pil_use;
 
+    // root enable, registered from the next cycle's terms
+    always @(*) begin
+        if (pilot_take) begin
+            pilot_step_load = 3'd1;
+        end else if (sum_valid) begin
+            pilot_step_load = 3'd0;
+        end else if (pilot_busy) begin
+            pilot_step_load = pilot_step + 3'd1;
+        end else begin
+            pilot_step_load = pilot_step;
+        end
+    end
+
+    assign pilot_step_next = root_enable ? pilot_step_load : pilot_step;
+    assign busy_next = root_enable ? (phase_next != PHASE_IDLE) : busy;
+    assign err_valid_next = root_enable ? ((phase == PHASE_DONE) & second) : err_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_enable <= 1'b0;
+        end else begin
+            root_enable <= (pil_valid_next & pil_use_next) | (pilot_step_next != 3'd0) | sym_start_next
+                         | sym_done_next | busy_next | err_valid_next;
+        end
+    end
+
     clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (pilot_take | pilot_busy | sym_start | sym_done | busy | err_valid),
+        .enable      (root_enable),
         .test_enable (scan_en),
         .gated_clk   (root_clk)
     );
@@ -327,8 +364,6 @@ module pilot_extractor (
     end
 
     // next count and phase
-    reg  [4:0] count_next;
-    reg  [2:0] phase_next;
 
     always @(*) begin
         count_next = count;
@@ -434,13 +469,7 @@ module pilot_extractor (
             sel <= sel_next;
             sel_one_hot <= sel_next_one_hot;
 
-            if (pilot_take) begin
-                pilot_step <= 3'd1;
-            end else if (sum_valid) begin
-                pilot_step <= 3'd0;
-            end else if (pilot_busy) begin
-                pilot_step <= pilot_step + 3'd1;
-            end
+            pilot_step <= pilot_step_load;
 
             count <= count_next;
             phase <= phase_next;
@@ -729,6 +758,37 @@ module pilot_extractor (
             err_entries <= entry_count;
         end
     end
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // registered enable against its combinational form, and values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assume (pil_valid == (formal_run ? $past(pil_valid_next) : 1'b0));
+            assume (pil_use == (formal_run ? $past(pil_use_next) : 1'b0));
+            assume (sym_start == (formal_run ? $past(sym_start_next) : 1'b0));
+            assume (sym_done == (formal_run ? $past(sym_done_next) : 1'b0));
+            assert (root_enable == (pilot_take | pilot_busy | sym_start | sym_done | busy | err_valid));
+        end
+        if (rst_n & formal_run) begin
+            assert (err_valid == $past(err_valid_next));
+            cover (root_enable);
+        end
+    end
+`endif
 
 `ifndef SYNTHESIS
     // update sequencing

@@ -14,15 +14,19 @@ module sp_interpolator (
     input  wire [3:0]  car_fill,
     output wire        carrier_room,
     output wire        pil_valid,
+    output wire        pil_valid_next,
     output wire [3:0]  pil_entry,
     output wire        pil_cp,
     output wire        pil_use,
+    output wire        pil_use_next,
     output wire [11:0] pil_new_re,
     output wire [11:0] pil_new_im,
     output wire [11:0] pil_old_re,
     output wire [11:0] pil_old_im,
     output wire        tm_valid,
+    output wire        tm_valid_next,
     output wire        tm_use,
+    output wire        tm_use_next,
     output wire [9:0]  tm_new_re,
     output wire [9:0]  tm_new_im,
     output wire [9:0]  tm_old_re,
@@ -1011,6 +1015,17 @@ module sp_interpolator (
     assign tm_old_re = tm_old[19:10];
     assign tm_old_im = tm_old[9:0];
 
+    // the registered root enables of u_pilot and u_tmcc take the feeds a cycle ahead
+    wire        valid_4_next;
+    wire [42:0] stage_4_next;
+
+    assign valid_4_next = root_enable ? valid_3 : valid_4;
+    assign stage_4_next = (root_enable & valid_3) ? stage_3[42:0] : stage_4;
+    assign pil_valid_next = valid_4_next & stage_4_next[25];
+    assign pil_use_next = stage_4_next[34];
+    assign tm_valid_next = valid_4_next & stage_4_next[37];
+    assign tm_use_next = stage_4_next[36];
+
     // time interpolation for symbol n-3
     wire [23:0] lower;
     wire [23:0] upper;
@@ -1047,5 +1062,32 @@ module sp_interpolator (
 
     assign in_flight = {2'd0, car_valid} + {2'd0, valid_1} + {2'd0, valid_2} + {2'd0, valid_3} + {2'd0, valid_4};
     assign carrier_room = ({1'b0, queue_level} + {2'd0, in_flight}) <= {1'b0, ROOM_LIMIT};
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n & formal_run) begin
+            assert (pil_valid == $past(pil_valid_next));
+            assert (pil_use == $past(pil_use_next));
+            assert (tm_valid == $past(tm_valid_next));
+            assert (tm_use == $past(tm_use_next));
+            cover (pil_valid);
+        end
+    end
+`endif
 
 endmodule

@@ -9,23 +9,30 @@ module sync_loops (
     input  wire [3:0]  freq_kp,
     input  wire [3:0]  freq_ki,
     input  wire        err_valid,
+    input  wire        err_valid_next,
     input  wire [15:0] timing_err,
     input  wire [15:0] freq_err,
     input  wire [3:0]  err_entries,
     input  wire        acq_valid,
+    input  wire        acq_valid_next,
     input  wire [19:0] acq_freq,
     input  wire        acq_done,
     input  wire        pos_valid,
+    input  wire        pos_valid_next,
     input  wire [7:0]  pos_offset,
     output reg  [23:0] ratio_offset,
     output reg         phase_step_valid,
+    output wire        phase_step_valid_next,
     output reg  [23:0] phase_step,
     output reg  [19:0] freq_word,
     output reg         win_step_valid,
+    output wire        win_step_valid_next,
     output reg  [3:0]  win_step,
     output reg         lock,
     output reg         restart,
-    output reg         reacquire
+    output wire        restart_next,
+    output reg         reacquire,
+    output wire        reacquire_next
 );
 
     reg         update_a;
@@ -34,6 +41,12 @@ module sync_loops (
 
     wire        update;
     wire        pos_take;
+    wire        win_step_set;
+    wire        lock_lost;
+    wire        update_a_next;
+    wire        update_b_next;
+    wire        update_c_next;
+    reg         root_enable;
     wire        root_clk;
     wire        error_clk;
     wire        filter_clk;
@@ -42,10 +55,28 @@ module sync_loops (
     assign update = err_valid & loops_enable & acq_done & (err_entries >= 4'd2) & ~acq_valid;
     assign pos_take = pos_valid & acq_done & ~acq_valid;
 
+    // root enable, registered from the next cycle's terms
+    assign update_a_next = root_enable ? update : update_a;
+    assign update_b_next = root_enable ? (update_a & ~acq_valid) : update_b;
+    assign update_c_next = root_enable ? (update_b & ~acq_valid) : update_c;
+    assign phase_step_valid_next = root_enable ? (update_c & ~acq_valid) : phase_step_valid;
+    assign win_step_valid_next = root_enable ? win_step_set : win_step_valid;
+    assign restart_next = root_enable ? (lock_lost & ~acq_valid) : restart;
+    assign reacquire_next = root_enable ? (lock_lost & ~acq_valid) : reacquire;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_enable <= 1'b0;
+        end else begin
+            root_enable <= err_valid_next | acq_valid_next | pos_valid_next | update_a_next | update_b_next
+                         | update_c_next | phase_step_valid_next | win_step_valid_next | restart_next
+                         | reacquire_next;
+        end
+    end
+
     clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (err_valid | acq_valid | pos_valid | update_a | update_b | update_c
-                      | phase_step_valid | win_step_valid | restart | reacquire),
+        .enable      (root_enable),
         .test_enable (scan_en),
         .gated_clk   (root_clk)
     );
@@ -66,6 +97,7 @@ module sync_loops (
     assign pos_mean = oneseg ? {{2{pos_total[9]}}, pos_total[9:2]} : pos_total[11:4];
     assign pos_last = oneseg ? (pos_count == 4'd3) : (pos_count == 4'd15);
     assign pos_far = (pos_mean > 8'sd8) | (pos_mean < -8'sd8);
+    assign win_step_set = ~acq_valid & pos_take & pos_last & pos_far & loops_enable;
 
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -75,7 +107,7 @@ module sync_loops (
             win_step_valid <= 1'b0;
             win_step <= 4'd0;
         end else begin
-            win_step_valid <= 1'b0;
+            win_step_valid <= win_step_set;
             if (acq_valid) begin
                 pos_sum <= 12'sd0;
                 pos_count <= 4'd0;
@@ -86,7 +118,6 @@ module sync_loops (
                     pos_sum <= 12'sd0;
                     pos_average <= pos_far ? 5'sd0 : pos_mean[4:0];
                     if (pos_far & loops_enable) begin
-                        win_step_valid <= 1'b1;
                         win_step <= pos_mean[7] ? 4'b1000 : 4'b0111;
                     end
                 end else begin
@@ -103,6 +134,7 @@ module sync_loops (
     wire       error_small;
 
     assign error_small = (timing_err[15:13] == {3{timing_err[12]}}) & (freq_err[15:13] == {3{freq_err[12]}});
+    assign lock_lost = update & lock & ~error_small & (lock_count == 3'd7);
 
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -111,8 +143,8 @@ module sync_loops (
             restart <= 1'b0;
             reacquire <= 1'b0;
         end else begin
-            restart <= 1'b0;
-            reacquire <= 1'b0;
+            restart <= lock_lost & ~acq_valid;
+            reacquire <= lock_lost & ~acq_valid;
             if (acq_valid) begin
                 lock <= 1'b0;
                 lock_count <= 3'd0;
@@ -125,8 +157,6 @@ module sync_loops (
                 end else if (lock & (lock_count == 3'd7)) begin
                     lock <= 1'b0;
                     lock_count <= 3'd0;
-                    restart <= 1'b1;
-                    reacquire <= 1'b1;
                 end else begin
                     lock_count <= lock_count + 3'd1;
                 end
@@ -294,5 +324,39 @@ module sync_loops (
             phase_step_valid <= update_c & ~acq_valid;
         end
     end
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // registered enable against its combinational form, and values sent a cycle ahead
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assume (err_valid == (formal_run ? $past(err_valid_next) : 1'b0));
+            assume (acq_valid == (formal_run ? $past(acq_valid_next) : 1'b0));
+            assume (pos_valid == (formal_run ? $past(pos_valid_next) : 1'b0));
+            assert (root_enable == (err_valid | acq_valid | pos_valid | update_a | update_b | update_c
+                                    | phase_step_valid | win_step_valid | restart | reacquire));
+        end
+        if (rst_n & formal_run) begin
+            assert (phase_step_valid == $past(phase_step_valid_next));
+            assert (win_step_valid == $past(win_step_valid_next));
+            assert (restart == $past(restart_next));
+            assert (reacquire == $past(reacquire_next));
+            cover (root_enable);
+        end
+    end
+`endif
 
 endmodule

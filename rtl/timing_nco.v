@@ -2,6 +2,7 @@ module timing_nco #(
     parameter TAPS = 4
 ) (
     input  wire        clk,
+    input  wire        clock_open,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        restart,
@@ -13,7 +14,10 @@ module timing_nco #(
     output wire [11:0] mu,
     output wire        need_zero,
     output wire        at_start,
-    output reg         advancing
+    output reg         advancing,
+    output wire        need_zero_next,
+    output wire        at_start_next,
+    output wire        advancing_next
 );
 
     // nominal increment 4095 x 2^11 in units of 2^-22 input samples
@@ -21,6 +25,11 @@ module timing_nco #(
 
     reg         [21:0] fraction;
     reg         [2:0]  need;
+    reg         [2:0]  need_load;
+    reg                advancing_load;
+    wire        [21:0] fraction_load;
+    wire        [2:0]  need_next;
+    wire        [21:0] fraction_next;
     reg                step_pending;
     reg  signed [25:0] step_sum;
     wire               fraction_clk;
@@ -46,13 +55,33 @@ module timing_nco #(
         .gated_clk   (fraction_clk)
     );
 
+    assign fraction_load = (restart | total[26]) ? 22'd0 : total[21:0];
+
     always @(posedge fraction_clk or negedge rst_n) begin
         if (!rst_n) begin
             fraction <= 22'd0;
-        end else if (restart | total[26]) begin
-            fraction <= 22'd0;
         end else begin
-            fraction <= total[21:0];
+            fraction <= fraction_load;
+        end
+    end
+
+    always @(*) begin
+        need_load = need;
+        advancing_load = advancing;
+        if (restart) begin
+            need_load = TAPS[2:0];
+            advancing_load = 1'b0;
+        end else if (eval) begin
+            advancing_load = 1'b1;
+        end else if (advancing) begin
+            advancing_load = 1'b0;
+            if (total[26]) begin
+                need_load = 3'd0;
+            end else begin
+                need_load = total[24:22];
+            end
+        end else if (pop) begin
+            need_load = need - 3'd1;
         end
     end
 
@@ -60,22 +89,18 @@ module timing_nco #(
         if (!rst_n) begin
             need <= TAPS[2:0];
             advancing <= 1'b0;
-        end else if (restart) begin
-            need <= TAPS[2:0];
-            advancing <= 1'b0;
-        end else if (eval) begin
-            advancing <= 1'b1;
-        end else if (advancing) begin
-            advancing <= 1'b0;
-            if (total[26]) begin
-                need <= 3'd0;
-            end else begin
-                need <= total[24:22];
-            end
-        end else if (pop) begin
-            need <= need - 3'd1;
+        end else begin
+            need <= need_load;
+            advancing <= advancing_load;
         end
     end
+
+    // state after this edge, for the registered root enable
+    assign need_next = clock_open ? need_load : need;
+    assign advancing_next = clock_open ? advancing_load : advancing;
+    assign fraction_next = (clock_open & (advancing | restart)) ? fraction_load : fraction;
+    assign need_zero_next = (need_next == 3'd0);
+    assign at_start_next = (need_next == TAPS[2:0]) & (fraction_next == 22'd0) & ~advancing_next;
 
     // phase steps
     // steps that arrive before the next advance add up, and the sum already holds the increment

@@ -4,12 +4,15 @@ module tmcc_decoder (
     input  wire       scan_en,
     input  wire       oneseg,
     input  wire       tm_valid,
+    input  wire       tm_valid_next,
     input  wire       tm_use,
+    input  wire       tm_use_next,
     input  wire [9:0] tm_new_re,
     input  wire [9:0] tm_new_im,
     input  wire [9:0] tm_old_re,
     input  wire [9:0] tm_old_im,
     input  wire       sym_done,
+    input  wire       sym_done_next,
     output reg        tmcc_bit,
     output reg        tmcc_bit_valid,
     output reg        frame_sync,
@@ -29,12 +32,34 @@ module tmcc_decoder (
     wire        operand_clk;
     wire        product_clk;
     wire        take;
+    wire        take_1_next;
+    wire        decide_next;
+    wire        done_early_next;
+    wire        done_delay_next;
+    wire        evaluate_next;
+    reg         root_enable;
 
     assign take = tm_valid & tm_use;
 
+    // root enable, registered from the next cycle's terms
+    assign take_1_next = root_enable ? take : take_1;
+    assign decide_next = root_enable ? take_1 : decide;
+    assign done_early_next = root_enable ? sym_done : done_early;
+    assign done_delay_next = root_enable ? done_early : done_delay;
+    assign evaluate_next = root_enable ? done_delay : evaluate;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_enable <= 1'b0;
+        end else begin
+            root_enable <= (tm_valid_next & tm_use_next) | take_1_next | decide_next | sym_done_next
+                         | done_early_next | done_delay_next | evaluate_next;
+        end
+    end
+
     clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (take | take_1 | decide | sym_done | done_early | done_delay | evaluate),
+        .enable      (root_enable),
         .test_enable (scan_en),
         .gated_clk   (root_clk)
     );
@@ -176,5 +201,32 @@ module tmcc_decoder (
             end
         end
     end
+
+`ifdef FORMAL
+    // formal_run is low in reset and in the first cycle after it, when the inputs
+    // from other units still hold their reset values
+    reg formal_run;
+
+    initial formal_run = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            formal_run <= 1'b0;
+        end else begin
+            formal_run <= 1'b1;
+        end
+    end
+
+    // registered enable against its combinational form
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assume (tm_valid == (formal_run ? $past(tm_valid_next) : 1'b0));
+            assume (tm_use == (formal_run ? $past(tm_use_next) : 1'b0));
+            assume (sym_done == (formal_run ? $past(sym_done_next) : 1'b0));
+            assert (root_enable == (take | take_1 | decide | sym_done | done_early | done_delay | evaluate));
+            cover (root_enable);
+        end
+    end
+`endif
 
 endmodule
