@@ -13,8 +13,10 @@
 #   views            hand-off views of the final database in build/views: GDS,
 #                    LEF abstract, Liberty models, netlists, SPEF and SDC
 #   signoff          the whole sign-off on the final database and GDS, and own_checks
-#   own_checks       utilization, scan, gating, reset, macro enables and power of
-#                    the final database and routed netlist
+#   own_checks       utilization, scan, gating, reset, macro enables, root enable
+#                    cones and power of the final database and routed netlist
+#   enables          proofs of the registered root enables, and their input
+#                    cones in the synthesized netlist
 #   congestion       global route of the placed design, for overflow and timing
 #   check            floorplan and scan check of the placed design
 #   check_damaged    the same check on a damaged copy, which must fail
@@ -270,6 +272,7 @@ own_checks: $(PNR)/8_final.odb
 	$(MAKE) -f scripts/scan/scan.mk scan_check capture_check CHECKS_DIR=$(CHECKS) \
 	    SCAN_DB=$(PNR)/8_final.odb SCAN_REPORT=$(PNR)/reports/scan_chains.txt || status=1; \
 	$(MAKE) -f scripts/gating/gating.mk gating_check CHECKS_DIR=$(CHECKS) GATING_NETLIST=$(PNR)/8_final.v || status=1; \
+	$(MAKE) -f scripts/enables/enables.mk cones_check CHECKS_DIR=$(CHECKS) CONES_NETLIST=$(PNR)/8_final.v || status=1; \
 	$(MAKE) -f scripts/reset/reset.mk reset_check CHECKS_DIR=$(CHECKS) || status=1; \
 	$(MAKE) -f scripts/macro_enable/macro_enable.mk macro_enable_check CHECKS_DIR=$(CHECKS) || status=1; \
 	$(MAKE) -f scripts/power/power.mk power_check CHECKS_DIR=$(CHECKS) \
@@ -303,8 +306,18 @@ cases_check:
 test: cases_check function ci
 	$(MAKE) -f scripts/reset/reset.mk reset_check reset_check_bad PYTHON=/usr/bin/python3
 	$(MAKE) -f scripts/gating/gating.mk gating_check gating_check_bad PYTHON=/usr/bin/python3 GATING_NETLIST=$(SYNTH)/isdbt_sync.v
+	$(MAKE) -f scripts/enables/enables.mk enables_check enables_check_bad cones_check cones_check_bad \
+	    PYTHON=/usr/bin/python3 CONES_NETLIST=$(SYNTH)/isdbt_sync.v
 
-.PHONY: function cases_check test
+# Each registered root enable is proved equal to its unit's combinational
+# form, and no enable flop may have a path from an input port.
+ENABLES_JOBS ?= 4
+
+enables: $(SYNTH)/isdbt_sync.v
+	$(MAKE) -f scripts/enables/enables.mk enables_check cones_check CHECKS_DIR=$(CHECKS) \
+	    CONES_NETLIST=$(SYNTH)/isdbt_sync.v ENABLES_JOBS=$(ENABLES_JOBS) PYTHON=/usr/bin/python3
+
+.PHONY: function cases_check test enables
 
 # Integration tables. Both targets write into doc/ from the final database
 # and the routed netlist, and INTEGRATION_RUN names the run that built them.
