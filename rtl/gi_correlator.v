@@ -139,7 +139,6 @@ module gi_correlator (
     reg         root_enable;
     wire        root_clk;
     wire        control_open;
-    wire        win_load_load;
     wire        acq_valid_load;
     wire        pos_valid_load;
     wire        mem_capture_load;
@@ -206,7 +205,7 @@ module gi_correlator (
     assign control_open = root_enable & control_enable;
     assign step_next = root_enable ? step_load : step;
     assign step_pending_next = control_open ? step_pending_load : step_pending;
-    assign win_load_next = control_open ? win_load_load : win_load;
+    assign win_load_next = control_open ? cordic_start : win_load;
     assign acq_valid_next = control_open ? acq_valid_load : acq_valid;
     assign pos_valid_next = control_open ? pos_valid_load : pos_valid;
     assign mem_capture_next = control_open ? mem_capture_load : mem_capture;
@@ -622,7 +621,6 @@ module gi_correlator (
 
     // strobes and window step
     assign cordic_start = track_start & ~reacquire;
-    assign win_load_load = cordic_start;
     assign acq_valid_load = cordic_done & ~reacquire;
     assign pos_valid_load = (step == 3'd5) & period_end & tracking & searching & ~reacquire;
     assign step_take = ~reacquire & win_step_valid & tracking;
@@ -637,7 +635,7 @@ module gi_correlator (
             acq_done <= 1'b0;
             pos_valid <= 1'b0;
         end else begin
-            win_load <= win_load_load;
+            win_load <= cordic_start;
             acq_valid <= acq_valid_load;
             pos_valid <= pos_valid_load;
             if (reacquire) begin
