@@ -104,7 +104,8 @@ the own checks. The make targets:
 | `gds` | GDS streamed by KLayout from the final DEF |
 | `views` | hand-off views in `build/views` (GDS, LEF abstract, Liberty models, netlists, SPEF, SDC) |
 | `signoff` | the whole sign-off on the final database and GDS, then `own_checks` |
-| `own_checks` | utilization, scan, gating, reset, macro enables and power of the final database and routed netlist |
+| `own_checks` | utilization, scan, gating, reset, macro enables, root enable cones and power of the final database and routed netlist |
+| `enables` | proofs of the registered root enables, and their input cones in the synthesized netlist |
 | `congestion` | global route of the placed design, for overflow and timing |
 | `check`, `check_damaged` | floorplan and scan check of the placed design, and of a damaged copy, which must fail |
 | `views_check`, `views_check_damaged` | every hand-off view read back, and damaged views, which must fail |
