@@ -63,59 +63,128 @@ proc estimate_and_read_corners {} {
 }
 
 # Stored global routes that miss a pin
-# An edit made outside an incremental global route leaves its nets' stored
-# routes as they were: a new net has none, and a resized or moved cell's pin
-# can lie outside them. The resizer then fails to build the net's tree from
-# them (RSZ-0074, run 34's second round). Such nets are counted. Routing them
-# again, each taken off and put back on one of its pins inside an
-# incremental global route, left the parasitics inconsistent for the next
-# resizer command even after a new estimate (EST-0104, run 42's first route
-# repair round), so they are not routed again, and the second round leaves
-# design rules to the first, as in run 34.
-proc pin_in_guides {iterm guides} {
-    set box [$iterm getBBox]
-    set xl [$box xMin]
-    set yl [$box yMin]
-    set xh [$box xMax]
-    set yh [$box yMax]
-    foreach guide $guides {
-        set rect [$guide getBox]
-        if {[$rect xMin] <= $xh && [$rect xMax] >= $xl && [$rect yMin] <= $yh && [$rect yMax] >= $yl} {
-            return 1
+# A cell that an edit moves, flips or resizes outside an incremental global
+# route can have its pin in a gcell that the stored routes of its nets no
+# longer reach, and the resizer then fails to build the net's tree from
+# them (RSZ-0074, second rounds of runs 34 and 55). Until the detailed
+# router's pin access runs again, the router also takes a moved cell's pins
+# at its old access points: in run 55 clock_delay_87424350, pushed from an
+# MX row into an R0 row by the legalization of a macro output buffer, was
+# routed to the gcell below its pin, inside guides that still cover the pin.
+# Such nets are found by the router's own walk from the driver's grid point,
+# which is the resizer's test, and not by the guides.
+proc router_pin_positions {} {
+    global report_dir
+    set file $report_dir/router_pins_[pid].txt
+    grt::write_pin_locations $file
+    set positions [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(\S+) (-?[0-9]+) (-?[0-9]+)$} $line -> pin x y]} {
+            dict set positions $pin [list $x $y]
         }
     }
-    return 0
+    close $channel
+    file delete $file
+    return $positions
 }
 
+# pins of a net, driver first
+proc route_pins {net} {
+    set pins {}
+    foreach bterm [$net getBTerms] {
+        set pin [list $bterm [grt::bterm_to_object $bterm] [$bterm getName]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set pins [linsert $pins 0 $pin]
+        } else {
+            lappend pins $pin
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set pin [list $iterm [grt::iterm_to_object $iterm] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            set pins [linsert $pins 0 $pin]
+        } else {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# A path of no resistance from the driver is no path, unless the pin lies in
+# the driver's gcell.
 proc stale_route_nets {} {
     global block
+    grt::have_routes
+    set positions [router_pin_positions]
     set stale {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set iterms [$net getITerms]
-        if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
-        set guides [$net getGuides]
-        if {![llength $guides]} {
-            lappend stale [list $net [lindex $iterms 0]]
+        set pins [route_pins $net]
+        if {[llength $pins] < 2} continue
+        lassign [lindex $pins 0] driver driver_object driver_name
+        if {![llength [$net getGuides]] || ![dict exists $positions $driver_name]} {
+            lappend stale [list $net $driver $driver_name]
             continue
         }
-        foreach iterm $iterms {
-            if {![pin_in_guides $iterm $guides]} {
-                lappend stale [list $net $iterm]
-                break
+        foreach pin [lrange $pins 1 end] {
+            lassign $pin db_pin object name
+            if {[dict exists $positions $name]} {
+                if {[dict get $positions $name] eq [dict get $positions $driver_name]} continue
+                if {[grt::estimate_path_resistance $driver_object $object] > 0.0} continue
             }
+            lappend stale [list $net $db_pin $name]
+            break
         }
     }
     return $stale
 }
 
 proc report_stale_routes {name} {
-    puts "$name: [llength [stale_route_nets]] nets whose stored global routes miss a pin"
+    set stale [stale_route_nets]
+    puts "$name: [llength $stale] nets whose stored global routes miss a pin"
+    foreach item $stale {
+        lassign $item net pin pin_name
+        puts "$name: [$net getName] misses $pin_name"
+    }
 }
 
+# The router takes a marked net again only when its pins' grid positions
+# have changed since it was marked, so each stale net loses the pin that its
+# route misses in one incremental route and gets it back in the next. The
+# start of an incremental route on a routed block computes every pin's grid
+# position anew, without the loaded routes' choice among its access points,
+# and run 55's first-round database went from 16 stale nets when loaded to
+# 79 there, so the nets are found again inside it. Marking a net destroys its
+# detailed wire, and these nets join the repaired ones in the detailed route
+# at the end. This runs before the first estimate, because the same edits
+# with the estimator's callbacks on stopped the next resizer command
+# (EST-0104, run 42's first round).
+proc route_stale_nets {name} {
+    report_stale_routes $name
+    global_route -start_incremental
+    set stale [stale_route_nets]
+    foreach item $stale {
+        lassign $item net pin
+        $pin disconnect
+    }
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    set names {}
+    foreach item $stale {
+        lassign $item net pin
+        $pin connect $net
+        lappend names [$net getName]
+    }
+    global_route -end_incremental -allow_congestion
+    puts "$name: [llength $names] nets routed again"
+    report_stale_routes ${name}_routed
+    return $names
+}
+
+set stale_routed [route_stale_nets ${to}_loaded]
 estimate_parasitics -global_routing
 estimate_and_read_corners
-report_stale_routes ${to}_loaded
 report_stage ${to}_unrepaired
 
 # Parasitics and edits
@@ -361,7 +430,8 @@ puts "port register delay cells: $balanced"
 report_clock_arrivals ${to}_balanced
 report_test_port_arrivals ${to}_balanced
 
-# The edits above were made outside an incremental global route.
+# The edits above were made outside an incremental global route, and their
+# nets keep stale routes until the route at the end.
 report_stale_routes ${to}_clock_edits
 
 # macro pins
@@ -494,7 +564,8 @@ buffer_long_drives ${to}_long_drives
 
 # repair on extracted parasitics
 # The second round repairs setup only where its extraction shows a miss,
-# and leaves design rules to the first (stale stored routes, above).
+# and leaves design rules to the first (stale routes of the clock edits,
+# above).
 set first_round [expr {$from eq "7_route"}]
 if {$first_round} {
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin
@@ -636,7 +707,7 @@ report_stage ${to}_repaired
 # nets to route again
 # Only new and resized cells move in legalization. Every net on a cell that
 # moved or changed its master loses its wires.
-set changed [llength $failing]
+set changed [expr {[llength $failing] + [llength $stale_routed]}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
@@ -660,7 +731,7 @@ if {$changed} {
         $inst setPlacementStatus PLACED
     }
     set rerouted [dict create]
-    foreach name $failing {
+    foreach name [concat $failing $stale_routed] {
         dict set rerouted $name 1
     }
     foreach inst [$block getInsts] {
