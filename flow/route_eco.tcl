@@ -147,6 +147,7 @@ proc report_stale_routes {name} {
         lassign $item net pin pin_name
         puts "$name: [$net getName] misses $pin_name"
     }
+    return $stale
 }
 
 # The router takes a marked net again only when its pins' grid positions
@@ -157,11 +158,14 @@ proc report_stale_routes {name} {
 # and run 55's first-round database went from 16 stale nets when loaded to
 # 79 there, so the nets are found again inside it. Marking a net destroys its
 # detailed wire, and these nets join the repaired ones in the detailed route
-# at the end. This runs before the first estimate, because the same edits
-# with the estimator's callbacks on stopped the next resizer command
-# (EST-0104, run 42's first round).
+# at the end. A block loaded without stale nets is left as it is. This runs
+# before the first estimate, because the same edits with the estimator's
+# callbacks on stopped the next resizer command (EST-0104, run 42's first
+# round).
 proc route_stale_nets {name} {
-    report_stale_routes $name
+    if {![llength [report_stale_routes $name]]} {
+        return {}
+    }
     global_route -start_incremental
     set stale [stale_route_nets]
     foreach item $stale {
