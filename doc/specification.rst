@@ -142,9 +142,13 @@ one stored pointer bit.
 The write-pointer synchronizer on the clk side is clocked in every other
 ``clk`` cycle, through a gate opened by a flip-flop that toggles in every
 cycle. The pointer moves at most once per tuner cycle, so it is still sampled
-several times per move. A written word is shown to the read side 2 to 4
-``clk`` cycles after its write, against 1 to 3 with a synchronizer clocked in
-every cycle, and the FIFO depth covers this. Each synchronizer stage has two
+several times per move. The synchronized pointer is registered once more on
+the same gated clock (``write_gray_seen``), and the read side compares and
+loads only that copy. u_tuner's root enable flip-flop takes the copy's next
+value from the synchronizer's second stage, so no first synchronizer stage
+feeds logic. A written word is therefore shown to the read side 4 to 6
+``clk`` cycles after its write, two cycles later than with the second stage
+read directly, and the FIFO depth covers this. Each synchronizer stage has two
 ``clk`` periods (17.4 ns) to settle instead of one, so the mean time between
 failures is longer than with a full-rate synchronizer, by a factor of about
 exp(8.7 ns / tau), where tau is the resolution time constant of the flip-flop.
@@ -154,8 +158,8 @@ entries in use, counting the word in the capture register and a sample taken
 at the current edge, are at most 14 against the synchronized read pointer, and
 neither domain is in reset. The clk side presents the oldest entry as
 ``out_valid``, ``out_i`` and ``out_q`` and removes it when ``out_ready`` is
-high. ``out_valid`` comes from the comparison of the read pointer with the
-synchronized write pointer, and the word is selected by the registered binary
+high. ``out_valid`` comes from the comparison of the read pointer with
+``write_gray_seen``, and the word is selected by the registered binary
 read pointer, so a word is read only after the synchronized pointer shows it.
 
 Resets of the FIFO:
@@ -172,34 +176,47 @@ Resets of the FIFO:
   later and is then discarded by the read side.
 * The clk side is reset by the core reset only. ``tuner_rst_n`` never reaches
   a clk flip-flop. The ``tuner_up`` source rises one ``tuner_clk`` cycle after
-  the tuner side leaves reset and is synchronized into clk as ``tuner_up``.
+  the tuner side leaves reset. It is synchronized into clk by a ``sync_2ff``,
+  whose second stage is ``tuner_up_next``, and registered once more as
+  ``tuner_up``, so that the registered enables of u_tuner and u_farrow take
+  its next value from the second stage. ``tuner_up`` therefore rises and falls
+  one clk cycle after the second stage.
   While ``tuner_up`` is low the clk side offers no sample and loads its read
   pointer from the synchronized write pointer, which is static because no
   sample is taken, so every word written before the reset is discarded.
 
 The one-cycle delay of the ``tuner_up`` source covers a tuner reset shorter
 than a tuner cycle, because a write still pending from before the reset then
-lands before ``tuner_up`` can rise. After a core reset both sides start empty.
-If the clk side leaves reset after the tuner side, samples taken in between
-are discarded with the rest, because ``tuner_up`` is low until two clk edges
-after the core release.
+lands before ``tuner_up`` can rise. Counted from that write, the word reaches
+the read side within about 61 ns, and ``tuner_up`` rises no earlier than
+140 ns (two tuner cycles and two clk cycles). After a core reset both sides
+start empty. ``tuner_up`` is low until the third clk edge after the core
+release.
+
+If the clk side leaves reset after the tuner side (for example with clk
+stopped across the release), the samples taken in between are not discarded.
+The synchronized write pointer shows them only at the sixth clk edge after
+the core release, when ``tuner_up`` is already high, so they are the first
+samples read.
 
 A tuner reset alone is seen by the core as a gap in the samples. The first
 sample taken after the release is the first one that the resampler uses.
 
 The flip-flops of u_tuner are clocked as follows.
 
-=================  ===========  ==============================================
-clock              flip-flops   content
-=================  ===========  ==============================================
-``clk``            3            ``tuner_up`` synchronizer, synchronizer gate
-                                enable
-``clk`` / 2        10           write-pointer synchronizer
-``tuner_clk``      22           two reset synchronizers, ``tuner_ready``,
-                                ``tuner_up`` source, write strobe, write
-                                pointer, read-pointer synchronizer
-gated              349          capture register, 16 words, read pointer
-=================  ===========  ==============================================
+=====================  ===========  ==========================================
+clock                  flip-flops   content
+=====================  ===========  ==========================================
+``clk``                5            ``tuner_up`` and its synchronizer, root
+                                    enable, synchronizer gate enable
+``clk`` / 2            15           write-pointer synchronizer,
+                                    ``write_gray_seen``
+``tuner_clk``          22           two reset synchronizers, ``tuner_ready``,
+                                    ``tuner_up`` source, write strobe, write
+                                    pointer, read-pointer synchronizer
+gated ``clk``          10           read pointer
+gated ``tuner_clk``    340          capture register, 16 words
+=====================  ===========  ==========================================
 
 
 Resampler and timing NCO
@@ -1080,14 +1097,12 @@ The root buffer (``sg13g2_buf_8``) stands at the clk port on the north edge,
 about 1,267 um from the west. Beside it, within about 100 um, a cluster holds
 every gate that clk drives directly except u_fft's capture and data gates:
 
-* the root gates of u_cfg, u_corr, u_derot, u_farrow, u_fft, u_interp,
-  u_loops, u_pilot, u_seq, u_tmcc and u_tuner, each with its enable flip-flop
-  beside it,
+* the root gates of the eleven units, nine of them with an enable flip-flop
+  beside the gate,
 * the FIFO's synchronizer gate,
 * the always-clocked registers that are not north port registers: the core
-  reset synchronizer, ``u_tuner.tuner_up``, the first stage of u_tuner's up
-  synchronizer and the FIFO's ``sync_phase``, which is the synchronizer
-  gate's enable.
+  reset synchronizer, ``u_tuner.tuner_up``, both stages of its synchronizer
+  and the FIFO's ``sync_phase``, which is the synchronizer gate's enable.
 
 Cluster buffers (``sg13g2_buf_8``) drive at most 8 loads each, because the
 Liberty fanout limit of 8 binds clock nets too. The routed trunk wire is held
@@ -1095,12 +1110,78 @@ to about 0.15 pF, which is about 240 um in the cluster and 780 um on the north
 leg at the platform's 0.145 fF/um. No delay cell lies between the trunk and a
 gate's clock pin.
 
-Root enables. The enable of a root gate is a flip-flop clocked by the trunk
-and placed beside its gate. Its D input is the next cycle's enable, computed
-in the unit one cycle earlier. No root enable flip-flop takes a north input,
-because it would then capture that input about 2.1 ns before the mean clock
-arrival, outside the window of the port registers. u_fft's root enable stays
-combinational from its registered take bits.
+Root enables. The root gates of u_cfg, u_corr, u_derot, u_farrow, u_loops,
+u_pilot, u_seq, u_tmcc and u_tuner take their enable from a flip-flop
+(``sg13g2_dfrbpq_1``, named ``UNIT.root_enable``) that is clocked by the
+trunk, placed beside its gate and reset to 0 by the core reset. Its D input is
+the enable of the next cycle, formed from the next values of the registers
+that the unit's enable terms use. The next value of a register is its load
+value when every gate above it is open and its present value otherwise. Where
+a term uses a register of another unit, that unit exports the register's next
+value as a signal named ``*_next``. Inside u_corr and u_farrow, the CORDIC
+(``corr_cordic``) and the timing NCO take the state of their unit's root gate
+and export their own next values the same way. The FIFO's synchronizer gate
+keeps ``sync_phase``, which is already a flip-flop.
+
+Two root enables stay combinational, and both come from registers alone. The
+next enable of u_fft would take north inputs (``fft_bin_valid``), and a root
+enable flip-flop on a north input would capture it about 2.1 ns before the
+mean clock arrival, outside the window of the port registers. u_fft's enable
+is therefore the OR of its 13 registered terms, the take bits among them. The
+enable of u_interp is the OR of 24 registers. After a pop, the valid bit of
+its output queue depends on ``eq_ready``, an east input, so a registered
+enable would take an input port.
+
+==========  ===============  ======================================  ====================================
+unit        enable           next values taken from other units      next values exported
+==========  ===============  ======================================  ====================================
+u_cfg       ``root_enable``  ``cfg_valid_next``,                     ``reacquire_next``,
+                             ``cfg_between_next`` (u_fft)            ``mask_change_next``
+u_corr      ``root_enable``  ``out_valid_next`` (u_derot),           ``acq_valid_next``,
+                             ``reacquire_next`` (u_cfg, u_loops),    ``pos_valid_next``
+                             ``win_step_valid_next`` (u_loops)
+u_derot     ``root_enable``  ``out_valid_next`` (u_farrow)           ``out_valid_next``
+u_farrow    ``root_enable``  ``out_valid_next``, ``tuner_up_next``   ``in_ready_next``,
+                             (u_tuner), ``hold_next`` (u_fft),       ``out_valid_next``
+                             ``phase_step_valid_next`` (u_loops),
+                             ``mask_change_next`` (u_cfg)
+u_fft       combinational    none                                    ``hold_next``, ``bin_valid_next``,
+                                                                     ``sym_start_next``,
+                                                                     ``sym_end_next``,
+                                                                     ``cfg_valid_next``,
+                                                                     ``cfg_between_next``
+u_interp    combinational    none                                    ``pil_valid_next``,
+                                                                     ``pil_use_next``,
+                                                                     ``tm_valid_next``, ``tm_use_next``
+u_loops     ``root_enable``  ``err_valid_next`` (u_pilot),           ``phase_step_valid_next``,
+                             ``acq_valid_next``,                     ``win_step_valid_next``,
+                             ``pos_valid_next`` (u_corr)             ``restart_next``,
+                                                                     ``reacquire_next``
+u_pilot     ``root_enable``  ``pil_valid_next``, ``pil_use_next``    ``err_valid_next``
+                             (u_interp), ``sym_start_next``
+                             (u_fft), ``sym_done_next`` (u_seq)
+u_seq       ``root_enable``  ``bin_valid_next``,                     ``sym_done_next``
+                             ``sym_start_next``, ``sym_end_next``
+                             (u_fft), ``restart_next`` (u_loops),
+                             ``mask_change_next`` (u_cfg)
+u_tmcc      ``root_enable``  ``tm_valid_next``, ``tm_use_next``      none
+                             (u_interp), ``sym_done_next`` (u_seq)
+u_tuner     ``root_enable``  ``in_ready_next`` (u_farrow)            ``out_valid_next``,
+                                                                     ``tuner_up_next``
+==========  ===============  ======================================  ====================================
+
+In every cycle out of reset an enable flip-flop equals the combinational
+enable that it replaces, the OR of its unit's terms in that cycle, so a
+registered enable moves no transfer. u_tuner needs one more register on
+``tuner_up`` and on the synchronized write pointer for this, because a next
+value must not be taken from a first synchronizer stage (see Tuner interface
+and FIFO). The ``enables`` target (``scripts/enables``) proves the equality
+for each unit alone by induction with SymbiYosys, u_farrow at every
+FARROW_TAPS from 3 to 6. Each proof assumes that every next value taken from
+another unit equals, one cycle later, the register that it stands for, and
+every exporting unit proves this of its own exports. The same target traces
+the synthesized netlist and fails when an input port lies in the D cone of an
+enable flip-flop or in the cone of u_fft's or u_interp's enable.
 
 North leg. One ungated leg of buffers runs from the root east along the north
 edge to the bin pins (2,084 to 2,090 um). It clocks u_fft's capture and data
@@ -1110,8 +1191,8 @@ north link that run in every cycle, ``fft_bin_ready`` and the bin take bit.
 These are port registers, so delay cells on their clock bring them to the clk
 mean. The core reset synchronizer in the cluster takes ``rst_n`` and is
 brought to the mean the same way. The east queue and the sample-side
-handshakes sit behind gates with registered enables (queue not empty, sample
-valid), which stay closed in idle.
+handshakes sit behind the root gates of u_interp and u_fft, whose enables
+come from registers (queue not empty, sample valid) and stay low in idle.
 
 Spines. Each gated net reaches its unit as a chain of ``sg13g2_buf_16``
 repeaters at most 400 um apart. The chain runs along the north band to the
@@ -1246,35 +1327,37 @@ part                             rate               idle (mW)  content
 ===============================  =================  =========  ==========================================
 trunk                            every cycle        0.074      root and 4 cluster buffers, 240 um of
                                                                wire, 0.14 pF of pins
-root enable flip-flops           every cycle        0.051      10 flip-flops
+root enable flip-flops           every cycle        0.046      9 flip-flops
 north leg with its delay         every cycle        0.066      3 buffers, 780 um of wire, the clock pins
                                                                of 2 gates, 3 delay cells
-FIFO synchronizer spine          every other cycle  0.085      the gate, 3 ``sg13g2_buf_16`` over about
-                                                               750 um to slot W1, 2 leaf buffers and
-                                                               the 10 write-pointer flip-flops
+FIFO synchronizer spine          every other cycle  0.099      the gate, 3 ``sg13g2_buf_16`` over about
+                                                               750 um to slot W1, 2 leaf buffers, the
+                                                               10 write-pointer synchronizer
+                                                               flip-flops and the 5 of its copy
 NCO phase accumulators           none in idle       0.000      behind the root gates of u_farrow and
                                                                u_derot
 gates                            every cycle        0.023      clock inputs of the other 13 gates
 tuner_clk tree                   tuner_clk          0.044      run 49's tree
 logic and leakage                static             0.031
-other always-clocked registers   every cycle        0.060      7 flip-flops, 4 delay cells of the core
+other always-clocked registers   every cycle        0.065      8 flip-flops, 4 delay cells of the core
                                                                reset synchronizer
-total                                               0.434
+total                                               0.448
 ===============================  =================  =========  ==========================================
 
 The NCO accumulators load only with a sample, and run 49's idle run shows no
 clock activity on them. Logic and leakage are run 49's idle logic (0.099 mW)
 less its clk flip-flops clocked in every cycle (0.041 mW) and the
-synchronizer's flip-flops (0.027 mW), which are counted above. The other
+synchronizer's 10 flip-flops (0.027 mW), which are counted above. The 5
+flip-flops of ``write_gray_seen`` take the same power each as those. The other
 always-clocked registers are the core reset synchronizer (2),
-``u_tuner.tuner_up`` and the first stage of its synchronizer, ``sync_phase``,
+``u_tuner.tuner_up`` and both stages of its synchronizer, ``sync_phase``,
 ``fft_bin_ready`` and the bin take bit.
 
 The always-running power of run 49 was its whole idle power, 0.702 mW, and it
-runs in every workload. Taking 0.434 mW in its place, full-seg comes to about
-3.20 mW and one-segment to about 1.93 mW, so idle is about 13.6% and
-one-segment about 60.2% of full-seg (estimates). The 15% limit then leaves
-about 0.05 mW. The spines below the gates run only while their gates are open
+runs in every workload. Taking 0.448 mW in its place, full-seg comes to about
+3.21 mW and one-segment to about 1.94 mW, so idle is about 13.9% and
+one-segment about 60.4% of full-seg (estimates). The 15% limit then leaves
+about 0.03 mW. The spines below the gates run only while their gates are open
 and are left out of these figures.
 
 The table below gives run 49's standard-cell power by unit, to show which
@@ -1300,12 +1383,12 @@ tuner_clk tree above its gates           0.042     0.042        100%
 u_tmcc                                   0.021     0.004        17%
 u_core_rst, u_loops, u_cfg               0.019     0.019        100%
 standard cells, run 49                   3.468     2.195        63.3%
-revised structure (estimate)             3.20      1.93         60.2%
+revised structure (estimate)             3.21      1.94         60.4%
 =======================================  ========  ===========  ===========
 
 The carrier-path units scale with the active segments, and the time-domain
 units run at the sample rate in both workloads. The last row takes run 49's
-always-running 0.702 mW out of both columns and puts the 0.434 mW above in
+always-running 0.702 mW out of both columns and puts the 0.448 mW above in
 its place.
 
 Resets and test
