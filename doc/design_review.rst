@@ -12,7 +12,9 @@ split of the north band at 70% of the width (run 55 in
 runs/23_scan_heads_run_49.rst) against the requirements and the
 specification. Rows CR1 to CR3 come from a reading of the revised clock
 structure (specification, sections Clock structure, Latency and Idle budget)
-against the pin table, the Liberty and the constraints. A run named in the
+against the pin table, the Liberty and the constraints, and rows CR4 to CR7
+from a reading of the specification's revised sections against the
+requirements and the Liberty alone. A run named in the
 last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
 
 .. list-table::
@@ -137,7 +139,7 @@ last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
    * - R23
      - medium
      - The specification gives no one-segment power figure for the new tree, so the 65% limit cannot be checked from it.
-     - Full-seg and one-segment by unit from run 49's routed power, with the revised structure's always-running power in place of run 49's: one-segment about 60.2% of about 3.20 mW (specification, Idle budget, estimate).
+     - Full-seg and one-segment by unit from run 49's routed power, with the revised structure's always-running power in place of run 49's: one-segment about 60.4% of about 3.20 mW (specification, Idle budget, estimate).
      - routed power check, on the first run of the revised clock structure; open
    * - R24
      - medium
@@ -152,7 +154,7 @@ last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
    * - R26
      - low
      - The text and the table disagree on the number of trunk buffers, and the idle list leaves out the FIFO write-pointer synchronizer branch.
-     - Idle is listed by part with the rate of each (the FIFO synchronizer's spine at half rate among them), about 0.434 mW in all. Cell counts of the new tree will come from its run.
+     - Idle is listed by part with the rate of each (the FIFO synchronizer's spine at half rate among them), about 0.448 mW in all. Cell counts of the new tree will come from its run.
      - routed idle power by part, on the first run of the revised clock structure; open
    * - R27
      - low
@@ -189,3 +191,23 @@ last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
      - A spine from the cluster to channel C straight over rows 1 to 5 (about 1,150 um) has no route: Metal5 runs east to west and carries the grid's stripes, and TopMetal1 carries no signal.
      - Spines cross the macro rows only in the two column gaps or through the empty slots W1 and W2, with their tracks counted in the gap budget beside the buses, scan chains and resets.
      - global route of the revised tree: overflow and the congestion map in the gaps, on the first run of the revised clock structure; open
+   * - CR4
+     - high
+     - A root enable cannot be formed inside its unit when another unit's strobe opens the gate. u_derot's gate must open in the cycle in which ``in_valid`` is high, and ``in_valid`` is u_farrow's ``out_valid``, loaded at the edge that starts that cycle, so nothing in u_derot can set its enable flop in time. A one-segment packet between samples gives a ``mask_change`` that u_farrow sees in that cycle only.
+     - Each unit exports the next-cycle value of every register that another unit's enable needs (``*_next``, ``gate_open ? load : q``), and each enable flop takes the OR of its own next-cycle terms and those exports (specification, Clock structure). u_fft's and u_interp's root enables stay combinational from their registers.
+     - ``make enables``: 14 induction proofs that each enable flop equals the former combinational enable in every cycle out of reset, with the other units' exports assumed and proved by their own units, and a damaged copy of each kind failing; all 11 bench runs pass with 11,232 cycles per symbol. The enable inputs' timing is open (tree stage of run 58, runs/24_root_cluster_run_58.rst)
+   * - CR5
+     - high
+     - The latency table understated its stages. With the table's own loads, the slow Liberty and distributed wire delay, the band buffer driving 830 um and four tree buffers takes 0.29 to 0.36 ns and the tree buffer after it 0.33 to 0.35 ns, so the farthest group arrives at about 2.7 to 3.0 ns, and the bin gates' ``fft_bin_valid`` budget falls from 0.69 ns to 0.30 to 0.53 ns against a 0.40 to 0.55 ns path.
+     - The tree stage measures every register group's latency and the bin gates' enable slack (runs/24_root_cluster_run_58.rst). A bin gate whose enable misses takes delay cells from below it to its clock input, so that its registers keep their arrival (specification, Clock structure).
+     - tree stage report of the latency per group and of the bin gates' enable slack, and sign-off slack on the ``fft_bin_valid`` paths; tree stage of run 58, sign-off open
+   * - CR6
+     - high
+     - u_interp's loads include the capture and write-word registers of the column W macros in rows 3 to 6, up to about 1,690 um west of the east gap, so the farthest capture register lies about 3.5 mm of route from the root and not 2.6 mm, and one band buffer per band would drive a tree across the whole channel.
+     - Each band's loads are cut by position into groups at most 400 um wide, each with its own band buffer, and a channel's groups hang on chains that run down the nearest gap and along the channel both ways (specification, Clock structure).
+     - tree stage latency report for the capture registers of every macro; tree stage of run 58
+   * - CR7
+     - medium
+     - The macro's slow Liberty gives A_DIN and A_BM a hold of 0.99 to 1.05 ns and A_ADDR 0.85 to 0.97 ns, so a write-word register clocked 0.4 ns after its macro misses hold at the slow corner by about 0.3 ns unless padded.
+     - Hold is signed off at every corner, the slow one included, and the write buses are padded once on their trunks. Run 54's sign-off met hold at the slow corner with +0.631 ns worst, so the fault does not occur on the built design. The revised tree keeps the 0.4 ns lead and the same repair.
+     - sign-off hold at the slow corner (run 54: +0.631 ns worst, met); open for the revised clock structure

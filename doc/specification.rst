@@ -1108,7 +1108,11 @@ Cluster buffers (``sg13g2_buf_8``) drive at most 8 loads each, because the
 Liberty fanout limit of 8 binds clock nets too. The routed trunk wire is held
 to about 0.15 pF, which is about 240 um in the cluster and 780 um on the north
 leg at the platform's 0.145 fF/um. No delay cell lies between the trunk and a
-gate's clock pin.
+root gate's clock pin. A bin gate on the north leg whose enable misses at the
+tree stage takes delay cells from the top of the chain below it to its clock
+pin, so that its registers keep their arrival. At the aimed mean it needs
+none, and at run 59's mean of 5.0 ns the two bin gates took 13
+(runs/24_root_cluster_run_58.rst).
 
 Root enables. The root gates of u_cfg, u_corr, u_derot, u_farrow, u_loops,
 u_pilot, u_seq, u_tmcc and u_tuner take their enable from a flip-flop
@@ -1196,9 +1200,14 @@ come from registers (queue not empty, sample valid) and stay low in idle.
 
 Spines. Each gated net reaches its unit as a chain of ``sg13g2_buf_16``
 repeaters at most 400 um apart. The chain runs along the north band to the
-column gap nearest the unit's loads, down that gap, and to one band buffer
-(``sg13g2_buf_16``) in each band that holds its loads. The bands are the north
-band with the empty slots W1 and W2, channel A, channel B and channel C. The
+column gap nearest the unit's loads, down that gap, and along the channel
+both ways from it. Each band's loads are cut by position into groups at most
+400 um wide, and each group has a band buffer (``sg13g2_buf_16``) tapped from
+the chain. The bands are the north band with the empty slots W1 and W2,
+channel A, channel B and channel C. A gate below a root gate is moved to the
+centre of its loads in the band that holds most of them, and a net below it
+whose loads lie in several bands or spread wider than 400 um drives one
+band buffer a group in the same way. The
 macros block Metal1 to Metal4, Metal5 runs east to west over the rows and
 carries the grid's stripes, and no signal uses TopMetal1, so spines cross the
 macro rows only in the two column gaps or through W1 and W2. Their tracks are
@@ -1263,7 +1272,15 @@ leaf buffer                              sg13g2_buf_4      32          0.20   2.
 
 Delays include the wire to the next stage. The farthest group arrives at about
 2.43 ns (estimate), and every other group is brought up to the target with
-delay cells below its gate, so the mean lies near 2.43 ns and within the aim.
+delay cells below its gate, so the mean would lie near 2.43 ns and within
+the aim. The chain above counts one gate level below the root gate. The RTL
+nests the gates two and three deep (u_interp's macro gate above each
+macro's capture gate, u_corr's control, memory and capture gates), and each
+level adds a drive buffer, a band buffer and a two-level tree, 0.5 to 0.7 ns
+at placement. The tree stage of run 58 put the latest 1% at 4.31 ns and the
+mean at 4.44 ns, and that of run 59 the mean at 5.03 ns (slow corner,
+placement estimate, runs/24_root_cluster_run_58.rst), so the aim is not
+met, and it needs the nested gates flattened below the spine taps.
 The same chain gives about 1.64 ns at the typical corner and 1.15 ns at the
 fast corner (estimate). Most of the delay is in cells rather than wire, and
 the gates, the spine and the three tree levels take about 0.2 ns each.

@@ -128,10 +128,16 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 55   same                         repaired      +0.118    0.000     +0.031                        0.847
 55   same                         extracted 2   +0.255    0.000     +0.002               0        0.848
 55   same                         repaired 2    RSZ-0074
+55   same, stale-route fix        extracted 3   +0.260    0.000     +0.026               0
+55   same, fix in both rounds     extracted 2   +0.173    0.000     +0.016               0
+55   same, fix in both rounds     extracted 3   +0.175    0.000     +0.025               0
 56   B's handed cells held (55)   placement     -0.637    -4.930    -0.712                        0.751
 56   same                         clock tree    -0.639    -2.695    -0.857                        0.838
 57   B to A cells held (55)       placement     -0.693    -4.723    -0.703                        0.742
 57   same                         clock tree    +0.200    0.000     -0.116                        0.832
+58   root cluster tree (55)       clock tree    -5.782    -40.28    -3.020
+59   same, registered enables     placement     +0.191    0.000     -0.717                        0.744
+59   same                         clock tree    -8.192    -120.0    -3.595                        0.820
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -184,6 +190,12 @@ diverged), run 54 (run 49's flow from an empty build folder through
 sign-off), run 55 (the north band split at 70%, stopped in its second route
 repair round) run 56 (channel B's handed cells held, stopped after the tree) and
 run 57 (only those handed to channel A held, stopped after the tree).
+``25_route_repair_run_55.rst`` records run 55's second route repair round
+to its end with the stale-route count by the router's own walk.
+``24_root_cluster_run_58.rst`` records runs 58 and 59, the root cluster
+clock tree with its spines on run 55's placement and, with the nine
+registered root enables, from an empty build folder, both stopped at the
+tree stage.
 
 Course of the runs
 ------------------

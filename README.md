@@ -61,8 +61,20 @@ figure, its attempts and its cause: channel B at 63.8% of its free area
 ratio at 20.2% of full-seg standard-cell power against 15% (estimate,
 typical corner). The testbench's total run time is also open (112 s
 against 40 s). The flow now splits the north band at 70% of the width
-(run 55), and no full run has been made with that split. The history of
-the runs and releases is kept in runs/README.rst.
+(run 55), and no full run has been made with that split.
+
+Main is partway through a change of the clock structure for the idle
+ratio: a root cluster of the gates at the `clk` port, spines through the
+column gaps, and nine root enables registered one cycle ahead in the RTL
+(runs/24_root_cluster_run_58.rst). Its tree stage builds, with the
+ungated `clk` wire down from 1.34 pF to 0.37 pF at placement, and idle is
+16.2% of full-seg on the tree-stage netlist without wire (estimate). The
+mean `clk` arrival is 5.0 ns against the 2.5 ns aim and the root enables'
+inputs miss setup by up to 8.2 ns, so no run of it has reached routing.
+The figures above are those of release 1.2, built from commit ed666f4 with
+the earlier tree, and main does not rebuild them. The new RTL misses the
+mutant bar by one (25 of 30), listed in signoff/pending. The history of the
+runs and releases is kept in runs/README.rst.
 
 ## Release
 
