@@ -110,6 +110,25 @@ there. The 2.5 ns aim needs the
 nested gates flattened, for example each macro's capture registers clocked
 by one gate fed from its spine tap.
 
+On run 59's placement, before the balance, the ``clk`` registers group by
+the number of clock gates above them like this (slow corner, placement
+estimate, same script to the balance step):
+
+==============  =========  ========  ========  ========
+gates above     registers  median    90%       99%
+==============  =========  ========  ========  ========
+none            17         0.38 ns   0.39 ns   0.80 ns
+1 (root gate)   328        1.83 ns   2.26 ns   2.57 ns
+2               4,005      2.88 ns   3.24 ns   3.89 ns
+3               1,150      3.54 ns   4.73 ns   4.88 ns
+4               64         4.14 ns   4.14 ns   4.14 ns
+==============  =========  ========  ========  ========
+
+Registers one gate below the root arrive as the specification's latency
+table expects (2.43 ns, estimate), and each further gate level adds 0.7 to
+1.0 ns at the latest end, so the 1,214 registers below three or four gates
+set the balance target.
+
 Setup misses
 ------------
 
