@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 31,000 placed cells
-cells = 62000
+# the specification's planned size, about 31,000 placed cells; sign-off allows 1.5 times it
+cells = 31000
 
 [limits]
 # 2% per rail at 1.25 times full-seg power; static drop scales with current
