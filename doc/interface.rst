@@ -80,10 +80,11 @@ Bins and configuration words
 ----------------------------
 
 ``fft_bin_ready`` is low in the cycle after every take, so words are taken at
-most every second cycle, and with no word offered it holds its value. It is
-low while the core is in reset, while the equalizer output queue lacks room, and after carrier
-5616 until the status word of that symbol is queued (a few hundred cycles at
-most). The order of carriers is fixed. A word with ``fft_bin_tag`` high is a
+most every second cycle. With no word offered it can still fall at the third
+edge after the last take, and from then on it holds its value. It is low while
+the core is in reset, while the equalizer output queue lacks room, and after
+carrier 5616 until the status word of that symbol is queued: it is high again
+259 cycles after the edge at which carrier 5616 is taken. The order of carriers is fixed. A word with ``fft_bin_tag`` high is a
 configuration word and does not count as a carrier.
 
 Configuration packets
@@ -114,11 +115,13 @@ A packet is dropped whole, and changes no register, when:
 * its header is wrong: bits 23:20 differ from 4'hA, bits 15:0 are not zero,
   or N is 0 or more than 8,
 * its check word differs from the xor,
-* a symbol starts before it is complete (an untagged word),
+* a symbol starts before it is complete (an untagged word with
+  ``fft_bin_first``),
 * any of its words arrives during a symbol.
 
 A tagged word that is not part of a packet in progress and is not a valid
-header is dropped. After a drop the decoder waits for a valid header. A core
+header is dropped. An untagged word without ``fft_bin_first`` between symbols
+is dropped and does not end a packet in progress. After a drop the decoder waits for a valid header. A core
 reset drops a packet in progress.
 
 The decoder sees the symbol state as ``cfg_between`` from u_fft, a level that
@@ -170,7 +173,8 @@ bits     content
 =======  ============================================================
 
 Status word (``eq_tag`` high). One per symbol, after the symbol's last carrier
-word and before the next symbol's first.
+word and before the next symbol's first. Bits 15:0, 50 and 51 are the values
+at ``err_valid``, before this symbol's loop update.
 
 =======  ============================================================
 bits     content

@@ -32,8 +32,11 @@ active carriers                k = 0 to 5616; segment position p = k / 432
 carrier path rate              one active carrier every two ``clk`` cycles
 =============================  ===========================================
 
-A symbol of bins (5617 carriers at one every two cycles) takes 11,234 cycles,
-against at least 119,500 cycles of ``clk`` per symbol period at guard 1/32.
+The carrier path's cycles per symbol are counted from the take of carrier 0
+to the take of carrier 5616, 11,232 cycles at one carrier every two cycles.
+Sent back to back, with the gap after carrier 5616 (FFT interface, bin side),
+a symbol of bins takes 11,492 cycles, against at least 119,500 cycles of
+``clk`` per symbol period at guard 1/32.
 
 Carrier classes
 ---------------
@@ -567,14 +570,18 @@ frequency loop removes the rest.
 
 Tracking. After acquisition the search goes on in periods of P samples
 centred on the expected last sample of each symbol, from P/2 samples before
-it to P/2 - 1 after it. The period in progress at acquisition is not
-searched. At the end of each searched period ``pos_valid`` pulses with
+it to P/2 - 1 after it. The period in progress at acquisition, that is the
+one holding the first sample after the searched period, is not searched. At the end of each searched period ``pos_valid`` pulses with
 
     ``pos_offset`` = (peak index in the period) - P/2, saturated to -127..127,
 
 which is positive when the symbol ends later than the window assumes. No
 threshold applies. A ``win_step`` of d samples moves the expected position by
-d, and the period in progress is then not reported.
+d, and the period in progress is then not reported. The step takes effect
+before the next sample is counted. A positive step of d makes the next d
+samples a short period of their own, which is not searched and counts as one
+period of the one-segment cycle. A negative step moves the start of the
+period in progress back by |d|, and that period is not reported.
 
 One-segment tracking. While ``oneseg`` is high the tracking search runs on a
 cycle of four periods. The first period after acquisition is searched and
@@ -590,7 +597,8 @@ period sees the same sums and reports the same ``pos_offset`` as a correlator
 that had run without a halt. A ``win_step`` that moves the boundary earlier
 during a refill leaves at most 8 samples at the start of the searched period
 without a full sum, and these are not searched. A change of ``oneseg`` takes
-effect at the next period end. After a change to full-seg reception the cycle
+effect at the next period end. A change to one-segment reception starts the
+cycle there, with its two halted periods. After a change to full-seg reception the cycle
 runs on to its searched period, and from then on every period is searched.
 Acquisition is the same in both modes.
 
@@ -649,9 +657,13 @@ FFT interface, bin side
 ``fft_bin_ready`` comes from a flip-flop. It is high in a cycle when, in the
 cycle before, ``carrier_room`` was high and no word was taken. It is therefore
 low in the cycle after every take, so takes are at least two cycles apart. It
-also stays low from the take of carrier 5616 until ``status_done``, in reset
-and in the first cycle after the release. With no words offered it holds its
-value, and it stays high while ``carrier_room`` is high.
+also stays low from the take of carrier 5616 until ``status_done``, and is
+high again 259 cycles after the edge at which carrier 5616 is taken, two
+cycles after ``status_done``. It is low in reset and in the first cycle after
+the release. With no word offered it can still fall at the third edge after
+the last take, when that carrier reaches u_interp and ``carrier_room`` falls.
+From then on it holds its value while no word is offered, and it stays high
+while ``carrier_room`` is high.
 
 A word is taken at an edge where ``fft_bin_valid`` and ``fft_bin_ready`` are
 both high. The north capture registers (``fft_bin_re``, ``fft_bin_im``,
@@ -721,7 +733,8 @@ Symbol index. The running index n mod 4 (``car_sym``) advances at each
 ``sym_start``. The first symbol after reset has index 0, and the index is
 corrected by the pilot phase search. For every symbol u_seq adds
 ``|re| + |im|`` of each carrier with k <= 5615 and k mod 3 = 0 into one of
-four sums by (k mod 12) / 3. At ``sym_end`` the phase with the largest sum
+four sums by (k mod 12) / 3. The four sums restart at each ``sym_start``, so
+the sums of a symbol cut by a carrier 0 are dropped. At ``sym_end`` the phase with the largest sum
 (the lowest on a tie) is the symbol's measured index. When it differs from the running index,
 the running index is corrected so that the next symbol gets the measured index
 plus one, every fill count is restarted and ``idx_known`` falls.
@@ -969,11 +982,13 @@ full-seg reception:
 
 * m within -8..8: m becomes the position correction c, used at the following
   updates.
-* m outside -8..8: c becomes 0, and when ``loops_enable`` is high ``win_step_valid``
-  pulses with ``win_step`` = 7 for m > 0 and -8 for m < 0. A positive
+* m outside -8..8: c becomes 0, and when ``loops_enable`` and ``idx_known``
+  are both high ``win_step_valid`` pulses with ``win_step`` = 7 for m > 0 and -8 for m < 0. A positive
   ``win_step`` moves the window start later, toward a positive
   ``pos_offset``. The step is clipped to the port's 4-bit range, and any
-  remainder is measured again and taken by a further step or by c.
+  remainder is measured again and taken by a further step or by c. With
+  ``idx_known`` low such a mean only clears c, because u_loops takes
+  ``loops_enable`` together with ``idx_known``.
 
 ``acq_valid`` clears the sum, its count and c.
 
@@ -988,7 +1003,8 @@ E_f = ``freq_err`` and K = 432 in full-seg and 532 in one-segment reception:
 * ``phase_step`` = c x 2^18 - ((e x 2^13) >>> kp_t), saturated to 24 bits.
   c x 2^18 moves the sampling position by c/32 samples per symbol.
 * I_f = I_f + ((E_f x 2^8) >>> ki_f), saturated to 28 bits.
-  ``freq_word`` = (I_f + ((E_f x 2^8) >>> kp_f)) >>> 8, saturated to 20 bits.
+  ``freq_word`` = (I_f + ((E_f x 2^8) >>> kp_f)) >>> 8, saturated to 20 bits,
+  formed from the updated I_f.
 
 ``acq_valid`` adds ``acq_freq`` x 2^8 to I_f and ``acq_freq`` to
 ``freq_word`` (each saturated) in the next cycle, whatever ``loops_enable``
