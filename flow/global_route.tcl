@@ -12,12 +12,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # global route
-# Nets between channel A and the bands beside it cross the macro rows only in
-# the column gaps, where Metal2 and Metal4 are the only vertical layers. At
-# the placement adjustments the east gap overflowed and 35 nets were routed
-# over the macros, where the detailed router can only short them. Lighter
-# vertical adjustments halve the overflow on run 15's tree.
-set route_layer_adjustments {Metal2 0.1 Metal3 0.25 Metal4 0.0 Metal5 0.1}
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -34,7 +34,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # routing grid of the global route stage
-set route_layer_adjustments {Metal2 0.1 Metal3 0.25 Metal4 0.0 Metal5 0.1}
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

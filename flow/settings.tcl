@@ -146,7 +146,12 @@ set signal_layer_max Metal5
 # only the column gaps on Metal2 and Metal4. At 0.65 on Metal2 the gaps
 # overflowed ten times over at global route with the central read mux.
 set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
-set route_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# Nets between channel A and the bands beside it cross the macro rows only in
+# the column gaps, where Metal2 and Metal4 are the only vertical layers. At
+# the placement adjustments the east gap overflowed and 35 nets were routed
+# over the macros, where the detailed router can only short them. Lighter
+# vertical adjustments halve the overflow on run 15's tree.
+set route_layer_adjustments {Metal2 0.1 Metal3 0.25 Metal4 0.0 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The router settles within about 20 passes here, on a few dozen shorts to
