@@ -2,21 +2,13 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] row_refine.tcl]
 
 # clock structure
-# The trunk from the clk port reaches a cluster of the gates that clk drives
-# directly, their enable flops and the always-clocked registers, and a leg
-# along the north edge to the bin pins. Spines carry each gated net to its
-# unit, and balancing delay goes below the gates, so that it stops with them.
+# The trunk from the clk port reaches only the unit root gates, the gates
+# that clk drives directly and one buffer for the always-clocked registers.
+# Balancing delay goes below each gate, so that it stops with the gate.
 set trunk_buffer sg13g2_buf_8
-set trunk_fanout 7
+set trunk_fanout 5
+# Trunk loads more than this far apart in x get buffers of their own.
 set trunk_cluster_gap 400.0
-set cluster_pitch_x 30.0
-set cluster_pitch_y 7.56
-set north_leg_pattern {^u_fft\.(u_capture_gate|u_data_gate|bin_take|fft_bin_ready)}
-set reset_sync_pattern {^u_core_rst\.}
-set spine_buffer sg13g2_buf_16
-set spine_step 400.0
-set tap_span 400.0
-set leg_buffer sg13g2_buf_8
 set branch_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set branch_delay_floor 0.06
 set leaf_drive_buffer sg13g2_buf_4
@@ -259,337 +251,132 @@ proc keep_in_band {} {
     puts "clock cells moved to their loads' band: $moved"
 }
 
-# root cluster
-# Every gate that clk drives directly sits beside the root buffer at the clk
-# port, each with its enable flop, so that the ungated trunk carries little
-# more than their clock pins. The other always-clocked registers join them,
-# except the north link's, which hang on the north leg.
+# root gates to their branches
+# The placer leaves root gates near the enable logic or the trunk, up to
+# 900 um from the branch that their output drives. Each is moved to the
+# centroid of its loads in the band that holds most of them.
 set clock_net [$block findNet clk]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set root_y [expr {min([$port_box yMin], [$core yMax]) / double($dbu) - 12.0}]
-
-set cluster_gates {}
-set cluster_flops {}
-set leg_loads {}
+set root_gates [dict create]
 foreach iterm [input_loads $clock_net] {
-    set inst [$iterm getInst]
-    if {[regexp $north_leg_pattern [$inst getName]]} {
-        lappend leg_loads $iterm
-    } elseif {[is_clock_gate $inst]} {
-        lappend cluster_gates $inst
-    } else {
-        lappend cluster_flops $inst
-    }
+    set gate [$iterm getInst]
+    if {![is_clock_gate $gate]} continue
+    set loads [input_loads [output_net $gate]]
+    if {![llength $loads]} continue
+    lassign [band_centroid $loads] band x y
+    lassign [pin_point [$gate findITerm CLK]] old_x old_y
+    place_at $gate $x $y
+    dict set root_gates $gate [list $x $y]
+    puts [format "root gate %-40s moved %.0f um to band %s" [$gate getName] \
+        [expr {abs($x - $old_x) + abs($y - $old_y)}] $band]
 }
 
-# A gate and the flop that drives its enable are placed as a pair.
-set cluster_slots {}
-set paired {}
-foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cluster_gates] {
-    set driver [[[$gate findITerm GATE] getNet] getFirstOutput]
-    set flop NULL
-    if {$driver ne "NULL" && [$driver getInst] in $cluster_flops} {
-        set flop [$driver getInst]
-        lappend paired $flop
-    }
-    lappend cluster_slots [list $gate $flop]
-}
-foreach flop $cluster_flops {
-    if {$flop ni $paired} {
-        lappend cluster_slots [list NULL $flop]
+# always-clocked registers, one buffer a band
+set register_groups [dict create]
+foreach iterm [input_loads $clock_net] {
+    if {![is_clock_gate [$iterm getInst]]} {
+        dict lappend register_groups [clock_band {*}[pin_point $iterm]] [list {*}[pin_point $iterm] $iterm]
     }
 }
-set columns [expr {int(ceil(sqrt([llength $cluster_slots] * 2.0)))}]
-set cluster_points [dict create]
-set index 0
-foreach slot $cluster_slots {
-    set x [expr {$root_x + ($index % $columns - ($columns - 1) / 2.0) * $cluster_pitch_x}]
-    set y [expr {$root_y - 8.0 - ($index / $columns) * $cluster_pitch_y}]
-    lassign $slot gate flop
-    if {$gate ne "NULL"} {
-        place_at $gate [expr {$x - 6.0}] $y
-        dict set cluster_points $gate [list [expr {$x - 6.0}] $y]
+set regs_buffers {}
+dict for {band loads} $register_groups {
+    foreach group [trunk_groups $loads] {
+        set name clock_regs_[llength $regs_buffers]
+        lappend regs_buffers [[sta::sta_to_db_pin [insert_trunk_buffer $name $group]] getInst]
     }
-    if {$flop ne "NULL"} {
-        place_at $flop [expr {$x + 6.0}] $y
-        dict set cluster_points $flop [list [expr {$x + 6.0}] $y]
-    }
-    incr index
-}
-puts [format "root cluster: %d gates, %d flops, %d enable pairs, at (%.0f %.0f)" \
-    [llength $cluster_gates] [llength $cluster_flops] [llength $paired] $root_x $root_y]
-foreach gate $cluster_gates {
-    set driver [[[$gate findITerm GATE] getNet] getFirstOutput]
-    set from [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
-    puts [format "  gate %-40s enable from %s" [$gate getName] $from]
-}
-
-# gates below the root
-# The placer leaves a gate below the root near its enable logic, up to a
-# macro's width from its loads, so each goes to the centre of its loads in
-# the band that holds most of them, twice over for gates below gates.
-set gates_moved 0
-for {set pass 0} {$pass < 2} {incr pass} {
-    foreach inst [$block getInsts] {
-        if {![is_clock_gate $inst] || $inst in $cluster_gates || [regexp $north_leg_pattern [$inst getName]]} continue
-        set net [output_net $inst]
-        if {$net eq "NULL" || ![llength [input_loads $net]]} continue
-        lassign [band_centroid [input_loads $net]] - x y
-        place_at $inst $x $y
-        incr gates_moved
-    }
-}
-puts "gates below the root moved to their loads: [expr {$gates_moved / 2}]"
-
-# spines
-# A path from a cluster cell runs along the north band to the column gap
-# nearest its loads and down the gap, with a repeater at the turn and at most
-# every spine step, so that no spine net crosses a macro row outside a gap.
-proc path_points {from to turn_x} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set corners [list [list $x0 $y0] [list $turn_x $y0] [list $turn_x $y1] [list $x1 $y1]]
-    set points {}
-    foreach corner $corners {
-        if {![llength $points] || abs([lindex $corner 0] - [lindex $points end 0]) + abs([lindex $corner 1] - [lindex $points end 1]) > 1.0} {
-            lappend points $corner
-        }
-    }
-    return $points
-}
-
-# Repeater positions along a path, the turns among them, by distance from
-# its start.
-proc path_repeaters {points step} {
-    set stops {}
-    set travelled 0.0
-    for {set i 1} {$i < [llength $points]} {incr i} {
-        lassign [lindex $points [expr {$i - 1}]] xa ya
-        lassign [lindex $points $i] xb yb
-        set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
-        set count [expr {int(ceil($length / $step))}]
-        for {set k 1} {$k <= $count} {incr k} {
-            set f [expr {double($k) / $count}]
-            lappend stops [list [expr {$travelled + $f * $length}] \
-                [expr {$xa + $f * ($xb - $xa)}] [expr {$ya + $f * ($yb - $ya)}]]
-        }
-        set travelled [expr {$travelled + $length}]
-    }
-    return $stops
-}
-
-set spine_count 0
-proc nearest_gap {x} {
-    global gap_x
-    set best [lindex $gap_x 0]
-    foreach gap $gap_x {
-        if {abs($x - $gap) < abs($x - $best)} {
-            set best $gap
-        }
-    }
-    return $best
-}
-
-# Builds a spine from a driver's output net to groups of load pins. Each
-# group is {x y pins}: its band buffer stands at (x, y). Groups that share a
-# turn share one chain, which taps each group at its own distance. A chain
-# with no turn given runs along the north band and turns at its farthest
-# group.
-proc build_spine {origin groups turn_x cell} {
-    global spine_step spine_count
-    set taps {}
-    set far 0.0
-    set far_point $origin
-    foreach group $groups {
-        lassign $group x y pins
-        set name clock_band_spine_$spine_count
-        incr spine_count
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name \
-            -net_name ${name}_net -location [list $x $y]]
-        if {$turn_x eq ""} {
-            set distance [expr {abs([lindex $origin 0] - $x) + abs([lindex $origin 1] - $y)}]
-        } else {
-            set distance [expr {abs([lindex $origin 0] - $turn_x) + abs([lindex $origin 1] - $y) + abs($x - $turn_x)}]
-        }
-        lappend taps [list $distance [get_pins [get_full_name $buffer]/A]]
-        if {$distance > $far} {
-            set far $distance
-            set far_point [list $x $y]
-        }
-    }
-    if {$turn_x eq ""} {
-        set turn_x [lindex $far_point 0]
-    }
-    set stops [path_repeaters [path_points $origin $far_point $turn_x] $spine_step]
-    # The last stop is the farthest band buffer itself.
-    set stops [lrange $stops 0 end-1]
-    set taps [lsort -real -index 0 $taps]
-    set pending {}
-    for {set k [expr {[llength $stops] - 1}]} {$k >= 0} {incr k -1} {
-        lassign [lindex $stops $k] at x y
-        set pins $pending
-        set rest {}
-        foreach tap $taps {
-            if {[lindex $tap 0] > $at} {
-                lappend pins [lindex $tap 1]
-            } else {
-                lappend rest $tap
-            }
-        }
-        set taps $rest
-        set name clock_spine_$spine_count
-        incr spine_count
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name \
-            -net_name ${name}_net -location [list $x $y]]
-        set pending [list [get_pins [get_full_name $buffer]/A]]
-    }
-    return [concat $pending [lmap tap $taps {lindex $tap 1}]]
-}
-
-# Loads of a net by band, and each band's loads cut by position into groups
-# at most a tap span wide, each with its band buffer at the centre of its
-# loads. A channel's groups hang on a chain down the nearest gap and along
-# the channel at the mean height of its loads, one chain each way from the
-# gap. The north band's groups hang on chains east and west of the cluster.
-proc spine_groups {net origin_x} {
-    global tap_span
-    set bands [dict create]
-    foreach iterm [input_loads $net] {
-        lassign [pin_point $iterm] x y
-        dict lappend bands [clock_band $x $y] [list $x $y [get_pins [pin_name $iterm]]]
-    }
-    set chains [dict create]
-    set turns [dict create]
-    dict for {band loads} $bands {
-        set band_y 0.0
-        set sum_x 0.0
-        foreach load $loads {
-            set band_y [expr {$band_y + [lindex $load 1]}]
-            set sum_x [expr {$sum_x + [lindex $load 0]}]
-        }
-        set band_y [expr {$band_y / [llength $loads]}]
-        set gap [nearest_gap [expr {$sum_x / [llength $loads]}]]
-        set groups {}
-        set group {}
-        foreach load [lsort -real -index 0 $loads] {
-            if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $tap_span} {
-                lappend groups $group
-                set group {}
-            }
-            lappend group $load
-        }
-        lappend groups $group
-        foreach group $groups {
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach load $group {
-                set sum_x [expr {$sum_x + [lindex $load 0]}]
-                set sum_y [expr {$sum_y + [lindex $load 1]}]
-            }
-            set x [expr {$sum_x / [llength $group]}]
-            set y [expr {$sum_y / [llength $group]}]
-            set pins [lmap load $group {lindex $load 2}]
-            if {$band eq "north"} {
-                lassign [band_point north $x $y] x y
-                set side [expr {$x < $origin_x ? "west" : "east"}]
-                dict set turns north,$side {}
-                dict lappend chains north,$side [list $x $y $pins]
-            } else {
-                lassign [band_point $band $x $band_y] x y
-                set side [expr {$x < $gap ? "west" : "east"}]
-                dict set turns $band,$gap,$side $gap
-                dict lappend chains $band,$gap,$side [list $x $y $pins]
-            }
-        }
-    }
-    return [list $chains $turns]
-}
-
-# Every cluster gate drives its spines through a buffer beside it, since a
-# gate cannot drive the wires itself.
-set band_buffers {}
-foreach gate $cluster_gates {
-    set net [output_net $gate]
-    if {$net eq "NULL" || ![llength [input_loads $net]]} continue
-    set origin [dict get $cluster_points $gate]
-    set drive [insert_buffer -buffer_cell $spine_buffer -net [get_nets [$net getName]] \
-        -buffer_name clock_spine_drive -net_name clock_spine_drive_net -location $origin]
-    set drive_net [output_net [sta::sta_to_db_inst $drive]]
-    lassign [spine_groups $drive_net [lindex $origin 0]] chains turns
-    dict for {key groups} $chains {
-        build_spine $origin $groups [dict get $turns $key] $spine_buffer
-    }
-}
-
-# north leg
-# u_fft's capture and data gates take fft_bin_valid in the same cycle, so
-# they stand at the bin pins on an ungated leg from the root, with the north
-# link's registers that run in every cycle.
-set leg_pins {}
-set leg_x 0.0
-set leg_y 0.0
-foreach iterm $leg_loads {
-    lassign [pin_point $iterm] x y
-    set leg_x [expr {$leg_x + $x}]
-    set leg_y [expr {$leg_y + $y}]
-    lappend leg_pins [get_pins [pin_name $iterm]]
-}
-set leg_top {}
-if {[llength $leg_loads]} {
-    set leg_x [expr {$leg_x / [llength $leg_loads]}]
-    set leg_y [expr {$leg_y / [llength $leg_loads]}]
-    set leg_top [build_spine [list $root_x $root_y] [list [list $leg_x $leg_y $leg_pins]] $leg_x $leg_buffer]
 }
 
 # trunk
-# The cluster's clock pins hang on buffers of at most eight loads, grouped
-# by position.
-set trunk_loads {}
-set leg_names [lmap pin $leg_top {get_full_name $pin}]
+# North band loads hang on buffers below the root. A load in a channel is
+# reached through the column gap nearest to it, with one buffer in every
+# channel on the way, so that no trunk net crosses a row outside a gap.
+set band_loads [dict create]
 foreach iterm [input_loads $clock_net] {
-    if {[pin_name $iterm] in $leg_names} continue
     lassign [pin_point $iterm] x y
-    lappend trunk_loads [list $x $y $iterm]
+    dict lappend band_loads [clock_band $x $y] [list $x $y $iterm]
 }
-set trunk_nets {}
-set index 0
-foreach group [trunk_groups $trunk_loads] {
-    set pin [insert_trunk_buffer clock_trunk_$index $group]
-    lappend trunk_nets clock_trunk_${index}_net
-    incr index
+set passage_loads [dict create]
+set deepest [dict create]
+set levels {north A B C}
+foreach band [lrange $levels 1 end] {
+    if {![dict exists $band_loads $band]} continue
+    foreach load [dict get $band_loads $band] {
+        set gap 0
+        foreach x $gap_x {
+            if {abs([lindex $load 0] - $x) < abs([lindex $load 0] - [lindex $gap_x $gap])} {
+                set gap [lsearch $gap_x $x]
+            }
+        }
+        dict lappend passage_loads $band,$gap $load
+        set level [lsearch $levels $band]
+        if {![dict exists $deepest $gap] || [dict get $deepest $gap] < $level} {
+            dict set deepest $gap $level
+        }
+    }
 }
+dict for {gap level} $deepest {
+    set below {}
+    for {} {$level > 0} {incr level -1} {
+        set band [lindex $levels $level]
+        set loads [expr {[dict exists $passage_loads $band,$gap] ? [dict get $passage_loads $band,$gap] : {}}]
+        set groups [trunk_groups $loads]
+        set pins $below
+        if {[llength $groups] == 1 && [llength $loads] + [llength $below] <= $trunk_fanout} {
+            foreach load $loads {
+                lappend pins [get_pins [pin_name [lindex $load 2]]]
+            }
+        } else {
+            set index 0
+            foreach group $groups {
+                lappend pins [insert_trunk_buffer clock_trunk_${band}_${gap}_$index $group]
+                incr index
+            }
+        }
+        lassign [dict get $band_ranges $band] low high
+        set name clock_passage_${band}_$gap
+        set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -buffer_name $name \
+            -net_name ${name}_net -location [list [lindex $gap_x $gap] [expr {($low + $high) / 2}]]]
+        set below [list [get_pins [get_full_name $buffer]/A]]
+    }
+}
+if {[dict exists $band_loads north]} {
+    set index 0
+    foreach group [trunk_groups [dict get $band_loads north]] {
+        insert_trunk_buffer clock_trunk_north_$index $group
+        incr index
+    }
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set y [expr {min([$port_box yMin], [$core yMax]) - 20 * $dbu}]
 set root [insert_buffer -buffer_cell $trunk_buffer -net [get_nets clk] -buffer_name clock_root \
-    -net_name clock_root_net -location [list $root_x [expr {$root_y + 6.0}]]]
-lappend trunk_nets clock_root_net
+    -net_name clock_root_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
 foreach iterm [input_loads [output_net [sta::sta_to_db_inst $root]]] {
     puts "trunk [pin_name $iterm] at [format {(%.0f %.0f)} {*}[pin_point $iterm]]"
 }
-puts "spine cells: $spine_count"
 
 # branch trees
-# Each band buffer's net, each gate below the root and the tuner_clk tree
-# get a tree of their own. The trunk and the spines get none, and delay
-# buffers are off, because the builder would put them ahead of the gates.
+# Each gate's output, the always-clocked net and the tuner_clk tree get a
+# tree of their own. Delay buffers are off, because the builder would put
+# them ahead of the gates, where they run in every cycle.
 set branch_nets tuner_clk
+foreach buffer $regs_buffers {
+    lappend branch_nets [[output_net $buffer] getName]
+}
 foreach inst [$block getInsts] {
-    if {[string match clock_band_spine_* [$inst getName]]} {
-        lappend branch_nets [[output_net $inst] getName]
-    } elseif {[is_clock_gate $inst] && $inst ni $cluster_gates} {
+    if {[is_clock_gate $inst]} {
         lappend branch_nets [[output_net $inst] getName]
     }
 }
-
 # branches by band
 # The tree builder spans a net's sinks with straight wires, which cross the
 # macro rows anywhere and were routed around them on detours that added up
 # to 3 ns at the fast corner. A gate or buffer whose loads lie in several
-# bands, or spread wider than a tap span in one, therefore drives one buffer
-# a group and nothing else: in its own band at the centre of the group's
-# loads, in every other band in the column gap nearest them at their mean
-# height. Each of these buffers gets a tree of its own, and the net above
-# them none.
+# bands therefore drives one buffer a band and nothing else: in its own band
+# at the centre of its loads there, in every other band in the column gap
+# nearest those loads at their mean height. Each of these buffers gets a tree
+# of its own, and the net above them none.
+set band_buffers {}
 set split_nets {}
 foreach name $branch_nets {
     if {$name eq "tuner_clk"} continue
@@ -597,37 +384,21 @@ foreach name $branch_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set home [clock_band {*}[inst_point [$driver getInst]]]
-    set bands [dict create]
+    set groups [dict create]
     foreach iterm [input_loads $net] {
         lassign [pin_point $iterm] x y
-        dict lappend bands [clock_band $x $y] [list $x $y $iterm]
-    }
-    # a band's loads wider than a tap span are cut by position
-    set groups [dict create]
-    dict for {band loads} $bands {
-        set group {}
-        set part 0
-        foreach load [lsort -real -index 0 $loads] {
-            if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $tap_span} {
-                dict set groups $band,$part $group
-                incr part
-                set group {}
-            }
-            lappend group $load
-        }
-        dict set groups $band,$part $group
+        dict lappend groups [clock_band $x $y] [list $x $y $iterm]
     }
     if {[dict size $groups] < 2} continue
     lappend split_nets $name
     # a gate cannot drive the wires to the gaps itself
     if {[is_clock_gate [$driver getInst]]} {
         set gate [$driver getInst]
-        set drive [insert_buffer -buffer_cell $band_buffer -net [get_nets $name] \
+        set drive [insert_buffer -buffer_cell $cts_root_buffer -net [get_nets $name] \
             -buffer_name clock_band_drive -net_name clock_band_drive_net -location [inst_point $gate]]
         set net [output_net [sta::sta_to_db_inst $drive]]
     }
-    dict for {key loads} $groups {
-        set band [lindex [split $key ,] 0]
+    dict for {band loads} $groups {
         set sum_x 0.0
         set sum_y 0.0
         set pins {}
@@ -665,9 +436,10 @@ clock_tree_synthesis -clk_nets [join $branch_nets " "] -buf_list $cts_buffers -r
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
-# The tree builder moves gates to the sinks of their nets.
-dict for {inst point} $cluster_points {
-    place_at $inst {*}$point
+# The tree builder moves each gate to the sinks of its net, which took
+# u_pilot's root gate across row 3 from the trunk buffer placed for it.
+dict for {gate point} $root_gates {
+    place_at $gate {*}$point
 }
 
 # The tree builder leaves the first buffer of some small gated nets with up
@@ -787,23 +559,16 @@ proc gate_levels {net level} {
     return $found
 }
 
-# nets below a clock port that no gate stops
-proc ungated_nets {net} {
-    set found [list [$net getName]]
-    foreach iterm [input_loads $net] {
-        set inst [$iterm getInst]
-        if {[is_clock_buffer $inst] && [output_net $inst] ne "NULL"} {
-            lappend found {*}[ungated_nets [output_net $inst]]
-        }
-    }
-    return $found
-}
-
 foreach clock {clk tuner_clk} {
     set root_net [$block findNet $clock]
     set target [branch_target [branch_sinks $root_net]]
     puts [format "%s: balance target %.3f ns" $clock $target]
     set drivers [gate_levels $root_net 1]
+    if {$clock eq "clk"} {
+        foreach buffer $regs_buffers {
+            lappend drivers [list 1 $buffer]
+        }
+    }
     set drivers [lsort -integer -index 0 $drivers]
     foreach driver $drivers {
         lassign $driver level inst
@@ -830,10 +595,6 @@ foreach clock {clk tuner_clk} {
     }
 
     # registers that arrive early behind a deeper sibling branch
-    # Registers that run in every cycle get no balancing delay, which would
-    # run in idle too. Their hold is repaired instead, and the port registers
-    # among them are brought to the mean below.
-    set free_nets [expr {$clock eq "clk" ? [ungated_nets $root_net] : {}}]
     for {set round 0} {$round < $branch_rounds} {incr round} {
         set inserted 0
         set nets {}
@@ -841,7 +602,6 @@ foreach clock {clk tuner_clk} {
             dict lappend nets [[$iterm getNet] getName] $iterm
         }
         dict for {name iterms} $nets {
-            if {$name in $free_nets} continue
             set net_target $target
             if {[llength [lmap iterm $iterms {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]] == 0} {
                 set net_target [expr {$target - $macro_clock_lead}]
@@ -908,16 +668,15 @@ estimate_parasitics -placement
 read_constraints 1
 estimate_parasitics -placement
 
-# north leg gate enables
-# u_fft's capture and data gates take fft_bin_valid, which arrives 65% of
-# the period after the mean, so a gate clocked well ahead of the mean misses
-# its enable. Such a gate takes delay cells from the top of the chain below
-# it to its clock input, which leaves its registers' arrival as it was. The
-# root gates' enables are flops beside them and need none.
+# gate enables
+# A gate clocked well ahead of its registers leaves its enable less of the
+# period, which breaks the gating check of enables from the north ports and
+# from late registers. Such a gate takes delay cells from the top of the
+# chain below it to its clock input, which leaves its registers' arrival as
+# it was.
 set gate_margin 0.05
 set moved 0
-foreach iterm $leg_loads {
-    set inst [$iterm getInst]
+foreach inst [$block getInsts] {
     if {![is_clock_gate $inst]} continue
     set name [$inst getName]
     set slack [get_property [get_pins $name/GATE] slack_max]
@@ -953,13 +712,6 @@ foreach iterm $leg_loads {
 puts "delay cells moved ahead of gates: $moved"
 detailed_placement
 estimate_parasitics -placement
-
-# gate enables
-foreach inst [concat $cluster_gates [lmap iterm $leg_loads {expr {[is_clock_gate [$iterm getInst]] ? [$iterm getInst] : [continue]}}]] {
-    set name [$inst getName]
-    puts [format "gate %-45s clock %.3f enable slack %+.3f" $name \
-        [lindex [clock_arrival [get_pins $name/CLK]] 0] [get_property [get_pins $name/GATE] slack_max]]
-}
 report_cts -out_file $report_dir/6_cts_tree.rpt
 report_clock_arrivals 6_cts_tree
 report_stage 6_cts_tree
@@ -986,35 +738,6 @@ if {$tuner_delays} {
     estimate_parasitics -placement
 }
 puts "tuner_clk root delay cells: $tuner_delays"
-
-# always-clocked port registers to the mean
-# The north link's registers and the core reset synchronizer run in every
-# cycle on the leg and the trunk, about 2 ns ahead of the mean. Each net of
-# them gets one chain of delay cells for the shortfall of its latest one.
-lassign [mean_arrivals clk] mean_late
-set padded [dict create]
-foreach iterm [branch_sinks $clock_net] {
-    set inst [$iterm getInst]
-    if {![regexp $north_leg_pattern [$inst getName]] && ![regexp $reset_sync_pattern [$inst getName]]} continue
-    if {[is_clock_gate $inst]} continue
-    dict lappend padded [[$iterm getNet] getName] [get_pins [pin_name $iterm]]
-}
-set leg_delays 0
-dict for {name pins} $padded {
-    set late 0.0
-    foreach pin $pins {
-        set late [expr {max($late, [lindex [clock_arrival $pin] 0])}]
-    }
-    set shortfall [expr {$mean_late - $late}]
-    if {$shortfall > $branch_delay_floor} {
-        incr leg_delays [insert_delay NULL $pins $shortfall]
-    }
-}
-if {$leg_delays} {
-    detailed_placement
-    estimate_parasitics -placement
-}
-puts "always-clocked port register delay cells: $leg_delays"
 
 # port registers to the mean arrival
 # A port register that the tree clocks early gets delay cells on its clock
