@@ -61,7 +61,12 @@ module pilot_extractor (
     wire        entry_operand_clk;
     wire        result_clk;
     wire        rotate_clk;
+    wire        pilot_offer;
     wire        pilot_take;
+    wire        flushing;
+    reg  [1:0]  flush;
+    wire [1:0]  flush_load;
+    wire [1:0]  flush_next;
     reg  [2:0]  pilot_step_load;
     wire [2:0]  pilot_step_next;
     wire        busy_next;
@@ -70,11 +75,22 @@ module pilot_extractor (
     assign busy = (phase != PHASE_IDLE);
     assign pilot_busy = (pilot_step != 3'd0);
     assign sum_valid = (pilot_step == 3'd6);
-    assign pilot_take = pil_valid & pil_use;
+    assign pilot_offer = pil_valid & pil_use;
+
+    // pilots of a cut symbol
+    // A carrier 0 that cuts a symbol is followed for up to 3 cycles by pilots
+    // of the cut symbol, because the feed lags the carrier by 5 cycles. They are
+    // dropped from sym_start to flush reaching 0, and the product in flight is
+    // abandoned, so the cleared sums take only the new symbol's pilots.
+    assign flushing = sym_start | (flush != 2'd0);
+    assign pilot_take = pilot_offer & ~flushing;
+    assign flush_load = sym_start ? 2'd3 : ((flush != 2'd0) ? flush - 2'd1 : flush);
 
     // root enable, registered from the next cycle's terms
     always @(*) begin
-        if (pilot_take) begin
+        if (sym_start) begin
+            pilot_step_load = 3'd0;
+        end else if (pilot_take) begin
             pilot_step_load = 3'd1;
         end else if (sum_valid) begin
             pilot_step_load = 3'd0;
@@ -86,6 +102,7 @@ module pilot_extractor (
     end
 
     assign pilot_step_next = root_enable ? pilot_step_load : pilot_step;
+    assign flush_next = root_enable ? flush_load : flush;
     assign busy_next = root_enable ? (phase_next != PHASE_IDLE) : busy;
     assign err_valid_next = root_enable ? ((phase == PHASE_DONE) & second) : err_valid;
 
@@ -94,7 +111,7 @@ module pilot_extractor (
             root_enable <= 1'b0;
         end else begin
             root_enable <= (pil_valid_next & pil_use_next) | (pilot_step_next != 3'd0) | sym_start_next
-                         | sym_done_next | busy_next | err_valid_next;
+                         | (flush_next != 2'd0) | sym_done_next | busy_next | err_valid_next;
         end
     end
 
@@ -153,7 +170,7 @@ module pilot_extractor (
     wire        [13:0] entry_b_full;
     wire signed [13:0] mult_a;
     wire signed [11:0] mult_b;
-    reg  signed [22:0] product;
+    reg  signed [23:0] product;
 
     assign pilot_a_new_re = (pilot_step == 3'd1) | (pilot_step == 3'd4);
     assign pilot_b_old_re = (pilot_step == 3'd1) | (pilot_step == 3'd3);
@@ -173,7 +190,7 @@ module pilot_extractor (
 
     always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product <= 23'sd0;
+            product <= 24'sd0;
         end else begin
             product <= mult_a * mult_b;
         end
@@ -181,10 +198,10 @@ module pilot_extractor (
 
     // product terms, e times conj(latest) shifted down by 8
 
-    reg  signed [22:0] partial;
-    reg  signed [15:0] term_re;
-    reg  signed [15:0] term_im;
-    wire signed [23:0] term_sum;
+    reg  signed [23:0] partial;
+    reg  signed [16:0] term_re;
+    reg  signed [16:0] term_im;
+    wire signed [24:0] term_sum;
 
     assign term_sum = (pilot_step == 3'd5) ? partial - product : partial + product;
 
@@ -197,18 +214,18 @@ module pilot_extractor (
 
     always @(posedge term_clk or negedge rst_n) begin
         if (!rst_n) begin
-            partial <= 23'sd0;
-            term_re <= 16'sd0;
-            term_im <= 16'sd0;
+            partial <= 24'sd0;
+            term_re <= 17'sd0;
+            term_im <= 17'sd0;
         end else begin
             if ((pilot_step == 3'd2) | (pilot_step == 3'd4)) begin
                 partial <= product;
             end
             if (pilot_step == 3'd3) begin
-                term_re <= term_sum[23:8];
+                term_re <= term_sum[24:8];
             end
             if (pilot_step == 3'd5) begin
-                term_im <= term_sum[23:8];
+                term_im <= term_sum[24:8];
             end
         end
     end
@@ -273,8 +290,8 @@ module pilot_extractor (
         end
     end
 
-    assign write_re = entry_re + {{8{term_re[15]}}, term_re};
-    assign write_im = entry_im + {{8{term_im[15]}}, term_im};
+    assign write_re = entry_re + {{7{term_re[16]}}, term_re};
+    assign write_im = entry_im + {{7{term_im[16]}}, term_im};
 
     assign sums_re[24*16-1:24*13] = {(24*3){1'b0}};
     assign sums_im[24*16-1:24*13] = {(24*3){1'b0}};
@@ -456,6 +473,7 @@ module pilot_extractor (
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_step <= 3'd0;
+            flush <= 2'd0;
             sel <= 4'd0;
             phase <= PHASE_IDLE;
             second <= 1'b0;
@@ -470,6 +488,7 @@ module pilot_extractor (
             sel_one_hot <= sel_next_one_hot;
 
             pilot_step <= pilot_step_load;
+            flush <= flush_load;
 
             count <= count_next;
             phase <= phase_next;
@@ -781,7 +800,8 @@ module pilot_extractor (
             assume (pil_use == (formal_run ? $past(pil_use_next) : 1'b0));
             assume (sym_start == (formal_run ? $past(sym_start_next) : 1'b0));
             assume (sym_done == (formal_run ? $past(sym_done_next) : 1'b0));
-            assert (root_enable == (pilot_take | pilot_busy | sym_start | sym_done | busy | err_valid));
+            assert (root_enable == (pilot_offer | pilot_busy | sym_start | (flush != 2'd0) | sym_done | busy
+                                    | err_valid));
         end
         if (rst_n & formal_run) begin
             assert (err_valid == $past(err_valid_next));
