@@ -491,6 +491,8 @@ module isdbt_sync #(
         .tm_new_im      (tm_new_im),
         .tm_old_re      (tm_old_re),
         .tm_old_im      (tm_old_im),
+        .sym_start      (sym_start),
+        .sym_start_next (sym_start_next),
         .sym_done       (sym_done),
         .sym_done_next  (sym_done_next),
         .tmcc_bit       (tmcc_bit),

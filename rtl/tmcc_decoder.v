@@ -11,6 +11,8 @@ module tmcc_decoder (
     input  wire [9:0] tm_new_im,
     input  wire [9:0] tm_old_re,
     input  wire [9:0] tm_old_im,
+    input  wire       sym_start,
+    input  wire       sym_start_next,
     input  wire       sym_done,
     input  wire       sym_done_next,
     output reg        tmcc_bit,
@@ -27,11 +29,16 @@ module tmcc_decoder (
     reg         done_early;
     reg         done_delay;
     reg         evaluate;
+    reg  [1:0]  flush;
 
     wire        root_clk;
     wire        operand_clk;
     wire        product_clk;
+    wire        offer;
     wire        take;
+    wire        flushing;
+    wire [1:0]  flush_load;
+    wire [1:0]  flush_next;
     wire        take_1_next;
     wire        decide_next;
     wire        done_early_next;
@@ -39,11 +46,21 @@ module tmcc_decoder (
     wire        evaluate_next;
     reg         root_enable;
 
-    assign take = tm_valid & tm_use;
+    assign offer = tm_valid & tm_use;
+
+    // carriers of a cut symbol
+    // The feed lags the carrier by 5 cycles, so up to 3 cycles after the
+    // sym_start of a carrier 0 that cuts a symbol, TMCC carriers of the cut
+    // symbol still arrive. They are dropped, and the decisions in flight are
+    // dropped with the tally at sym_start.
+    assign flushing = sym_start | (flush != 2'd0);
+    assign take = offer & ~flushing;
+    assign flush_load = sym_start ? 2'd3 : ((flush != 2'd0) ? flush - 2'd1 : flush);
 
     // root enable, registered from the next cycle's terms
     assign take_1_next = root_enable ? take : take_1;
-    assign decide_next = root_enable ? take_1 : decide;
+    assign decide_next = root_enable ? (take_1 & ~sym_start) : decide;
+    assign flush_next = root_enable ? flush_load : flush;
     assign done_early_next = root_enable ? sym_done : done_early;
     assign done_delay_next = root_enable ? done_early : done_delay;
     assign evaluate_next = root_enable ? done_delay : evaluate;
@@ -52,8 +69,9 @@ module tmcc_decoder (
         if (!rst_n) begin
             root_enable <= 1'b0;
         end else begin
-            root_enable <= (tm_valid_next & tm_use_next) | take_1_next | decide_next | sym_done_next
-                         | done_early_next | done_delay_next | evaluate_next;
+            root_enable <= (tm_valid_next & tm_use_next) | take_1_next | decide_next | sym_start_next
+                         | (flush_next != 2'd0) | sym_done_next | done_early_next | done_delay_next
+                         | evaluate_next;
         end
     end
 
@@ -134,14 +152,16 @@ module tmcc_decoder (
             evaluate <= 1'b0;
             tally <= 7'sd0;
             seen <= 1'b0;
+            flush <= 2'd0;
         end else begin
             take_1 <= take;
-            decide <= take_1;
+            decide <= take_1 & ~sym_start;
             done_early <= sym_done;
             done_delay <= done_early;
             evaluate <= done_delay;
+            flush <= flush_load;
 
-            if (evaluate) begin
+            if (sym_start | evaluate) begin
                 tally <= 7'sd0;
                 seen <= 1'b0;
             end else if (decide) begin
@@ -222,8 +242,10 @@ module tmcc_decoder (
         if (rst_n) begin
             assume (tm_valid == (formal_run ? $past(tm_valid_next) : 1'b0));
             assume (tm_use == (formal_run ? $past(tm_use_next) : 1'b0));
+            assume (sym_start == (formal_run ? $past(sym_start_next) : 1'b0));
             assume (sym_done == (formal_run ? $past(sym_done_next) : 1'b0));
-            assert (root_enable == (take | take_1 | decide | sym_done | done_early | done_delay | evaluate));
+            assert (root_enable == (offer | take_1 | decide | sym_start | (flush != 2'd0) | sym_done | done_early
+                                    | done_delay | evaluate));
             cover (root_enable);
         end
     end
