@@ -213,7 +213,6 @@ module carrier_sequencer (
     wire        carrier_clk;
     wire        magnitude_clk;
     wire        best_clk;
-    wire [3:0]  sum_clk;
 
     reg  [10:0] prbs;
     reg  [7:0]  table_index;
@@ -224,18 +223,22 @@ module carrier_sequencer (
     reg  [1:0]  next_sym;
     reg  [3:0]  fill;
     reg         match_seen;
+    reg         in_symbol;
 
     reg         search_valid;
     reg  [1:0]  search_phase;
     reg         magnitude_valid;
+    reg         high_valid;
     reg  [1:0]  magnitude_phase;
-    reg  [12:0] magnitude;
-    reg  [20:0] phase_sum_0;
-    reg  [20:0] phase_sum_1;
-    reg  [20:0] phase_sum_2;
-    reg  [20:0] phase_sum_3;
+    reg  [22:0] square_re;
+    reg  [22:0] square_im;
+    reg  [1:0]  low_carry;
+    reg  [31:0] phase_sum_0;
+    reg  [31:0] phase_sum_1;
+    reg  [31:0] phase_sum_2;
+    reg  [31:0] phase_sum_3;
     reg  [2:0]  step;
-    reg  [20:0] best_sum;
+    reg  [31:0] best_sum;
     reg  [1:0]  best_phase;
 
     wire        step_busy;
@@ -245,6 +248,8 @@ module carrier_sequencer (
     wire        car_valid_next;
     wire        search_valid_next;
     wire        magnitude_valid_next;
+    wire        high_valid_next;
+    wire        cut;
     reg         root_enable;
 
     assign step_busy = (step != 3'd0);
@@ -255,6 +260,7 @@ module carrier_sequencer (
     assign car_valid_next = root_enable ? bin_valid : car_valid;
     assign search_valid_next = root_enable ? search_load : search_valid;
     assign magnitude_valid_next = root_enable ? search_valid : magnitude_valid;
+    assign high_valid_next = root_enable ? (magnitude_valid & ~sym_start) : high_valid;
     assign sym_done_next = root_enable ? (step == DONE_STEP) : sym_done;
 
     always @(posedge clk or negedge rst_n) begin
@@ -262,7 +268,7 @@ module carrier_sequencer (
             root_enable <= 1'b0;
         end else begin
             root_enable <= bin_valid_next | car_valid_next | search_valid_next | magnitude_valid_next
-                         | sym_start_next | sym_end_next | restart_next | (step_next != 3'd0);
+                         | high_valid_next | sym_start_next | sym_end_next | restart_next | (step_next != 3'd0);
         end
     end
 
@@ -368,7 +374,7 @@ module carrier_sequencer (
             car_wi <= prbs_now[0];
             car_re <= bin_re;
             car_im <= bin_im;
-            car_fill <= (bin_moved | restart) ? 4'd0 : fill;
+            car_fill <= (bin_moved | restart | cut) ? 4'd0 : fill;
             search_phase <= pilot_phase;
             prbs <= {prbs_now[0] ^ prbs_now[2], prbs_now[10:1]};
             table_index <= table_now + {7'd0, table_hit};
@@ -383,19 +389,21 @@ module carrier_sequencer (
             car_valid <= 1'b0;
             search_valid <= 1'b0;
             magnitude_valid <= 1'b0;
+            high_valid <= 1'b0;
         end else begin
             car_valid <= bin_valid;
             search_valid <= search_load;
             magnitude_valid <= search_valid;
+            high_valid <= magnitude_valid & ~sym_start;
         end
     end
 
     // pilot phase search
-    wire [11:0] abs_re;
-    wire [11:0] abs_im;
+    wire [22:0] square_full_re;
+    wire [22:0] square_full_im;
 
-    assign abs_re = car_re[11] ? (~car_re + 12'd1) : car_re;
-    assign abs_im = car_im[11] ? (~car_im + 12'd1) : car_im;
+    assign square_full_re = $signed(car_re) * $signed(car_re);
+    assign square_full_im = $signed(car_im) * $signed(car_im);
 
     clock_gate u_magnitude_gate (
         .clk         (root_clk),
@@ -406,17 +414,28 @@ module carrier_sequencer (
 
     always @(posedge magnitude_clk or negedge rst_n) begin
         if (!rst_n) begin
-            magnitude <= 13'd0;
+            square_re <= 23'd0;
+            square_im <= 23'd0;
             magnitude_phase <= 2'd0;
         end else begin
-            magnitude <= {1'b0, abs_re} + {1'b0, abs_im};
+            square_re <= square_full_re;
+            square_im <= square_full_im;
             magnitude_phase <= search_phase;
         end
     end
 
-    reg  [20:0] sum_selected;
-    wire [20:0] sum_next;
-    wire [3:0]  sum_load;
+    // four sums of re^2 + im^2, each added in two 16-bit halves
+    // The low half is added in the cycle after the squares and the high half
+    // with the registered carry in the next. A phase takes one carrier in 24
+    // cycles, so the halves of two carriers never meet.
+    reg  [31:0] sum_selected;
+    wire [17:0] low_next;
+    wire [15:0] high_next;
+    wire [3:0]  low_load;
+    wire [3:0]  high_load;
+    wire [3:0]  low_clk;
+    wire [3:0]  high_clk;
+    wire [127:0] phase_sums;
 
     always @(*) begin
         case (magnitude_phase)
@@ -427,75 +446,73 @@ module carrier_sequencer (
         endcase
     end
 
-    assign sum_next = sym_start ? 21'd0 : sum_selected + {8'd0, magnitude};
-    assign sum_load[0] = sym_start | (magnitude_valid & (magnitude_phase == 2'd0));
-    assign sum_load[1] = sym_start | (magnitude_valid & (magnitude_phase == 2'd1));
-    assign sum_load[2] = sym_start | (magnitude_valid & (magnitude_phase == 2'd2));
-    assign sum_load[3] = sym_start | (magnitude_valid & (magnitude_phase == 2'd3));
+    assign low_next = {2'd0, sum_selected[15:0]} + {2'd0, square_re[15:0]} + {2'd0, square_im[15:0]};
+    assign high_next = sum_selected[31:16] + {9'd0, square_re[22:16]} + {9'd0, square_im[22:16]} + {14'd0, low_carry};
 
-    clock_gate u_sum_gate_0 (
-        .clk         (root_clk),
-        .enable      (sum_load[0]),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk[0])
-    );
-
-    clock_gate u_sum_gate_1 (
-        .clk         (root_clk),
-        .enable      (sum_load[1]),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk[1])
-    );
-
-    clock_gate u_sum_gate_2 (
-        .clk         (root_clk),
-        .enable      (sum_load[2]),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk[2])
-    );
-
-    clock_gate u_sum_gate_3 (
-        .clk         (root_clk),
-        .enable      (sum_load[3]),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk[3])
-    );
-
-    // sums restart with each symbol, and the pilot of carrier 0 adds two cycles later
-    always @(posedge sum_clk[0] or negedge rst_n) begin
+    always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase_sum_0 <= 21'd0;
-        end else begin
-            phase_sum_0 <= sum_next;
+            low_carry <= 2'd0;
+        end else if (magnitude_valid) begin
+            low_carry <= low_next[17:16];
         end
     end
 
-    always @(posedge sum_clk[1] or negedge rst_n) begin
-        if (!rst_n) begin
-            phase_sum_1 <= 21'd0;
-        end else begin
-            phase_sum_1 <= sum_next;
-        end
-    end
+    genvar phase;
+    generate
+        for (phase = 0; phase < 4; phase = phase + 1) begin : g_phase
+            reg [15:0] sum_low;
+            reg [15:0] sum_high;
 
-    always @(posedge sum_clk[2] or negedge rst_n) begin
-        if (!rst_n) begin
-            phase_sum_2 <= 21'd0;
-        end else begin
-            phase_sum_2 <= sum_next;
-        end
-    end
+            assign low_load[phase] = sym_start | (magnitude_valid & (magnitude_phase == phase));
+            assign high_load[phase] = sym_start | (high_valid & (magnitude_phase == phase));
 
-    always @(posedge sum_clk[3] or negedge rst_n) begin
-        if (!rst_n) begin
-            phase_sum_3 <= 21'd0;
-        end else begin
-            phase_sum_3 <= sum_next;
+            clock_gate u_low_gate (
+                .clk         (root_clk),
+                .enable      (low_load[phase]),
+                .test_enable (scan_en),
+                .gated_clk   (low_clk[phase])
+            );
+
+            clock_gate u_high_gate (
+                .clk         (root_clk),
+                .enable      (high_load[phase]),
+                .test_enable (scan_en),
+                .gated_clk   (high_clk[phase])
+            );
+
+            // sums restart with each symbol, and the pilot of carrier 0 adds two cycles later
+            always @(posedge low_clk[phase] or negedge rst_n) begin
+                if (!rst_n) begin
+                    sum_low <= 16'd0;
+                end else begin
+                    sum_low <= sym_start ? 16'd0 : low_next[15:0];
+                end
+            end
+
+            always @(posedge high_clk[phase] or negedge rst_n) begin
+                if (!rst_n) begin
+                    sum_high <= 16'd0;
+                end else begin
+                    sum_high <= sym_start ? 16'd0 : high_next;
+                end
+            end
+
+            assign phase_sums[32*phase +: 32] = {sum_high, sum_low};
         end
+    endgenerate
+
+    always @(*) begin
+        phase_sum_0 = phase_sums[31:0];
+        phase_sum_1 = phase_sums[63:32];
+        phase_sum_2 = phase_sums[95:64];
+        phase_sum_3 = phase_sums[127:96];
     end
 
     // largest sum, one comparison per step, lowest phase on a tie
-    reg  [20:0] candidate;
+    reg  [31:0] candidate;
+    wire        high_greater;
+    wire        high_equal;
+    wire        low_greater;
     wire        candidate_wins;
     wire        best_load;
 
@@ -507,7 +524,10 @@ module carrier_sequencer (
         endcase
     end
 
-    assign candidate_wins = (candidate > best_sum);
+    assign high_greater = (candidate[31:16] > best_sum[31:16]);
+    assign high_equal = (candidate[31:16] == best_sum[31:16]);
+    assign low_greater = (candidate[15:0] > best_sum[15:0]);
+    assign candidate_wins = high_greater | (high_equal & low_greater);
     assign best_load = (sym_end & ~step_busy) | (step == 3'd1) | (step == 3'd2) | (step == 3'd3);
 
     clock_gate u_best_gate (
@@ -519,7 +539,7 @@ module carrier_sequencer (
 
     always @(posedge best_clk or negedge rst_n) begin
         if (!rst_n) begin
-            best_sum <= 21'd0;
+            best_sum <= 32'd0;
             best_phase <= 2'd0;
         end else if (~step_busy) begin
             best_sum <= phase_sum_0;
@@ -529,13 +549,13 @@ module carrier_sequencer (
             best_phase <= step[1:0];
         end
     end
-
     // symbol index, fill count and end of symbol
     wire       apply;
     wire       index_match;
     wire [3:0] fill_step;
 
     assign apply = (step == 3'd4);
+    assign cut = sym_start & in_symbol;
     assign index_match = (best_phase == cur_sym);
     assign fill_step = (fill == 4'd8) ? 4'd8 : fill + 4'd1;
 
@@ -549,6 +569,7 @@ module carrier_sequencer (
             match_seen <= 1'b0;
             idx_known <= 1'b0;
             sym_index <= 2'd0;
+            in_symbol <= 1'b0;
         end else begin
             step <= step_load;
             sym_done <= (step == DONE_STEP);
@@ -560,7 +581,14 @@ module carrier_sequencer (
                 next_sym <= best_phase + 2'd1;
             end
 
-            if (restart | (bin_moved & (sym_start | bin_valid))) begin
+            // a carrier 0 inside a symbol starts a new fill, as a moved window does
+            if (sym_start) begin
+                in_symbol <= 1'b1;
+            end else if (sym_end) begin
+                in_symbol <= 1'b0;
+            end
+
+            if (restart | cut | (bin_moved & (sym_start | bin_valid))) begin
                 fill <= 4'd0;
             end else if (apply) begin
                 fill <= index_match ? fill_step : 4'd0;
@@ -596,8 +624,8 @@ module carrier_sequencer (
             assume (sym_start == (formal_run ? $past(sym_start_next) : 1'b0));
             assume (sym_end == (formal_run ? $past(sym_end_next) : 1'b0));
             assume (restart == (formal_run ? $past(restart_next) : 1'b0));
-            assert (root_enable == (bin_valid | car_valid | search_valid | magnitude_valid | sym_start | sym_end
-                                    | restart | step_busy));
+            assert (root_enable == (bin_valid | car_valid | search_valid | magnitude_valid | high_valid | sym_start
+                                    | sym_end | restart | step_busy));
         end
         if (rst_n & formal_run) begin
             assert (sym_done == $past(sym_done_next));
