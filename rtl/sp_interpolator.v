@@ -186,8 +186,24 @@ module sp_interpolator (
     assign out_sym = car_sym + 2'd1;
     assign out_class = (car_class[2] | car_class[1]) ? car_class : ((is_pilot & (pilot_phase == out_sym)) ? CLASS_SP : 3'd0);
 
+    // read of a word whose write is pending
+    // A carrier 0 that cuts a symbol right after the cut symbol's own carrier
+    // 0 reads the data and pilot words of address 0 before their write. Its
+    // read is replaced in stage 3 by the pending write word, formed again from
+    // the registers that the write takes. Carriers ascend within a symbol, so
+    // no other carrier is read again within 3 cycles, and carrier 0 carries
+    // no TMCC value.
+    wire        repeat_0;
+    wire        forward_data;
+    wire        forward_pilot;
+
+    assign repeat_0 = (car_k == 13'd0);
+    assign forward_data = repeat_0 & ((valid_2 & (stage_2[12:0] == 13'd0)) | (valid_3 & (stage_3[12:0] == 13'd0)));
+    assign forward_pilot = repeat_0 & ((valid_2 & (stage_2[12:0] == 13'd0) & stage_2[25])
+                                     | (valid_3 & (stage_3[12:0] == 13'd0) & stage_3[25]));
+
     // carrier pipeline, one register group per stage
-    localparam STAGE_WIDTH = 68;
+    localparam STAGE_WIDTH = 70;
 
     wire [STAGE_WIDTH-1:0] stage_0;
     reg  [STAGE_WIDTH-1:0] stage_1;
@@ -196,7 +212,7 @@ module sp_interpolator (
     reg  [42:0]            stage_4;
     wire [3:0]             stage_clk;
 
-    assign stage_0 = {car_wi, car_im, car_re, car_entry,
+    assign stage_0 = {forward_pilot, forward_data, car_wi, car_im, car_re, car_entry,
                       car_class == CLASS_CP, car_class == CLASS_TMCC, car_fill != 4'd0,
                       car_fill[3] & is_pilot, car_fill >= 4'd4, car_fill >= 4'd3,
                       out_class, out_sym, weight_m1, sp_now, is_pilot, pilot_index, car_k};
@@ -273,6 +289,8 @@ module sp_interpolator (
     wire [11:0] re_3;
     wire [11:0] im_3;
     wire        wi_3;
+    wire        forward_data_3;
+    wire        forward_pilot_3;
     wire [12:0] k_4;
     wire [10:0] pilot_index_4;
     wire        sp_now_4;
@@ -294,6 +312,8 @@ module sp_interpolator (
     assign re_3 = stage_3[54:43];
     assign im_3 = stage_3[66:55];
     assign wi_3 = stage_3[67];
+    assign forward_data_3 = stage_3[68];
+    assign forward_pilot_3 = stage_3[69];
     assign k_4 = stage_4[12:0];
     assign pilot_index_4 = stage_4[23:13];
     assign sp_now_4 = stage_4[25];
@@ -440,7 +460,7 @@ module sp_interpolator (
         .scan_en   (scan_en),
         .access    (data_access[0]),
         .load      (data_form[0]),
-        .din       (data_rdata[39:0]),
+        .din       (forward_data_3 ? {data_keep[19:0], new_value} : data_rdata[39:0]),
         .macro_clk (data_clk[0]),
         .word      (data_keep[39:0])
     );
@@ -720,7 +740,7 @@ module sp_interpolator (
         .scan_en   (scan_en),
         .access    (pilot_access[0]),
         .load      (pilot_form[0]),
-        .din       (pilot_rdata[23:0]),
+        .din       (forward_pilot_3 ? new_estimate : pilot_rdata[23:0]),
         .macro_clk (pilot_clk[0]),
         .word      (pilot_keep[23:0])
     );
@@ -937,7 +957,7 @@ module sp_interpolator (
         if (!rst_n) begin
             oldest_a <= 20'd0;
         end else begin
-            oldest_a <= word_a[59:40];
+            oldest_a <= forward_data_3 ? data_keep[39:20] : word_a[59:40];
         end
     end
 
@@ -997,8 +1017,8 @@ module sp_interpolator (
             latest <= 24'd0;
             previous <= 24'd0;
         end else begin
-            latest <= pilot_word[23:0];
-            previous <= pilot_word[47:24];
+            latest <= forward_pilot_3 ? new_estimate : pilot_word[23:0];
+            previous <= forward_pilot_3 ? pilot_keep[23:0] : pilot_word[47:24];
         end
     end
 
