@@ -23,25 +23,43 @@ module timing_nco #(
     // nominal increment 4095 x 2^11 in units of 2^-22 input samples
     localparam [25:0] INCREMENT = 26'd8386560;
 
+    // whole samples of the pending steps beyond the step sum's own range
+    localparam signed [13:0] WHOLE_HIGH = 14'sd4099;
+    localparam signed [13:0] WHOLE_LOW = -14'sd4099;
+
     reg         [21:0] fraction;
     reg         [2:0]  need;
     reg         [2:0]  need_load;
+    reg         [11:0] extra;
+    reg         [11:0] extra_load;
+    reg                extra_zero_load;
     reg                advancing_load;
     wire        [21:0] fraction_load;
     wire        [2:0]  need_next;
+    wire               extra_zero;
+    wire               extra_zero_next;
+    wire               extra_enable;
     wire        [21:0] fraction_next;
     reg                step_pending;
     reg  signed [25:0] step_sum;
+    reg  signed [12:0] step_whole;
+    reg  signed [25:0] step_sum_load;
+    reg  signed [12:0] step_whole_load;
     wire               fraction_clk;
+    wire               extra_clk;
     wire               step_clk;
     wire               step_used;
     wire signed [25:0] step_base;
+    wire signed [12:0] whole_base;
+    wire signed [26:0] step_added;
+    wire signed [13:0] whole_sum;
     wire signed [25:0] increment_now;
     wire signed [26:0] total;
 
     assign mu = fraction[21:10];
-    assign need_zero = (need == 3'd0);
-    assign at_start = (need == TAPS[2:0]) & (fraction == 22'd0) & ~advancing;
+    assign extra_zero = (extra == 12'd0);
+    assign need_zero = (need == 3'd0) & extra_zero;
+    assign at_start = (need == TAPS[2:0]) & extra_zero & (fraction == 22'd0) & ~advancing;
 
     // position update in the cycle after the evaluation, clamped so the position never falls below its sample
     assign increment_now = step_pending ? step_sum : $signed(INCREMENT);
@@ -65,23 +83,33 @@ module timing_nco #(
         end
     end
 
+    // samples to take before the next evaluation: need first, then the whole samples of the steps
     always @(*) begin
         need_load = need;
+        extra_load = extra;
+        extra_zero_load = extra_zero;
         advancing_load = advancing;
         if (restart) begin
             need_load = TAPS[2:0];
+            extra_load = 12'd0;
+            extra_zero_load = 1'b1;
             advancing_load = 1'b0;
         end else if (eval) begin
             advancing_load = 1'b1;
         end else if (advancing) begin
             advancing_load = 1'b0;
+            extra_load = (step_pending & ~step_whole[12]) ? step_whole[11:0] : 12'd0;
+            extra_zero_load = ~step_pending | step_whole[12] | (step_whole == 13'sd0);
             if (total[26]) begin
                 need_load = 3'd0;
             end else begin
                 need_load = total[24:22];
             end
-        end else if (pop) begin
+        end else if (pop & (need != 3'd0)) begin
             need_load = need - 3'd1;
+        end else if (pop) begin
+            extra_load = extra - 12'd1;
+            extra_zero_load = (extra == 12'd1);
         end
     end
 
@@ -95,17 +123,62 @@ module timing_nco #(
         end
     end
 
+    assign extra_enable = restart | advancing | (pop & (need == 3'd0));
+
+    clock_gate u_extra_gate (
+        .clk         (clk),
+        .enable      (extra_enable),
+        .test_enable (scan_en),
+        .gated_clk   (extra_clk)
+    );
+
+    always @(posedge extra_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            extra <= 12'd0;
+        end else begin
+            extra <= extra_load;
+        end
+    end
+
     // state after this edge, for the registered root enable
+    // the zero flag of extra is formed beside its decrement, which stays out of the enable cone
     assign need_next = clock_open ? need_load : need;
+    assign extra_zero_next = clock_open ? extra_zero_load : extra_zero;
     assign advancing_next = clock_open ? advancing_load : advancing;
     assign fraction_next = (clock_open & (advancing | restart)) ? fraction_load : fraction;
-    assign need_zero_next = (need_next == 3'd0);
-    assign at_start_next = (need_next == TAPS[2:0]) & (fraction_next == 22'd0) & ~advancing_next;
+    assign need_zero_next = (need_next == 3'd0) & extra_zero_next;
+    assign at_start_next = (need_next == TAPS[2:0]) & extra_zero_next & (fraction_next == 22'd0) & ~advancing_next;
 
     // phase steps
-    // steps that arrive before the next advance add up, and the sum already holds the increment
+    // steps that arrive before the next advance add up. The sum already holds the
+    // increment and is kept within -4 to 5 samples, and the whole samples beyond
+    // those are counted in step_whole, so the position adder keeps its width.
+    // A positive step_whole leaves the sum at 4 to 5 samples, a negative one at
+    // -4 to -3, where every position update is clamped.
     assign step_used = advancing & step_pending & ~restart;
     assign step_base = (step_pending & ~step_used) ? step_sum : $signed(INCREMENT);
+    assign whole_base = (step_pending & ~step_used) ? step_whole : 13'sd0;
+    assign step_added = {step_base[25], step_base} + {{3{phase_step[23]}}, phase_step};
+    assign whole_sum = {whole_base[12], whole_base} + {{9{step_added[26]}}, step_added[26:22]};
+
+    always @(*) begin
+        if (whole_sum > WHOLE_HIGH) begin
+            step_whole_load = 13'sd4095;
+            step_sum_load = {4'b0100, step_added[21:0]};
+        end else if (whole_sum >= 14'sd4) begin
+            step_whole_load = whole_sum[12:0] - 13'sd4;
+            step_sum_load = {4'b0100, step_added[21:0]};
+        end else if (whole_sum < WHOLE_LOW) begin
+            step_whole_load = -13'sd4095;
+            step_sum_load = {4'b1100, step_added[21:0]};
+        end else if (whole_sum < -14'sd4) begin
+            step_whole_load = whole_sum[12:0] + 13'sd4;
+            step_sum_load = {4'b1100, step_added[21:0]};
+        end else begin
+            step_whole_load = 13'sd0;
+            step_sum_load = {whole_sum[3:0], step_added[21:0]};
+        end
+    end
 
     clock_gate u_step_gate (
         .clk         (clk),
@@ -117,8 +190,10 @@ module timing_nco #(
     always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             step_sum <= 26'sd0;
+            step_whole <= 13'sd0;
         end else begin
-            step_sum <= step_base + {{2{phase_step[23]}}, phase_step};
+            step_sum <= step_sum_load;
+            step_whole <= step_whole_load;
         end
     end
 
