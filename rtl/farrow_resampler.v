@@ -40,13 +40,19 @@ module farrow_resampler #(
     localparam FINAL = FRONT + TAPS - 2;
     localparam LAST = FINAL + ((TAPS == 3) ? 1 : 2);
 
+    // evaluations are at least SPACING cycles apart, because u_corr runs up to
+    // seven cycles on each derotated sample and u_derot delays every sample alike
+    localparam SPACING = 7;
+    localparam TAIL = (LAST > SPACING - 1) ? LAST : SPACING - 1;
+
     reg               root_enable;
     wire              root_clk;
     wire              need_zero_next;
     wire              at_start_next;
     wire              advancing_next;
-    wire [LAST:0]     busy_next;
+    wire [TAIL:0]     busy_next;
     wire              window_busy_next;
+    wire              recent_next;
     wire              eval_next;
     wire              pop;
     wire              eval;
@@ -56,8 +62,9 @@ module farrow_resampler #(
     wire [11:0]       mu;
     wire [11:0]       mu_late;
     wire [11:0]       mu_final;
-    wire [LAST:0]     busy;
+    wire [TAIL:0]     busy;
     wire              window_busy;
+    wire              recent;
     wire              busy_any;
     wire [TAPS-1:0]   entry_clk;
     wire [LAST:0]     full_clk;
@@ -68,7 +75,7 @@ module farrow_resampler #(
 
     assign in_ready = tuner_up & ~need_zero & ~window_busy;
     assign pop = in_valid & in_ready;
-    assign eval = tuner_up & ~hold & need_zero & ~advancing & ~window_busy;
+    assign eval = tuner_up & ~hold & need_zero & ~advancing & ~window_busy & ~recent;
 
     // evaluation pipeline, one flag per cycle after the evaluation
     assign busy[0] = eval;
@@ -78,7 +85,7 @@ module farrow_resampler #(
 
     genvar s;
     generate
-        for (s = 2; s <= LAST; s = s + 1) begin : flag
+        for (s = 2; s <= TAIL; s = s + 1) begin : flag
             reg late;
 
             always @(posedge root_clk or negedge rst_n) begin
@@ -106,7 +113,9 @@ module farrow_resampler #(
         end
     endgenerate
 
-    assign busy_any = |busy[LAST:1];
+    assign recent = |busy[SPACING-1:2];
+    assign recent_next = |busy_next[SPACING-1:2];
+    assign busy_any = |busy[TAIL:1];
 
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -118,14 +127,15 @@ module farrow_resampler #(
 
     // root enable, registered from the next cycle's terms
     assign in_ready_next = tuner_up_next & ~need_zero_next & ~window_busy_next;
-    assign eval_next = tuner_up_next & ~hold_next & need_zero_next & ~advancing_next & ~window_busy_next;
+    assign eval_next = tuner_up_next & ~hold_next & need_zero_next & ~advancing_next & ~window_busy_next
+                     & ~recent_next;
     assign out_valid_next = root_enable ? busy[LAST] : out_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             root_enable <= 1'b0;
         end else begin
-            root_enable <= (in_valid_next & in_ready_next) | eval_next | (|busy_next[LAST:1]) | out_valid_next
+            root_enable <= (in_valid_next & in_ready_next) | eval_next | (|busy_next[TAIL:1]) | out_valid_next
                          | phase_step_valid_next | (~tuner_up_next & ~at_start_next) | oneseg_change_next;
         end
     end
