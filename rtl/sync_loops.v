@@ -86,16 +86,21 @@ module sync_loops (
 
     reg  signed [11:0] pos_sum;
     reg         [3:0]  pos_count;
+    reg                pos_mode;
     reg  signed [4:0]  pos_average;
 
     wire signed [11:0] pos_total;
     wire signed [7:0]  pos_mean;
     wire               pos_far;
     wire               pos_last;
+    wire               pos_same;
 
+    // a report in the other mode starts a new sum. The mode check only gates the
+    // result, so the sum adder stays the only long path to win_step_valid_next
+    assign pos_same = (pos_mode == oneseg);
     assign pos_total = pos_sum + {{4{pos_offset[7]}}, pos_offset};
     assign pos_mean = oneseg ? {{2{pos_total[9]}}, pos_total[9:2]} : pos_total[11:4];
-    assign pos_last = oneseg ? (pos_count == 4'd3) : (pos_count == 4'd15);
+    assign pos_last = pos_same & (oneseg ? (pos_count == 4'd3) : (pos_count == 4'd15));
     assign pos_far = (pos_mean > 8'sd8) | (pos_mean < -8'sd8);
     assign win_step_set = ~acq_valid & pos_take & pos_last & pos_far & loops_enable;
 
@@ -103,6 +108,7 @@ module sync_loops (
         if (!rst_n) begin
             pos_sum <= 12'sd0;
             pos_count <= 4'd0;
+            pos_mode <= 1'b0;
             pos_average <= 5'sd0;
             win_step_valid <= 1'b0;
             win_step <= 4'd0;
@@ -113,7 +119,11 @@ module sync_loops (
                 pos_count <= 4'd0;
                 pos_average <= 5'sd0;
             end else if (pos_take) begin
-                if (pos_last) begin
+                pos_mode <= oneseg;
+                if (~pos_same) begin
+                    pos_count <= 4'd1;
+                    pos_sum <= {{4{pos_offset[7]}}, pos_offset};
+                end else if (pos_last) begin
                     pos_count <= 4'd0;
                     pos_sum <= 12'sd0;
                     pos_average <= pos_far ? 5'sd0 : pos_mean[4:0];
