@@ -73,7 +73,9 @@ module farrow_resampler #(
     reg  [TAPS-1:0]   oldest;
     reg               oneseg_copy;
 
-    assign in_ready = tuner_up & ~need_zero & ~window_busy;
+    // no sample in the cycle after the position update, which keeps the position
+    // adder out of the registered enables here and in u_tuner
+    assign in_ready = tuner_up & ~need_zero & ~window_busy & ~busy[2];
     assign pop = in_valid & in_ready;
     assign eval = tuner_up & ~hold & need_zero & ~advancing & ~window_busy & ~recent;
 
@@ -126,7 +128,7 @@ module farrow_resampler #(
     end
 
     // root enable, registered from the next cycle's terms
-    assign in_ready_next = tuner_up_next & ~need_zero_next & ~window_busy_next;
+    assign in_ready_next = tuner_up_next & ~need_zero_next & ~window_busy_next & ~busy_next[2];
     assign eval_next = tuner_up_next & ~hold_next & need_zero_next & ~advancing_next & ~window_busy_next
                      & ~recent_next;
     assign out_valid_next = root_enable ? busy[LAST] : out_valid;

@@ -23,36 +23,37 @@ module timing_nco #(
     // nominal increment 4095 x 2^11 in units of 2^-22 input samples
     localparam [25:0] INCREMENT = 26'd8386560;
 
-    // whole samples of the pending steps beyond the step sum's own range
-    localparam signed [13:0] WHOLE_HIGH = 14'sd4099;
-    localparam signed [13:0] WHOLE_LOW = -14'sd4099;
-
     reg         [21:0] fraction;
     reg         [2:0]  need;
     reg         [2:0]  need_load;
     reg         [11:0] extra;
     reg         [11:0] extra_load;
-    reg                extra_zero_load;
     reg                advancing_load;
     wire        [21:0] fraction_load;
     wire        [2:0]  need_next;
     wire               extra_zero;
     wire               extra_zero_next;
     wire               extra_enable;
-    wire        [21:0] fraction_next;
+    wire               fraction_zero_next;
     reg                step_pending;
     reg  signed [25:0] step_sum;
-    reg  signed [12:0] step_whole;
+    reg  signed [11:0] step_whole;
     reg  signed [25:0] step_sum_load;
-    reg  signed [12:0] step_whole_load;
+    reg  signed [11:0] step_whole_load;
     wire               fraction_clk;
     wire               extra_clk;
     wire               step_clk;
     wire               step_used;
     wire signed [25:0] step_base;
-    wire signed [12:0] whole_base;
+    wire signed [11:0] whole_base;
+    wire               whole_negative;
+    wire               whole_positive;
+    wire               whole_top;
+    wire               whole_bottom;
     wire signed [26:0] step_added;
-    wire signed [13:0] whole_sum;
+    wire signed [4:0]  step_whole_part;
+    wire               step_carry;
+    wire               step_borrow;
     wire signed [25:0] increment_now;
     wire signed [26:0] total;
 
@@ -87,19 +88,16 @@ module timing_nco #(
     always @(*) begin
         need_load = need;
         extra_load = extra;
-        extra_zero_load = extra_zero;
         advancing_load = advancing;
         if (restart) begin
             need_load = TAPS[2:0];
             extra_load = 12'd0;
-            extra_zero_load = 1'b1;
             advancing_load = 1'b0;
         end else if (eval) begin
             advancing_load = 1'b1;
         end else if (advancing) begin
             advancing_load = 1'b0;
-            extra_load = (step_pending & ~step_whole[12]) ? step_whole[11:0] : 12'd0;
-            extra_zero_load = ~step_pending | step_whole[12] | (step_whole == 13'sd0);
+            extra_load = (step_pending & ~step_whole[11]) ? {step_whole[10:0], 1'b0} : 12'd0;
             if (total[26]) begin
                 need_load = 3'd0;
             end else begin
@@ -109,7 +107,6 @@ module timing_nco #(
             need_load = need - 3'd1;
         end else if (pop) begin
             extra_load = extra - 12'd1;
-            extra_zero_load = (extra == 12'd1);
         end
     end
 
@@ -140,43 +137,58 @@ module timing_nco #(
         end
     end
 
-    // state after this edge, for the registered root enable
-    // the zero flag of extra is formed beside its decrement, which stays out of the enable cone
-    assign need_next = clock_open ? need_load : need;
-    assign extra_zero_next = clock_open ? extra_zero_load : extra_zero;
+    // state after this edge, for the registered root enable. The position update is
+    // left out, so the adder does not reach the enable: the cycle after the update
+    // takes no sample and makes no evaluation, and the evaluation flags open the gate
+    assign need_next = ~clock_open ? need
+                     : restart ? TAPS[2:0]
+                     : (pop & (need != 3'd0)) ? need - 3'd1
+                     : need;
+    assign extra_zero_next = ~clock_open ? extra_zero
+                           : restart ? 1'b1
+                           : (pop & (need == 3'd0)) ? (extra == 12'd1)
+                           : extra_zero;
+    assign fraction_zero_next = (clock_open & restart) | (fraction == 22'd0);
     assign advancing_next = clock_open ? advancing_load : advancing;
-    assign fraction_next = (clock_open & (advancing | restart)) ? fraction_load : fraction;
     assign need_zero_next = (need_next == 3'd0) & extra_zero_next;
-    assign at_start_next = (need_next == TAPS[2:0]) & extra_zero_next & (fraction_next == 22'd0) & ~advancing_next;
+    assign at_start_next = (need_next == TAPS[2:0]) & extra_zero_next & fraction_zero_next & ~advancing_next;
 
     // phase steps
     // steps that arrive before the next advance add up. The sum already holds the
-    // increment and is kept within -4 to 5 samples, and the whole samples beyond
-    // those are counted in step_whole, so the position adder keeps its width.
-    // A positive step_whole leaves the sum at 4 to 5 samples, a negative one at
-    // -4 to -3, where every position update is clamped.
+    // increment, and pairs of whole samples beyond its range are counted in
+    // step_whole, so that the position adder keeps its width and a step adds only
+    // a carry or a borrow of two samples there. The sum lies in 2 to 5 samples
+    // while step_whole is positive and in -6 to -3 while it is negative, where
+    // every position update is clamped.
     assign step_used = advancing & step_pending & ~restart;
     assign step_base = (step_pending & ~step_used) ? step_sum : $signed(INCREMENT);
-    assign whole_base = (step_pending & ~step_used) ? step_whole : 13'sd0;
+    assign whole_base = (step_pending & ~step_used) ? step_whole : 12'sd0;
+    assign whole_negative = whole_base[11];
+    assign whole_positive = ~whole_base[11] & (whole_base != 12'sd0);
+    assign whole_top = (whole_base == 12'sd2047);
+    assign whole_bottom = (whole_base == -12'sd2047);
     assign step_added = {step_base[25], step_base} + {{3{phase_step[23]}}, phase_step};
-    assign whole_sum = {whole_base[12], whole_base} + {{9{step_added[26]}}, step_added[26:22]};
+    assign step_whole_part = step_added[26:22];
+    assign step_carry = whole_negative ? (step_whole_part >= -5'sd3) : (step_whole_part >= 5'sd5);
+    assign step_borrow = whole_positive ? (step_whole_part < 5'sd2) : (step_whole_part < -5'sd6);
 
+    // at the limits the sum is held at 4098 or -4100 samples plus its fraction
     always @(*) begin
-        if (whole_sum > WHOLE_HIGH) begin
-            step_whole_load = 13'sd4095;
+        if (step_carry & whole_top) begin
+            step_whole_load = whole_base;
             step_sum_load = {4'b0100, step_added[21:0]};
-        end else if (whole_sum >= 14'sd4) begin
-            step_whole_load = whole_sum[12:0] - 13'sd4;
-            step_sum_load = {4'b0100, step_added[21:0]};
-        end else if (whole_sum < WHOLE_LOW) begin
-            step_whole_load = -13'sd4095;
-            step_sum_load = {4'b1100, step_added[21:0]};
-        end else if (whole_sum < -14'sd4) begin
-            step_whole_load = whole_sum[12:0] + 13'sd4;
-            step_sum_load = {4'b1100, step_added[21:0]};
+        end else if (step_carry) begin
+            step_whole_load = whole_base + 12'sd1;
+            step_sum_load = {step_whole_part[3:0] - 4'd2, step_added[21:0]};
+        end else if (step_borrow & whole_bottom) begin
+            step_whole_load = whole_base;
+            step_sum_load = {4'b1010, step_added[21:0]};
+        end else if (step_borrow) begin
+            step_whole_load = whole_base - 12'sd1;
+            step_sum_load = {step_whole_part[3:0] + 4'd2, step_added[21:0]};
         end else begin
-            step_whole_load = 13'sd0;
-            step_sum_load = {whole_sum[3:0], step_added[21:0]};
+            step_whole_load = whole_base;
+            step_sum_load = step_added[25:0];
         end
     end
 
@@ -190,7 +202,7 @@ module timing_nco #(
     always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             step_sum <= 26'sd0;
-            step_whole <= 13'sd0;
+            step_whole <= 12'sd0;
         end else begin
             step_sum <= step_sum_load;
             step_whole <= step_whole_load;
