@@ -75,7 +75,8 @@
       "+test=stalls",
       "+test=core_reset",
       "+test=tuner_reset",
-      "+test=phase"
+      "+test=phase",
+      "+test=cuts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -230,11 +230,12 @@ class CarrierPath:
         if writes is not None:
             self.write_registers(writes)
 
-    def symbol(self, bins, moved=False, inserted=(), stop=None):
+    def symbol(self, bins, moved=False, inserted=(), stop=None, cut=None):
         """Processes one symbol of bins (5617 (re, im) pairs).
 
-        inserted holds tagged words taken after carrier 100, and stop is the last
-        carrier taken before a core reset.  Returns the carrier words and, for a
+        inserted holds tagged words taken after carrier 100, stop is the last
+        carrier taken before a core reset, and cut the last carrier taken before
+        the next symbol's carrier 0.  Returns the carrier words and, for a
         complete symbol, the status word as (value, mask, alternative)."""
         self.config.untagged()
         self.started = True
@@ -247,8 +248,9 @@ class CarrierPath:
         sums = [[0, 0] for _ in range(13)]
         used = [False] * 13
         ones = zeros = 0
+        last = stop if stop is not None else cut
         for k in range(CARRIERS):
-            if stop is not None and k > stop:
+            if last is not None and k > last:
                 break
             if k == 101 and inserted:
                 for value in inserted:
@@ -263,7 +265,7 @@ class CarrierPath:
             out_value = word[2]
             self.data[k] = [d, word[0], word[1]]
             if k <= 5615 and k % 3 == 0:
-                phase_sums[(k % 12) // 3] += abs(re) + abs(im)
+                phase_sums[(k % 12) // 3] += re * re + im * im
 
             estimate = None
             if k % 3 == 0:
@@ -305,6 +307,13 @@ class CarrierPath:
                 words.append(output)
 
         if stop is not None:
+            return words, None
+
+        # A cut symbol has no end: its sums and decisions are dropped, and the
+        # carrier 0 that cuts it restarts the fill counts as a moved window does.
+        if cut is not None:
+            self.index = (n + 1) % 4
+            self.fill = 0
             return words, None
         return words, self.end_symbol(n, phase_sums, sums, used, ones, zeros)
 
@@ -425,6 +434,19 @@ def make_bank(seed=1, symbols=16):
     return bank
 
 
+QPSK_SCALE = 900.0
+
+
+def make_qpsk(seed=6, symbols=4):
+    """Noiseless symbols of a flat channel at phase 0, at QPSK_SCALE LSB per unit."""
+    rng = np.random.default_rng(seed)
+    bank = []
+    for n in range(symbols):
+        re, im = quantize(isdbt_symbol(n, rng) * QPSK_SCALE, 12)
+        bank.append(list(zip(re.tolist(), im.tolist())))
+    return bank
+
+
 def bank_symbol(bank, index, negate, disturb):
     bins = list(bank[index])
     if negate:
@@ -433,6 +455,24 @@ def bank_symbol(bank, index, negate, disturb):
     if disturb is not None:
         k = TMCC[disturb]
         bins[k] = (-bins[k][0], -bins[k][1])
+    return bins
+
+
+def saturate_pilots(bins, frame_symbol):
+    """Sets every scattered pilot of the frame symbol whose reference bit is 0
+    to (-2048, 100). Its product with the same value four symbols earlier is the
+    largest that a pilot can give."""
+    bins = list(bins)
+    for k in range(3 * (frame_symbol % 4), CARRIERS, 12):
+        if W[k] == 0:
+            bins[k] = (-2048, 100)
+    return bins
+
+
+def turn(bins, quarters):
+    """Multiplies every bin by j ** quarters, saturated to 12 bits."""
+    for _ in range(quarters % 4):
+        bins = [(sat(-im, 12), re) for re, im in bins]
     return bins
 
 
@@ -457,7 +497,8 @@ def tie_symbol(bins, model):
 
 # Bin programs: one 32-bit command a line, read by the testbench
 #   1_000SSS  symbol: [3:0] bank index, [4] TMCC negated, [5] disturb, [11:6] TMCC carrier disturbed,
-#             [12] TMCC vote tied (tie_symbol)
+#             [12] TMCC vote tied (tie_symbol), [13] saturated pilots (saturate_pilots),
+#             [14] symbol [1:0] of the QPSK bank instead, [16:15] quarter turns (turn)
 #   2_VVVVVV  configuration word between symbols
 #   3_VVVVVV  configuration word taken after carrier 100 of the next symbol
 #   4_NNNNNN  idle for N cycles
@@ -465,10 +506,12 @@ def tie_symbol(bins, model):
 #   6_000000  from here on, each symbol follows the next FFT window start
 #   7_LLLCCC  core reset after carrier [12:0] of the next symbol (8191: between symbols),
 #             held for [23:13] cycles (0: a 40 ns pulse)
+#   8_000CCC  the next symbol is cut after carrier [12:0] by the carrier 0 of the one after it
 #   0_000000  end
 
-def symbol_command(index, negate=False, disturb=None, tie=False):
-    command = 0x1000_0000 | index | int(negate) << 4 | int(tie) << 12
+def symbol_command(index, negate=False, disturb=None, tie=False, saturated=False, qpsk=False, turns=0):
+    command = (0x1000_0000 | index | int(negate) << 4 | int(tie) << 12 | int(saturated) << 13
+               | int(qpsk) << 14 | turns << 15)
     if disturb is not None:
         command |= 1 << 5 | disturb << 6
     return command
@@ -483,8 +526,9 @@ def packet(writes):
     return words + [check]
 
 
-def run_program(program, bank, acquired=False):
-    """Plays a bin program through the model.  Returns one status line per symbol.
+def run_program(program, bank, qpsk, acquired=False):
+    """Plays a bin program through the model.  Returns one status line per symbol,
+    and for a cut symbol a line whose status, mask and alternative are zero.
     acquired tells that the correlator has acquired before the first symbol, as in
     the workload, whose bins follow the first FFT window."""
     model = CarrierPath()
@@ -492,26 +536,36 @@ def run_program(program, bank, acquired=False):
     lines = []
     inserted = []
     reset_next = None
+    cut_next = None
     for command in program:
         kind = command >> 28
         value = command & 0xFFFFFF
         if kind == 0:
             break
         if kind == 1:
-            bins = bank_symbol(bank, value & 0xF, bool(value & 0x10),
-                               (value >> 6) & 0x3F if value & 0x20 else None)
+            if value & 0x4000:
+                bins = list(qpsk[value & 0x3])
+            else:
+                bins = bank_symbol(bank, value & 0xF, bool(value & 0x10),
+                                   (value >> 6) & 0x3F if value & 0x20 else None)
+            if value & 0x2000:
+                bins = saturate_pilots(bins, value & 0xF)
+            bins = turn(bins, (value >> 15) & 0x3)
             if value & 0x1000:
                 bins = tie_symbol(bins, model)
             stop = None
             if reset_next is not None and reset_next != 8191:
                 stop = reset_next
-            words, status = model.symbol(bins, inserted=inserted, stop=stop)
+            words, status = model.symbol(bins, inserted=inserted, stop=stop, cut=cut_next)
             inserted = []
             digest = DIGEST_START
             for word in words:
                 digest = fnv(digest, word)
             if status is not None:
                 lines.append((digest, len(words)) + status)
+            elif cut_next is not None:
+                lines.append((digest, len(words), 0, 0, 0))
+            cut_next = None
             if reset_next is not None:
                 model.reset()
                 model.acquired = acquired
@@ -522,6 +576,8 @@ def run_program(program, bank, acquired=False):
             inserted.append(value)
         elif kind == 6:
             model.acquired = True
+        elif kind == 8:
+            cut_next = value & 0x1FFF
         elif kind == 7:
             reset_next = value & 0x1FFF
             if reset_next == 8191:
@@ -682,6 +738,53 @@ def program_reset(rng):
     return program + [0]
 
 
+def program_cuts():
+    """Each case after a core reset: saturated pilots, then symbols cut by the next
+    carrier 0 after carrier 1299, after carrier 0 alone, after an SP-now carrier 9
+    (followed by an SP-now carrier 0 two cycles later) and after every TMCC carrier,
+    the last with all TMCC decisions 0 and then all 1."""
+    program = []
+    reset = 0x7000_0000 | 16 << 13 | 8191
+    control = [0x2000_0000 | word for word in packet([(0, 0xA)])]
+    program += [reset] + control
+    program += [symbol_command(n, saturated=True) for n in range(6)]
+    cases = [(6, 1299, 9, False), (4, 0, 4, False), (7, 9, 5, False), (4, 5600, 2, False), (4, 5600, 2, True)]
+    for before, cut, after, alternate in cases:
+        program += [reset] + control
+        for n in range(before + 1 + after):
+            if n == before:
+                program.append(0x8000_0000 | cut)
+            program.append(symbol_command(n, negate=alternate and n % 2 == 1))
+    return program + [0]
+
+
+def program_qpsk():
+    """Ten QPSK symbols at each channel phase of 0, 90, 180 and 270 degrees."""
+    program = []
+    for turns in range(4):
+        program.append(0x7000_0000 | 16 << 13 | 8191)
+        program += [0x2000_0000 | word for word in packet([(0, 0xA)])]
+        program += [symbol_command(n % 4, qpsk=True, turns=turns) for n in range(10)]
+    return program + [0]
+
+
+def check_outcome(name, lines):
+    """Holds the QPSK and cut programs to the outcome that their cases call for."""
+    if name == "qpsk":
+        for i, (_, count, value, _, _) in enumerate(lines):
+            n = i % 10
+            assert (value >> 52) & 3 == n % 4, f"qpsk symbol {i}: measured index {(value >> 52) & 3}"
+            assert (value >> 54) & 1 == int(n >= 1), f"qpsk symbol {i}: idx_known"
+            assert count == (CARRIERS if n >= 3 else 0), f"qpsk symbol {i}: {count} carrier words"
+    if name == "cuts":
+        cuts = [i for i, line in enumerate(lines) if line[3] == 0]
+        assert len(cuts) == 5
+        for i in cuts:
+            assert all(line[1] == 0 for line in lines[i + 1:i + 4]), f"cuts: words within the fill after line {i}"
+        for i in cuts[3:]:
+            assert not (lines[i + 1][2] >> 48) & 1, f"cuts: a TMCC bit after the cut at line {i}"
+
+
 # Time domain
 
 def make_spectra(symbols, rng, oneseg=False):
@@ -820,7 +923,15 @@ def make_cases(directory):
     write(os.path.join(directory, "bank.hex"), f"{origin}: 16 symbols of 5617 bins {{re, im}}",
           hex_lines(body, 6))
 
-    programs = {
+    qpsk = make_qpsk()
+    body = []
+    for symbol in qpsk:
+        body += [pack(re, 12) << 12 | pack(im, 12) for re, im in symbol]
+    write(os.path.join(directory, "qpsk.hex"),
+          f"{origin}: 4 noiseless QPSK symbols of 5617 bins {{re, im}} at {QPSK_SCALE:.0f} LSB per unit",
+          hex_lines(body, 6))
+
+    seeded = {
         "workload": program_workload,
         "tmcc": program_tmcc,
         "config": program_config,
@@ -828,10 +939,14 @@ def make_cases(directory):
         "phase": program_phase,
         "reset": program_reset,
     }
-    for seed, (name, builder) in enumerate(sorted(programs.items()), start=10):
-        program = builder(np.random.default_rng(seed))
+    programs = {name: builder(np.random.default_rng(seed))
+                for seed, (name, builder) in enumerate(sorted(seeded.items()), start=10)}
+    programs["cuts"] = program_cuts()
+    programs["qpsk"] = program_qpsk()
+    for name, program in sorted(programs.items()):
         write(os.path.join(directory, f"program_{name}.hex"), f"{origin}: bin program", hex_lines(program, 8))
-        lines = run_program(program, bank, acquired=name == "workload")
+        lines = run_program(program, bank, qpsk, acquired=name == "workload")
+        check_outcome(name, lines)
         body = []
         for digest, count, value, mask, alternative in lines:
             body.append(f"{count:04x}{digest:016x}{value:016x}{mask:016x}{alternative:016x}\n")

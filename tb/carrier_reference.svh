@@ -257,6 +257,16 @@ class carrier_reference;
         words = 0;
     endfunction
 
+    // a carrier 0 inside a symbol drops the symbol's sums and decisions and
+    // restarts the fill counts, as a moved window does
+    function void cut_symbol();
+        in_symbol = 0;
+        next_carrier = 0;
+        index = (n + 1) % 4;
+        fill = 0;
+        restarts++;
+    endfunction
+
     // one untagged word; returns 0 when it breaks the carrier order
     function bit carrier(int k, int re, int im, bit moved);
         int d_re, d_im, e_re, e_im, sign, j, weight, position, band;
@@ -265,13 +275,14 @@ class carrier_reference;
         logic [63:0] word, mask;
         expected_word_t item;
         packet_open = 0;
+        if (k == 0 && in_symbol) cut_symbol();
         if (k != next_carrier) return 0;
         if (k == 0) start_symbol(moved);
         next_carrier = (k == CARRIERS - 1) ? 0 : k + 1;
         if (in_mask(k)) begin
             d_re = saturate((re + 2) >>> 2, 10);
             d_im = saturate((im + 2) >>> 2, 10);
-            if (k <= 5615 && k % 3 == 0) phase_sums[(k % 12) / 3] += (re < 0 ? -re : re) + (im < 0 ? -im : im);
+            if (k <= 5615 && k % 3 == 0) phase_sums[(k % 12) / 3] += longint'(re) * re + longint'(im) * im;
 
             est_re = 0;
             est_im = 0;

@@ -633,6 +633,7 @@ module isdbt_sync_tb;
     bit  hold_jobs = 0;
     bit  symbol_active = 0;
     int  reset_after = -1;
+    int  cut_after = -1;
     int  reset_cycles = 0;
     logic [23:0] inserted [$];
 
@@ -678,20 +679,24 @@ module isdbt_sync_tb;
         restart_time_domain();
     endtask
 
-    task automatic compare_expectation();
+    // a cut symbol has no status word, and its line holds zeros in its place
+    task automatic compare_expectation(bit cut = 0);
         expected_word_t item;
         logic [272:0] line;
+        logic [191:0] status = 0;
         if (!use_expectation) return;
-        item = reference.expected[reference.expected.size() - 1];
+        if (!cut) begin
+            item = reference.expected[reference.expected.size() - 1];
+            status = {item.value, item.mask, item.alternative};
+        end
         if (expectation_next >= expectation_lines) begin
             fail("more symbols than the model expects");
             return;
         end
         line = expectation[expectation_next];
-        if (line[271:256] != reference.words || line[255:192] != reference.digest ||
-            line[191:128] != item.value || line[127:64] != item.mask || line[63:0] != item.alternative)
+        if (line[271:256] != reference.words || line[255:192] != reference.digest || line[191:0] != status)
             fail($sformatf("reference and model differ at symbol %0d: words %0d/%0d status %h/%h",
-                           expectation_next, reference.words, line[271:256], item.value, line[191:128]));
+                           expectation_next, reference.words, line[271:256], status[191:128], line[191:128]));
         expectation_next++;
     endtask
 
@@ -716,6 +721,12 @@ module isdbt_sync_tb;
             if (k == reset_after) begin
                 core_reset_pulse(reset_cycles);
                 reset_after = -1;
+                symbol_active = 0;
+                return;
+            end
+            if (k == cut_after) begin
+                compare_expectation(1);
+                cut_after = -1;
                 symbol_active = 0;
                 return;
             end
@@ -774,6 +785,7 @@ module isdbt_sync_tb;
                 4'h0: break;
                 4'h1: begin
                     bank_bins(values, command[3:0], command[4], command[5], command[11:6]);
+                    shape_bins(values, command);
                     if (command[12]) tie_bins(values);
                     if (period > 0 && last_start >= 0)
                         while (cycle < last_start + period) @(posedge clk);
@@ -804,6 +816,7 @@ module isdbt_sync_tb;
                         reset_cycles = command[23:13];
                     end
                 end
+                4'h8: cut_after = command[12:0];
                 default: fail($sformatf("unknown commands command %h", command));
             endcase
         end
@@ -1450,6 +1463,8 @@ module isdbt_sync_tb;
         $display("tracking: window error at most %0d samples", window_error_worst);
     endtask
 
+`include "carrier_cases.svh"
+
     initial begin
         reference = new();
         fft_prepare();
@@ -1472,11 +1487,8 @@ module isdbt_sync_tb;
                 freq_field_mode = 0;
                 run_bank_program("config");
             end
-            "phase": begin
-                watchdog_cycles = 600000;
-                freq_field_mode = 1;
-                run_bank_program("phase");
-            end
+            "phase": run_phase();
+            "cuts": run_cuts();
             "stalls": run_stalls();
             "oneseg": run_oneseg();
             "tracking": run_tracking();
