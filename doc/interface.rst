@@ -188,6 +188,14 @@ bits     content
 63:56    TMCC frame position of this symbol, 0 to 203
 =======  ============================================================
 
+A carrier 0 that arrives before carrier 5616 cuts the symbol in progress. The
+carriers of the cut symbol before the cut send their words as in a full
+symbol, and the cut symbol sends no status word. The symbol that the carrier 0
+starts is the first real symbol of a new fill, so carrier words are sent again
+from the fourth symbol on, counting that symbol as the first, and estimates
+become valid as after any other restart. The cut symbol's pilots and TMCC
+decisions count towards no symbol's status word.
+
 The equalizer may hold ``eq_ready`` low at any time. Words are queued and
 ``fft_bin_ready`` falls before the queue can overflow, so no word is lost.
 
@@ -210,5 +218,8 @@ Where requests meet
 * FIFO empty: the resampler waits; no sample is repeated.
 * A configuration packet during a symbol is dropped whole.
 * A core reset in the middle of a packet or a symbol drops it.
-* A read and a write of one macro word never fall in the same cycle, and a word
-  is not read again before its write (the next read is a symbol later).
+* A read and a write of one macro word never fall in the same cycle. A
+  carrier 0 that cuts a symbol 2 or 3 cycles after that symbol's carrier 0 reads
+  its words before their pending write, and the pending word is forwarded to it
+  in place of the read data, so every read sees the last word written or due
+  to be written.

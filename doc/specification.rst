@@ -719,29 +719,46 @@ order: entries 0 to 2 of 34 carriers and entries 3 to 12 of 33.
 
 Symbol index. The running index n mod 4 (``car_sym``) advances at each
 ``sym_start``. The first symbol after reset has index 0, and the index is
-corrected by the pilot phase search. For every symbol u_seq adds
-``|re| + |im|`` of each carrier with k <= 5615 and k mod 3 = 0 into one of
-four sums by (k mod 12) / 3. At ``sym_end`` the phase with the largest sum
-(the lowest on a tie) is the symbol's measured index. When it differs from the running index,
-the running index is corrected so that the next symbol gets the measured index
-plus one, every fill count is restarted and ``idx_known`` falls.
-``idx_known`` rises after two consecutive symbols whose measured index equals
-the running one. The loops are not updated while ``idx_known`` is low.
-``sym_index`` is the measured index of the last completed symbol.
+corrected by the pilot phase search. For every symbol u_seq adds the exact
+power re^2 + im^2 of each carrier with k <= 5615 and k mod 3 = 0 into one of
+four sums by (k mod 12) / 3. The power does not depend on the channel phase,
+so a pilot at 4/3 gives 1.78 against 1.0 for unit-power data at any phase. An
+amplitude such as ``|re| + |im|`` does not separate them, because a QPSK
+carrier at a channel phase of 0 gives 1.41 against 1.33 for the pilot. The
+sums are unsigned and 32 bits wide, which holds 468 carriers of at most 2^23
+without wrapping. The squares are registered in the cycle after ``car_valid``,
+and a sum adds its low 16 bits in the next cycle and its high 16 bits with the
+registered carry in the cycle after that, so no add is wider than 16 bits. At
+``sym_end`` the phase with the largest sum (the lowest on a tie) is the
+symbol's measured index. When it differs from the running index, the running
+index is corrected so that the next symbol gets the measured index plus one,
+every fill count is restarted and ``idx_known`` falls. ``idx_known`` rises
+after two consecutive symbols whose measured index equals the running one. The
+loops are not updated while ``idx_known`` is low. ``sym_index`` is the
+measured index of the last completed symbol.
 
 Fill counts. Each entry counts the symbols completed since its restart,
 saturating at 8, and steps at ``sym_end``. All counts restart on reset, on an
 index correction, on ``restart`` (a change of the segment mask or a loss of
-lock), and on a symbol whose ``bin_moved`` is set, which then counts as the
-first new symbol. ``car_fill`` is the count of the carrier's entry during the
-symbol. Every restart is common to all entries, so the 13 counts are always
-equal and u_seq keeps one count. The details are:
+lock), on a symbol whose ``bin_moved`` is set and on a symbol that cuts the
+previous one. The last two count as the first new symbol. ``car_fill`` is the
+count of the carrier's entry during the symbol. Every restart is common to all
+entries, so the 13 counts are always equal and u_seq keeps one count. The
+details are:
 
 * A symbol with an index correction ends with a count of 0.
 * ``bin_moved`` with ``sym_start`` or any carrier of a symbol sets the count
   to 0 at once, so every carrier of the moved symbol has ``car_fill`` = 0 and
   the symbol ends with a count of 1.
 * ``restart`` sets the count to 0 in the cycle it is seen.
+* A ``sym_start`` between a ``sym_start`` and the next ``sym_end`` cuts the
+  symbol in progress. Like ``bin_moved``, it sets the count to 0 at once, so
+  the new symbol has ``car_fill`` = 0 and ends with a count of 1.
+
+Cut symbols. A symbol cut by a carrier 0 has no ``sym_end``, so it gives no
+measured index, no ``sym_done``, no fill step and no status word. Its four
+sums are cleared at the new ``sym_start``, together with the high half of
+an addition still in progress.
 
 End of symbol. ``sym_end`` must come with or after the ``bin_valid`` of
 carrier 5616. ``sym_done`` pulses 7 cycles after ``sym_end``. By then the last
@@ -777,10 +794,22 @@ Schedule. Each carrier reads its data word and, when k mod 3 = 0, its pilot
 word in the same cycle. Reads are issued on one phase of a two-cycle slot and
 writes on the other. The read data is captured at the macro's pin edge one
 cycle after the read, the new word is formed in the next cycle, and carrier k
-is written in the write slot after carrier k+1 has been read. A word is read
-again only in the next symbol, so no read sees its own carrier's pending
-write. Every carrier rewrites its data word. A pilot word is rewritten only in
-the symbols in which its carrier is an SP.
+is written in the write slot after carrier k+1 has been read. Every carrier
+rewrites its data word. A pilot word is rewritten only in the symbols in which
+its carrier is an SP.
+
+Pending writes. Carriers ascend within a symbol, so only a carrier 0 can read
+a word whose write is still pending. This happens when it cuts a symbol 2 or
+3 cycles after that symbol's own carrier 0 (``car_valid`` to ``car_valid``).
+u_interp marks such a read at ``car_valid``, and 3 cycles later the pending
+word is forwarded in place of the read data. The data slice of u_data_mem_0
+and ``oldest_a`` take the data word that the earlier carrier 0 writes, formed
+from its registered new value d and held word. The pilot slice of
+u_pilot_mem_0, ``latest`` and ``previous`` take its pilot word in the same
+way, but only when the earlier carrier 0 was SP-now, because otherwise no
+pilot write is pending. The write itself still takes place, and the later
+carrier 0 writes its own word after it. Carrier 0 is never a TMCC carrier,
+so the TMCC feed needs no forwarding.
 
 Because carriers may arrive with any spacing of two cycles or more, the slots
 are not fixed to even and odd cycles. The read of a carrier is issued in the
@@ -847,22 +876,44 @@ TMCC feed to u_tmcc (every TMCC carrier): d and the stored value of symbol
 n-1, with ``tm_use`` high when ``car_fill`` >= 1. The stored values in both
 feeds are defined only while ``pil_use`` or ``tm_use`` is high.
 
+Cut symbols. The carriers of a cut symbol below the cut are processed as in a
+full symbol. They rewrite their words, send their carrier words and feed
+u_pilot and u_tmcc, which discard the cut symbol's products and decisions at
+the next ``sym_start``. The carriers from the cut on keep their words from the symbol before. Because
+the cut restarts the fill count, no carrier word is sent again until every
+entry holds three real symbols of the new fill, and ``est_valid`` again needs
+``car_fill`` = 8, so no word mixes values or estimates from before and after
+the cut.
+
 Pilot extractor
 ~~~~~~~~~~~~~~~
 
 Each pilot with ``pil_use`` gives the product q = e x conj(latest), both parts
 arithmetic-shifted right by 8, and adds it into its entry's sum in a
-read-modify-write of the 13-entry array. The parts of a sum are 24-bit signed
+read-modify-write of the 13-entry array. q is exact for every pair of 12-bit
+inputs. A real product of -2048 by -2048 is 2^22, so the products and their
+partial sums are held in 24 bits and the shifted terms in 17 bits, since the
+real part reaches 2^23 >>> 8 = 32,768. The parts of a sum are 24-bit signed
 and never wrap, because an entry takes at most 37 products of magnitude at
-most 32,737, so each part stays below 2^21 in magnitude. ``pil_cp`` needs no
+most 32,768, so each part stays below 2^21 in magnitude. ``pil_cp`` needs no
 separate treatment, because carrier 5616 arrives with ``pil_entry`` = 12 in
 the symbols in which it is an SP. The sums are cleared at ``sym_start``. An entry is used in a symbol when
 it took at least one product.
 
 The four real products of a pilot are formed one per cycle in a shared
-multiplier, so ``pil_valid`` pulses must be at least 6 cycles apart. SP-now
-carriers are 12 carriers (24 cycles) apart, so this is always met. The
-product reaches its entry 6 cycles after ``pil_valid``.
+multiplier, so the ``pil_valid`` pulses of one symbol must be at least 6
+cycles apart. SP-now carriers are 12 carriers (24 cycles) apart, so this is
+always met within a symbol. The product reaches its entry 6 cycles after
+``pil_valid``.
+
+Cut symbols. A carrier 0 that cuts a symbol can bring an SP-now pilot 2
+cycles after the last pilot of the cut symbol, and because the feed lags the
+carrier by 5 cycles, pilots of the cut symbol still arrive up to 3 cycles
+after the new ``sym_start``. u_pilot therefore drops every pilot from
+``sym_start`` to 3 cycles after it (the 2-bit ``flush`` count) and abandons
+the product in flight at ``sym_start``. The sums cleared at ``sym_start``
+then take every pilot of the new symbol and none of the cut one, and the cut
+symbol gives no F, T or ``err_valid``, because it has no ``sym_done``.
 
 The same multiplier forms the split products of T after the F pass. Its
 operand selects (T pass, real or imaginary part of each operand, high or low
@@ -882,9 +933,10 @@ can write the entry between its read and its add. The register is cleared with
 the entries at ``sym_start``, because a clear in the read cycle would otherwise
 be undone by the add. ``sel`` must keep the entry into the add, which holds for
 a ``pil_valid`` up to 26 cycles after ``sym_done``. Simulation-only assertions
-in the RTL fire on a pilot within 6 cycles of the previous one, on an update
-that runs into the F pass and on a ``sel_one_hot`` that differs from the
-decode of ``sel``.
+in the RTL fire on a pilot taken within 6 cycles of the previous one (pilots
+dropped at a cut are not taken, so only pilots of one symbol are compared), on
+an update that runs into the F pass and on a ``sel_one_hot`` that differs from
+the decode of ``sel``.
 
 After ``sym_done``:
 
@@ -1040,10 +1092,19 @@ TMCC decoder
 For each TMCC carrier with ``tm_use`` the decision is 1 when
 re_new x re_old + im_new x im_old < 0. The symbol's bit is 1 when more
 decisions are 1 than 0 (a tie gives 0), and ``tmcc_bit_valid`` is high when
-there was at least one decision. Every carrier taken up to and including the
-``sym_done`` cycle counts. ``tmcc_bit``, ``tmcc_bit_valid``, ``frame_sync``
-and ``frame_pos`` take their new values 4 cycles after ``sym_done`` and are
-then held until the next symbol.
+there was at least one decision. The vote restarts at every ``sym_start``,
+and every carrier of the symbol taken up to and including the ``sym_done``
+cycle counts. The vote is kept as the count of ones minus zeros in 7 signed
+bits, which holds the 52 decisions of one symbol. ``tmcc_bit``,
+``tmcc_bit_valid``, ``frame_sync`` and ``frame_pos`` take their new values 4
+cycles after ``sym_done`` and are then held until the next symbol.
+
+Cut symbols. A symbol cut by a carrier 0 gives no TMCC bit, because it has no
+``sym_done``, and its decisions do not count towards any other symbol. The
+vote is cleared at the new ``sym_start`` together with the decision in
+flight, and TMCC carriers that reach u_tmcc from ``sym_start`` to 3 cycles
+after it, which belong to the cut symbol, are dropped. The 16-bit register
+and the frame position do not step for a cut symbol.
 
 At every ``sym_done`` the bit (0 without a decision) shifts into a 16-bit
 register with the newest at bit 0, so a symbol without decisions keeps the
