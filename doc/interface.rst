@@ -76,6 +76,11 @@ of each window in ascending order, carrier 0 marked by ``fft_bin_first``.
 Backpressure on ``fft_smp_ready`` stops the resampler after the skid buffer
 fills, then the FIFO fills and ``tuner_ready`` falls.
 
+Samples enter the skid buffer at least 7 ``clk`` cycles apart, and the
+correlator measures exactly the samples offered on ``fft_smp_*``, at every
+pattern of backpressure. The port offers a sample every second cycle only
+while the buffer drains after backpressure.
+
 Bins and configuration words
 ----------------------------
 
@@ -146,7 +151,9 @@ A packet that changes CONTROL bit 0 restarts the fill counts of every entry
 (``mask_change``), and one that changes the guard ratio starts a new
 acquisition (``reacquire``). Each is a single pulse in the cycle in which the
 new value first appears, and a packet that writes the same value again
-causes neither.
+causes neither. After a change of CONTROL bit 0 the correlator's position
+reports are averaged anew from the first report in the new mode, so a window
+step follows only from a mean of reports of one mode.
 
 Equalizer words
 ---------------

@@ -232,10 +232,24 @@ The new position is computed and loaded in the cycle after the evaluation, in
 which ``ratio_offset`` (24-bit signed) is sampled. A
 ``phase_step`` (24-bit signed, same units) is added once, at the first
 evaluation in or after the cycle of its ``phase_step_valid`` pulse. Steps
-that arrive before that evaluation add up. When the new position would fall
-below the current sample (fraction plus increment negative), it is set to the
-current sample with a zero fraction. The integer part of the new position is
-the number of samples to take before the next evaluation.
+that arrive before that evaluation add up without wrapping, so the tuner may
+pause across many loop updates. When the new position would fall below the
+current sample (fraction plus increment negative), it is set to the current
+sample with a zero fraction. The integer part of the new position is the
+number of samples to take before the next evaluation, and all of them are
+taken.
+
+The sum of the nominal increment and the pending steps is exact from -4,100
+to 4,098 samples plus its fraction, which is more than 2,000 steps of the
+largest size either way. A step that would take the sum past a limit leaves
+it at that limit plus the fraction of the full sum. The NCO keeps the sum
+within -6 to 5 samples and counts pairs of whole samples beyond that range
+in a separate register, so each step moves at most two samples between them
+and the position adder keeps 27 bits. While pairs are counted the sum lies
+in 2 to 5 samples (positive count) or in -6 to -3 samples (negative count,
+where every update is clamped). At the update the integer part of the
+27-bit result gives up to seven samples, and the counted pairs are taken
+after them.
 
 The resampler keeps a window of FARROW_TAPS samples. Each sample taken is
 written in place over the oldest one, and a slot pointer gives the order, so a
@@ -260,11 +274,16 @@ one-segment reception only the linear interpolation between the base sample
 and the next one is used.
 
 An evaluation is made when the window holds the samples around the position,
-``tuner_up`` is high and ``hold`` is low. After a core reset, and in every
+``tuner_up`` is high, ``hold`` is low and at least 7 cycles have passed since
+the previous evaluation. After a core reset, and in every
 cycle in which ``tuner_up`` is low, the position restarts: the resampler takes
 FARROW_TAPS new samples and evaluates at the base sample with mu = 0, so the
 first output after a restart is 4 times that sample. The window takes at most
-one sample per cycle.
+one sample per cycle, and none in the cycle after the position update (cycle
+1 after an evaluation is the update, so samples are taken from cycle 3 on).
+This keeps the position adder out of the registered root enables of u_farrow
+and u_tuner, and it costs no throughput because the next evaluation waits
+until cycle 7.
 
 The Horner steps of an evaluation are made in the cycles that follow it, one
 step per cycle, each a product with mu and the addition of the next branch.
@@ -287,7 +306,7 @@ TAPS     registers loaded, by cycle after the evaluation   ``out_valid``
 =======  ================================================  ==============
 
 The output stream is the evaluation stream delayed by a fixed number of
-cycles, so outputs keep the spacing of their evaluations (at least two
+cycles, so outputs keep the spacing of their evaluations (at least seven
 cycles) and a restart only leaves a gap. Six taps register their branch sums
 in two halves in the evaluation cycle (FRONT is 1), because the window select
 and the weighted taps leave no time for a multiply in the same cycle. Three
@@ -298,29 +317,46 @@ one multiply and one add. With five or six taps no sample is taken in cycles
 then.
 
 Schedule at three taps. The stages after cycle 1 never hold back a sample
-or an evaluation. A sample is taken in every cycle in which ``need`` is not
-zero and a word is offered, and an evaluation is made as soon as the rules
-above allow. This holds for every sample spacing, because no stage depends
-on when the next sample arrives:
+or an evaluation. A sample is taken in every cycle from cycle 3 on in which
+one is still needed and a word is offered, and an evaluation is made as soon
+as the rules above allow. This holds for every sample spacing, because no
+stage depends on when the next sample arrives:
 
-* No sample is taken in the evaluation cycle or the next, since ``need`` is
-  zero until the position has advanced. The window therefore still holds the
-  evaluation's samples in cycle 2, when the base sample is copied and the
-  one-segment slope is formed, and a sample may be taken from cycle 2 on.
-* Evaluations are at least two cycles apart, because none is made while the
-  position advances, and every register of the table is read only in the
-  cycle after it is loaded (the half sums in cycles 1 and 2). A register is
-  therefore never reloaded by the next evaluation before it has been read.
-  mu is copied again in cycle 2, because an evaluation in that cycle reloads
-  the held mu that cycle 3 still needs.
+* No sample is taken in cycles 0 to 2 after an evaluation. The window
+  therefore still holds the evaluation's samples in cycle 2, when the base
+  sample is copied and the one-segment slope is formed.
+* Evaluations are at least seven cycles apart, and every register of the
+  table is read only in the cycle after it is loaded (the half sums in cycles
+  1 and 2). A register is therefore never reloaded by the next evaluation
+  before it has been read. The last step reads a copy of mu taken in cycle 2.
 
 Samples are written into u_tuner's FIFO at most once per tuner cycle (7.08
 ``clk`` cycles on average). After a hold or a gap the FIFO offers its stored
 words in consecutive cycles, and the resampler takes one in every cycle in
-which ``need`` is not zero, so a burst only moves the cycles in which samples
-are taken. When ``hold`` rises, samples from up to four evaluations (two
-cycles apart, 5 cycles in u_farrow and 3 in u_derot) can still reach u_fft,
-within its eight free entries.
+which it still needs a sample, so a burst only moves the cycles in which
+samples are taken. When ``hold`` rises, samples from at most two evaluations
+can still reach u_fft, within its eight free entries, because a sample spends
+at most 8 cycles in u_farrow and 3 in u_derot.
+
+Sample spacing. The resampler makes no evaluation in the 6 cycles after one,
+so that every derotated sample reaches u_corr at least 7 cycles after the
+previous one, the time that the correlator's steps take. Without this rule
+the block's own sample path gives shorter spacings:
+
+* The FIFO's write pointer is seen on the ``clk`` side every other cycle, so
+  tuner samples reach the read side 6 or 8 cycles apart, and an evaluation
+  that needs one new sample would follow the previous one by 6 cycles.
+* After a hold or a gap the FIFO offers stored words in consecutive cycles.
+  While the skid buffer in u_fft empties and fills again, evaluations that
+  need two samples would then follow each other every 4 cycles, and one that
+  needs no new sample (after a negative phase step) would come 2 cycles after
+  the previous one.
+
+The stages after the evaluation and u_derot delay every sample by a fixed
+number of cycles, so the 7 cycles hold at u_corr and at the input of u_fft.
+The rule costs no throughput. An output needs about two tuner samples, 14.15
+cycles on average, and after a hold the resampler still takes stored samples
+at two per 7 cycles, about twice the rate at which they arrive.
 
 In one-segment reception the branch-1 term register is loaded with the
 linear slope of the base sample and the next one, and the registers of the
@@ -354,17 +390,20 @@ reception gives every output from one mode or the other.
 
 The root clock gate opens only in cycles in which a sample is taken, an
 evaluation or one of its steps is made, ``out_valid`` is high, a phase step
-arrives, or a restart is pending. Below it, each window slot, each Horner
-register, the fraction of the timing NCO, the phase step sum and the copy of
+arrives, or a restart is pending, and in the 6 cycles after each evaluation.
+Below it, each window slot, each Horner register, the fraction of the timing
+NCO, the count of pairs still to take, the phase step sum and the copy of
 ``oneseg`` have their own gates, opened only when they load. The root gate
 also opens in the cycle of ``mask_change``. At FARROW_TAPS = 3 the resampler
-has 362 flip-flops in the synthesized netlist. Of these, the 60 window
+has 388 flip-flops in the synthesized netlist. Of these, the 60 window
 flip-flops load 20 at a time and the branch half sums (88) load in full-seg
 reception only. The top branch sums (26), the branch-1 terms (26), the copies
 of the base sample (20) and of mu (24), the mode of the branch-1 term (1),
 the sums (32) and the outputs (24) load once per evaluation. The fraction
-(22) loads once per position update, and the copy of ``oneseg`` once per
-change of mode.
+(22) loads once per position update, the count of samples still to take
+beyond the first seven (12) at a position update and at each sample it
+counts, the phase step sum with its count of pairs (38) at each phase step,
+and the copy of ``oneseg`` once per change of mode.
 
 Error against ideal band-limited interpolation, for a 10-bit input whose
 components lie within 3.2 MHz of DC (0.3 MHz in one-segment reception), with
@@ -469,8 +508,11 @@ p(n - G), where G is the guard length.
 Samples are counted from 0 after a start (reset or ``reacquire``). The first
 8192 samples only fill the history, and their products are taken as zero, so
 the sum holds the products of samples 8192 onwards and is full from sample
-8192 + G - 1. A sample in the same cycle as ``reacquire`` is ignored. The
-correlator needs at least 7 cycles between samples.
+8192 + G - 1. A sample in the same cycle as ``reacquire`` is ignored.
+Samples arrive at least 7 cycles apart, the spacing that the resampler keeps
+between its evaluations (Resampler and timing NCO, sample spacing), so every
+sample runs all of its steps below. A sample in the 6 cycles after the
+previous one would cut that sample's remaining steps.
 
 Memory. u_corr_mem holds the sign history and the product delay. Sample n
 lives in history word (n mod 8192) / 32 and its product in delay word
@@ -965,7 +1007,12 @@ Correlator position. Each ``pos_valid`` while ``acq_done`` is high adds
 right by 4) is taken and the sum restarts. In one-segment reception, where
 the correlator reports only every fourth period, the mean is taken at every
 4th value (the sum shifted right by 2), so that c is renewed as often as in
-full-seg reception:
+full-seg reception. The sum holds the reports of one reception mode. u_loops
+keeps the mode of the reports in the sum, and a report taken while
+``oneseg`` differs from it restarts the sum and its count with that report,
+so every mean is of reports of one mode and the 12-bit sum holds at most 16
+reports. A change of ``oneseg`` that is undone before the next report
+therefore leaves the sum as it was. At the end of a batch:
 
 * m within -8..8: m becomes the position correction c, used at the following
   updates.
