@@ -1105,52 +1105,73 @@ so the copy adds no always-clocked flip-flop.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clk network has an ungated trunk and gated branches. The trunk is the root
-buffer, the cluster buffers, their wire and the north leg, and it runs in every
-cycle. Everything below a clock gate runs only while that gate is open.
+The clk network has a trunk, which runs in every cycle, and branches below
+the gates, which run only while their gate is open. The trunk reaches only
+the 14 gates that clk drives directly (the eleven unit root gates, u_fft's
+capture and data gates and the FIFO's synchronizer gate) and the buffers of
+the always-clocked registers, one for each group of them.
 
-The root buffer (``sg13g2_buf_8``) stands at the clk port on the north edge,
-about 1,267 um from the west. Beside it, within about 100 um, a cluster holds
-every gate that clk drives directly except u_fft's capture and data gates:
+The macros block Metal1 to Metal4, so a clock net can cross a macro row only
+in a column gap or where column W is empty. The tree is therefore built by
+band: the north band (with the empty slots W1 and W2), channel A, channel B
+and channel C. A root buffer (``sg13g2_buf_8``) is placed at the clk port,
+and trunk buffers of the same size hang on it, each at the centroid of up to
+five neighbouring loads. Loads more than 400 um apart in x get separate
+buffers. A load in a channel is reached through the column gap nearest to
+it, with one buffer in each channel on the way down the gap. Every gate on
+the trunk is placed at the centroid of its loads in the band that holds most
+of them, and every buffer and delay cell below the gates is kept in the band
+of most of its own loads.
 
-* the root gates of the eleven units, nine of them with an enable flip-flop
-  beside the gate,
-* the FIFO's synchronizer gate,
-* the always-clocked registers that are not north port registers: the core
-  reset synchronizer, ``u_tuner.tuner_up``, both stages of its synchronizer
-  and the FIFO's ``sync_phase``, which is the synchronizer gate's enable.
+Every gate's output, the always-clocked registers and tuner_clk get a tree
+of their own, with at most 8 sinks a buffer because the Liberty fanout limit
+of 8 binds clock nets too. A gate or buffer whose loads lie in more than one
+band drives one band buffer a band, a gate through a buffer beside it. The
+band buffer stands at the centre of its loads in the driver's own band and
+in the column gap nearest its loads in any other band. Each band buffer gets
+the tree, so that no tree wire crosses a macro row. Band buffers are
+``sg13g2_buf_16``, a size that the tree builder does not use, because it
+builds no tree on a net whose driver is one of its own buffers.
 
-Cluster buffers (``sg13g2_buf_8``) drive at most 8 loads each, because the
-Liberty fanout limit of 8 binds clock nets too. The routed trunk wire is held
-to about 0.15 pF, which is about 240 um in the cluster and 780 um on the north
-leg at the platform's 0.145 fF/um. No delay cell lies between the trunk and a
-root gate's clock pin. A bin gate on the north leg whose enable misses at the
-tree stage takes delay cells from the top of the chain below it to its clock
-pin, so that its registers keep their arrival. At the aimed mean it needs
-none, and at run 59's mean of 5.0 ns the two bin gates took 13
-(runs/24_root_cluster_run_58.rst).
+Balance. Branches are balanced at the slow corner on placement parasitics to
+the latest 1% of register arrivals. Balancing delay is made of
+``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
+and ``sg13g2_buf_1`` cells. It is placed top down, first between each gate
+and its tree and then ahead of the leaf buffers, so that it stops with the
+gate above it. The always-clocked registers are balanced in the same way
+below their buffers, so their delay runs in every cycle. Macros are clocked
+0.4 ns ahead of their capture registers, so that the data, mask and address
+inputs, which hold for up to 0.39 ns at the fast corner, need fewer hold
+buffers and the read gains the same time. The inputs keep over 2.6 ns of
+setup slack after the tree (placement estimate). A macro that would arrive
+earlier gets delay at its clock pin.
+
+A gate whose enable keeps less than 0.05 ns of slack at its gating check
+takes delay cells from the top of the chain below it to its clock input,
+which leaves its registers' arrival as it was. u_fft's capture and data gates
+need them, because their enables come from ``fft_bin_valid`` in the same
+cycle, 5.65 ns after the mean. These cells run in every cycle.
 
 Root enables. The root gates of u_cfg, u_corr, u_derot, u_farrow, u_loops,
 u_pilot, u_seq, u_tmcc and u_tuner take their enable from a flip-flop
-(``sg13g2_dfrbpq_1``, named ``UNIT.root_enable``) that is clocked by the
-trunk, placed beside its gate and reset to 0 by the core reset. Its D input is
-the enable of the next cycle, formed from the next values of the registers
-that the unit's enable terms use. The next value of a register is its load
-value when every gate above it is open and its present value otherwise. Where
-a term uses a register of another unit, that unit exports the register's next
-value as a signal named ``*_next``. Inside u_corr and u_farrow, the CORDIC
-(``corr_cordic``) and the timing NCO take the state of their unit's root gate
-and export their own next values the same way. The FIFO's synchronizer gate
-keeps ``sync_phase``, which is already a flip-flop.
+(``sg13g2_dfrbpq_1``, named ``UNIT.root_enable``) that is reset to 0 by the
+core reset. It hangs on a buffer of the always-clocked registers and is
+balanced with the other registers. Its D input is the enable of the next
+cycle, formed from the next values of the registers that the unit's enable
+terms use. The next value of a register is its load value when every gate
+above it is open and its present value otherwise. Where a term uses a register
+of another unit, that unit exports the register's next value as a signal named
+``*_next``. Inside u_corr and u_farrow, the CORDIC (``corr_cordic``) and the
+timing NCO take the state of their unit's root gate and export their own next
+values the same way. The FIFO's synchronizer gate keeps ``sync_phase``, which
+is already a flip-flop.
 
-Two root enables stay combinational, and both come from registers alone. The
-next enable of u_fft would take north inputs (``fft_bin_valid``), and a root
-enable flip-flop on a north input would capture it about 2.1 ns before the
-mean clock arrival, outside the window of the port registers. u_fft's enable
-is therefore the OR of its 13 registered terms, the take bits among them. The
-enable of u_interp is the OR of 24 registers. After a pop, the valid bit of
-its output queue depends on ``eq_ready``, an east input, so a registered
-enable would take an input port.
+Two root enables stay combinational, and both come from registers alone,
+because their next values would depend on input ports. The next enable of
+u_fft would take ``fft_bin_valid``, so its enable is the OR of its 13
+registered terms, the take bits among them. The enable of u_interp is the OR
+of 24 registers, because after a pop the valid bit of its output queue
+depends on ``eq_ready``.
 
 ==========  ===============  ======================================  ====================================
 unit        enable           next values taken from other units      next values exported
@@ -1203,119 +1224,39 @@ every exporting unit proves this of its own exports. The same target traces
 the synthesized netlist and fails when an input port lies in the D cone of an
 enable flip-flop or in the cone of u_fft's or u_interp's enable.
 
-North leg. One ungated leg of buffers runs from the root east along the north
-edge to the bin pins (2,084 to 2,090 um). It clocks u_fft's capture and data
-gates, which are placed at the bin pins because their enables come from
-``fft_bin_valid`` in the same cycle. It also clocks the two registers of the
-north link that run in every cycle, ``fft_bin_ready`` and the bin take bit.
-These are port registers, so delay cells on their clock bring them to the clk
-mean. The core reset synchronizer in the cluster takes ``rst_n`` and is
-brought to the mean the same way. The east queue and the sample-side
-handshakes sit behind the root gates of u_interp and u_fft, whose enables
-come from registers (queue not empty, sample valid) and stay low in idle.
-
-Spines. Each gated net reaches its unit as a chain of ``sg13g2_buf_16``
-repeaters at most 400 um apart. The chain runs along the north band to the
-column gap nearest the unit's loads, down that gap, and along the channel
-both ways from it. Each band's loads are cut by position into groups at most
-400 um wide, and each group has a band buffer (``sg13g2_buf_16``) tapped from
-the chain. The bands are the north band with the empty slots W1 and W2,
-channel A, channel B and channel C. A gate below a root gate is moved to the
-centre of its loads in the band that holds most of them, and a net below it
-whose loads lie in several bands or spread wider than 400 um drives one
-band buffer a group in the same way. The
-macros block Metal1 to Metal4, Metal5 runs east to west over the rows and
-carries the grid's stripes, and no signal uses TopMetal1, so spines cross the
-macro rows only in the two column gaps or through W1 and W2. Their tracks are
-counted in the gap budget with the buses, scan chains and resets. Each band
-buffer gets a tree from the tree builder, with at most 8 sinks a buffer, so no
-tree wire crosses a macro row.
-
-Balance. Branches are balanced at the slow corner to the latest 1% of
-register arrivals, with ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
-``sg13g2_dlygate4sd3_1`` cells placed below the gates, so that balancing delay
-runs only while its gate is open. A long branch is made faster with stronger
-spine buffers, never a short one slower with delay ahead of its gate. The
-always-clocked registers get no balancing delay, and the hold of the paths
-from them is repaired instead. The north port registers and the core reset
-synchronizer are the exception, as described above. Macros are clocked 0.4 ns
-ahead of their capture registers, so that the data, mask and address inputs,
-which hold for up to 0.39 ns at the fast corner, need fewer hold buffers and
-the read gains the same time. A macro that would arrive earlier gets delay at
-its clock pin.
-
-tuner_clk has its own tree. In shift both clock ports carry the tester's
-clock and are timed as one clock, so the tuner_clk root is padded with delay
-cells to the clk mean, and nowhere else. The tuner_clk mean is held within
-0.15 ns of the clk mean on routed parasitics. Each scan chain shifts its
-tuner_clk flip-flops first, so it passes between the two clocks at most once.
-Where it passes from a tuner_clk flip-flop into a clk flip-flop, the chain
-takes one ``sg13g2_dllrq_1`` lockup latch, ``scan_lockup_N`` on chain N, with
-its reset tied high by ``scan_lockup_N_tie``. The latch is placed at the last
-tuner_clk flip-flop of the chain and its ``GATE_N`` is on that flip-flop's
-clock net, so it is open while tuner_clk is low. Run 49 had three.
+tuner_clk has its own tree. In shift both clock ports carry the tester's clock
+and are timed as one clock, so the tuner_clk root is padded with delay cells
+(``sg13g2_dlygate4sd3_1``) until its mean is within 0.15 ns of the clk mean,
+and nowhere else. On routed parasitics the branches that are mostly wire
+become faster and the branches built of delay cells do not, so the global
+route stage takes tuner_clk root delay cells out or makes them smaller until
+the two means are again within 0.15 ns. Each scan chain shifts its tuner_clk
+flip-flops first, so it passes between the two clocks at most once. Where it
+passes from a tuner_clk flip-flop into a clk flip-flop, the chain takes one
+``sg13g2_dllrq_1`` lockup latch, ``scan_lockup_N`` on chain N, with its reset
+tied high by ``scan_lockup_N_tie``. The latch is placed at the last tuner_clk
+flip-flop of the chain and its ``GATE_N`` is on that flip-flop's clock net, so
+it is open while tuner_clk is low. Run 49 had three.
 
 Latency
 ~~~~~~~
 
-The target latency is set by the farthest register group, a macro's capture
-register at the far end of channel C, about 2.6 mm of route from the root
-(430 um east, 1,350 um down the east gap and 830 um along channel C). The mean clk
-arrival must be at most 2.5 ns at the slow corner, against 4.343 ns in run 49.
-The stages below are taken from the slow Liberty
-(``sg13g2_stdcell_slow_1p08V_125C``), with the platform's clock wire of 2.49
-ohm/um and 0.145 fF/um, the capacitance scaled by 1.12 for the slow corner as
-the flow's extraction is, and distributed RC delay on each wire. Arrival is
-counted from the clk port, whose pin is driven by ``sg13g2_buf_4``. The band
-buffer's tree is taken as one level of ``sg13g2_buf_8`` to the gates of
-u_interp in channel C, and the capture gate's tree as two levels for its 64
-flip-flops (estimate).
+The latency of clk is set by the deepest branches, since every branch is
+brought up to the latest 1% of register arrivals. The RTL puts up to four
+gates above a register, the root gate among them (u_interp's macro gate above
+each macro's capture gate, u_corr's control, memory and capture gates), and
+each level below the root gate adds a tree and can add a drive buffer and a
+band buffer. The mean clk arrival of the build is given in
+doc/integration.rst.
 
-=======================================  ================  ==========  =====  =======
-stage                                    cell              load (fF)   delay  arrival
-                                                                       (ns)   (ns)
-=======================================  ================  ==========  =====  =======
-root buffer at the clk port              sg13g2_buf_8      81          0.15   0.15
-cluster buffer                           sg13g2_buf_8      46          0.15   0.30
-u_interp root gate                       sg13g2_slgcp_1    18          0.21   0.51
-spine, 5 repeaters 356 um apart          sg13g2_buf_16     74 each     0.18   1.42
-band buffer in the east gap, channel C   sg13g2_buf_16     167         0.21   1.64
-tree buffer                              sg13g2_buf_8      102         0.21   1.85
-capture gate of the macro                sg13g2_slgcp_1    10          0.19   2.04
-tree buffer below the gate               sg13g2_buf_8      109         0.19   2.23
-leaf buffer                              sg13g2_buf_4      32          0.20   2.43
-=======================================  ================  ==========  =====  =======
-
-Delays include the wire to the next stage. The farthest group arrives at about
-2.43 ns (estimate), and every other group is brought up to the target with
-delay cells below its gate, so the mean would lie near 2.43 ns and within
-the aim. The chain above counts one gate level below the root gate. The RTL
-nests the gates two and three deep (u_interp's macro gate above each
-macro's capture gate, u_corr's control, memory and capture gates), and each
-level adds a drive buffer, a band buffer and a two-level tree, 0.5 to 0.7 ns
-at placement. The tree stage of run 58 put the latest 1% at 4.31 ns and the
-mean at 4.44 ns, and that of run 59 the mean at 5.03 ns (slow corner,
-placement estimate, runs/24_root_cluster_run_58.rst), so the aim is not
-met, and it needs the nested gates flattened below the spine taps.
-The same chain gives about 1.64 ns at the typical corner and 1.15 ns at the
-fast corner (estimate). Most of the delay is in cells rather than wire, and
-the gates, the spine and the three tree levels take about 0.2 ns each.
-
-Every register group is balanced to within 0.15 ns of the target at the slow
-corner, so the registers on the two sides of a path between units differ by
-at most 0.3 ns there. Two units' branches share only the root buffer and at
-most one cluster buffer, so about 2.1 ns of the clock on each side of a path
-between units is uncommon, and 5% OCV on both sides takes about 0.2 ns from
-every such path. The slack check counts it. At the fast corner the branches of
-delay cells and those of buffers and wire do not scale alike, and in shift the
-paths from the cluster's early flip-flops into unit flip-flops need hold
-padding, so hold is repaired at the fast corner rather than balanced.
-
-The north port registers have the clk mean as their latency target, within
-0.15 ns at the tree stage and within the sign-off limit of 0.5 ns at every
-corner. The north link keeps 35% of the period from the mean (8.695 - 5.65 =
-3.045 ns), and the other budgets follow from the clocks above (slow corner,
-setup from the Liberty, estimate):
+Port budgets count from the mean clock arrival, so the registers on port
+paths are balanced to the clk mean, within 0.15 ns at the tree stage and
+within the sign-off limit of 0.5 ns at every corner. An early port register
+takes ``sg13g2_dlygate4sd1_1`` cells on its clock pin, at the tree stage for
+the functional ports and again in the route repair on routed parasitics for
+the functional and test ports. The north link keeps 35% of the period from
+the mean (8.695 - 5.65 = 3.045 ns), and the budgets below follow from it
+(slow corner, setup from the Liberty, estimate):
 
 =====================================  =========  ==============================================
 path                                   budget     derivation (ns)
@@ -1325,73 +1266,45 @@ north input, pin to capture register   2.30 ns    3.045 - 0.26 uncertainty - 0.3
 north output, register to pin          2.64 ns    3.045 - 0.26 - 0.15 for a register behind the
                                                   mean, for clock to output and the wire into
                                                   15 fF
-``fft_bin_valid`` to the bin gates     0.69 ns    gate clocked at 0.62 on the north leg, 0.59
-                                                  with OCV: 8.695 + 0.59 - 0.26 - 0.19 setup -
-                                                  (2.5 + 5.65)
-root enable flip-flop, D input         5.8 ns     flip-flop clocked at 0.30: 8.695 + 0.30 - 2.5
-                                                  launch - 0.26 - 0.11 OCV on 2.2 ns of uncommon
-                                                  clock - 0.34 setup
 =====================================  =========  ==============================================
 
-The input's drive, an input buffer and the enable's AND beside the bin pins
-take about 0.4 to 0.55 ns, so the bin gates keep 0.15 to 0.3 ns of slack. At
-run 49's mean of 4.34 ns the same path fails, which is why run 49 delays those
-gates' clocks. The root enable budget covers the launching register's clock to
-output, the enable logic and up to 2.6 mm of buffered wire. The delay cells
-of the north leg come to about 1.8 ns (three ``sg13g2_dlygate4sd3_1`` at
-0.58 ns each), from the leg's 0.62 ns to the mean, and those of the core reset
-synchronizer to about 2.1 ns from the cluster's 0.30 ns.
+The root enable flip-flops are balanced with the registers that launch into
+them, so the next-value cones have the whole period. The path from an
+enable flip-flop to its root gate has the period less the gate's lead on the
+mean, since the gate is clocked from the trunk.
+
+At the fast corner the branches of delay cells and those of buffers and wire
+do not scale alike, so hold is repaired at the fast corner rather than
+balanced.
 
 Idle budget
 ~~~~~~~~~~~
 
-In idle the trunk, the north leg, the clock inputs of the 14 gates that they
-reach, the always-clocked registers, the FIFO's synchronizer branch and the
-tuner_clk tree switch. The parts below are estimates at the typical corner
-(1.20 V, 115 MHz). A cell of a kind that run 49 already had takes the power
-that it drew in run 49's routed idle run: 8.8 uW for an ``sg13g2_buf_8`` on
-the trunk, 5.07 uW for a flip-flop clocked in every cycle, 1.76 uW for a
-closed gate and 5.2 uW for an ``sg13g2_dlygate4sd3_1`` in every cycle. Wire
-and pins add C V^2 f, 0.166 uW per fF, and new ``sg13g2_buf_16`` cells take
-their energy from the typical Liberty.
+In idle the trunk, the clock inputs of the 14 gates that it reaches, the
+delay cells ahead of gates, the always-clocked registers with their buffers
+and balancing delay, and the tuner_clk tree switch. Run 49's routed idle run
+gives the clock cells below, by cell name (typical corner, estimate). Run 49
+had combinational root enables, so the nine enable flip-flops are not in
+these figures.
 
-===============================  =================  =========  ==========================================
-part                             rate               idle (mW)  content
-===============================  =================  =========  ==========================================
-trunk                            every cycle        0.074      root and 4 cluster buffers, 240 um of
-                                                               wire, 0.14 pF of pins
-root enable flip-flops           every cycle        0.046      9 flip-flops
-north leg with its delay         every cycle        0.066      3 buffers, 780 um of wire, the clock pins
-                                                               of 2 gates, 3 delay cells
-FIFO synchronizer spine          every other cycle  0.099      the gate, 3 ``sg13g2_buf_16`` over about
-                                                               750 um to slot W1, 2 leaf buffers, the
-                                                               10 write-pointer synchronizer
-                                                               flip-flops and the 5 of its copy
-NCO phase accumulators           none in idle       0.000      behind the root gates of u_farrow and
-                                                               u_derot
-gates                            every cycle        0.023      clock inputs of the other 13 gates
-tuner_clk tree                   tuner_clk          0.044      run 49's tree
-logic and leakage                static             0.031
-other always-clocked registers   every cycle        0.065      8 flip-flops, 4 delay cells of the core
-                                                               reset synchronizer
-total                                               0.448
-===============================  =================  =========  ==========================================
+=====================================================  =====  ==========
+cells                                                  count  idle (mW)
+=====================================================  =====  ==========
+clk trunk (root, trunk and passage buffers, 1 repair)  12     0.275
+balancing delay cells                                  1,021  0.112
+delay cells ahead of gates                             22     0.090
+tuner_clk tree buffers                                 103    0.044
+clock gates and their drive buffers                    195    0.034
+port register delay cells                              145    0.014
+=====================================================  =====  ==========
 
-The NCO accumulators load only with a sample, and run 49's idle run shows no
-clock activity on them. Logic and leakage are run 49's idle logic (0.099 mW)
-less its clk flip-flops clocked in every cycle (0.041 mW) and the
-synchronizer's 10 flip-flops (0.027 mW), which are counted above. The 5
-flip-flops of ``write_gray_seen`` take the same power each as those. The other
-always-clocked registers are the core reset synchronizer (2),
-``u_tuner.tuner_up`` and both stages of its synchronizer, ``sync_phase``,
-``fft_bin_ready`` and the bin take bit.
-
-The always-running power of run 49 was its whole idle power, 0.702 mW, and it
-runs in every workload. Taking 0.448 mW in its place, full-seg comes to about
-3.21 mW and one-segment to about 1.94 mW, so idle is about 13.9% and
-one-segment about 60.4% of full-seg (estimates). The 15% limit then leaves
-about 0.03 mW. The spines below the gates run only while their gates are open
-and are left out of these figures.
+This structure does not meet the idle limit of 15% (run 49: 20.2% of
+full-seg, estimate), and its largest idle part is the ungated trunk. A root
+cluster structure, which cuts the ungated trunk, was built only to its tree
+stage (runs 58 and 59) and is not in the flow, because run 59's mean clk
+arrival was 5.03 ns against an aim of 2.5 ns and the inputs of the root
+enable flip-flops missed setup by up to 8.2 ns. Its script is kept at commit
+410fb89.
 
 The table below gives run 49's standard-cell power by unit, to show which
 parts scale with the active segments. Named cells are counted with their unit,
@@ -1416,13 +1329,10 @@ tuner_clk tree above its gates           0.042     0.042        100%
 u_tmcc                                   0.021     0.004        17%
 u_core_rst, u_loops, u_cfg               0.019     0.019        100%
 standard cells, run 49                   3.468     2.195        63.3%
-revised structure (estimate)             3.21      1.94         60.4%
 =======================================  ========  ===========  ===========
 
 The carrier-path units scale with the active segments, and the time-domain
-units run at the sample rate in both workloads. The last row takes run 49's
-always-running 0.702 mW out of both columns and puts the 0.448 mW above in
-its place.
+units run at the sample rate in both workloads.
 
 Resets and test
 ~~~~~~~~~~~~~~~
