@@ -581,7 +581,7 @@ d, and the period in progress is then not reported. The step takes effect
 before the next sample is counted. A positive step of d makes the next d
 samples a short period of their own, which is not searched and counts as one
 period of the one-segment cycle. A negative step moves the start of the
-period in progress back by |d|, and that period is not reported.
+period in progress back by -d samples, and that period is not reported.
 
 One-segment tracking. While ``oneseg`` is high the tracking search runs on a
 cycle of four periods. The first period after acquisition is searched and
