@@ -138,6 +138,16 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 58   root cluster tree (55)       clock tree    -5.782    -40.28    -3.020
 59   same, registered enables     placement     +0.191    0.000     -0.717                        0.744
 59   same                         clock tree    -8.192    -120.0    -3.595                        0.820
+60   release 1.2 tree, main RTL   placement     +0.191    0.000     -0.717                        0.744
+60   same                         clock tree    +0.151    0.000     +0.017                        0.826
+60   same                         global route  -0.268    -2.456    -0.173     83                  0.846
+61   RTL mends, full run          placement     -0.109    -0.210    -0.714                        0.778
+61   same                         clock tree    -0.398    -1.110    -0.063                        0.864
+61   same                         global route  -1.408    -8.681    +0.005     0                   0.878
+61   same                         extracted     -0.582    -1.477    -0.378               0        0.878
+61   same                         repaired      -0.344    -0.821    +0.006               0        0.883
+61   same                         repaired 2    -0.229    -0.700    +0.030               0        0.884
+61   same                         final         -0.285    -0.885    -0.007               0        0.884
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -195,7 +205,9 @@ to its end with the stale-route count by the router's own walk.
 ``24_root_cluster_run_58.rst`` records runs 58 and 59, the root cluster
 clock tree with its spines on run 55's placement and, with the nine
 registered root enables, from an empty build folder, both stopped at the
-tree stage.
+tree stage. ``26_defect_mends_run_61.rst`` records run 60 (release 1.2's
+tree on the registered root enables, through global routing) and run 61,
+the full run of the RTL mends, through the final database.
 
 Course of the runs
 ------------------

@@ -17,7 +17,7 @@ The figures are those of run 49, the build of release 1.2, and of run 54,
 which built the same inputs from an empty build folder into a
 byte-identical final database with the same figures
 (runs/23_scan_heads_run_49.rst). Both ended SIGNOFF PASS. Three own checks
-fail, listed in signoff/pending.
+fail, listed in signoff/pending. The size row is main's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ fail, listed in signoff/pending.
 | line and branch coverage | 90% and 90% | 98.1% and 97.0% | runs 49 and 54, sign-off coverage |
 | mutants caught, all and control | 85% and 70% | 26 of 30 (86.7%) and 17 of 20 (85.0%) | runs 49 and 54, sign-off mutants |
 | testbench runs, time of all runs | under 40 s | 112 s in run 49 and 111 s in run 54, open (143 s in the release run beside other work) | runs 49 and 54, sign-off bench |
-| synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 35,000 (37,163 with buffers and ties) | main at ec5d464, sign-off size |
+| synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 37,519 (39,826 with buffers and ties) | run 61, synthesis of main's RTL |
 | placed cells | about 31,000 (planned) | 49,805 routed | runs 49 and 54, sign-off placement |
 | setup WNS, slow corner, func | at least 0 | +0.213 ns | runs 49 and 54, sign-off slack |
 | hold WNS, func and shift | at least 0 | +0.003 ns (fast corner, func); shift +0.014 ns | runs 49 and 54, sign-off slack |
@@ -55,27 +55,23 @@ of the final database.
 
 ## Status
 
-The block is not signed off as a whole. The sign-off command passes run 49,
-but three own checks fail, and each stands in signoff/pending with its
-figure, its attempts and its cause: channel B at 63.8% of its free area
-(ceiling 60%), the bin interface at 49.6% (floor 50%) and the idle power
-ratio at 20.2% of full-seg standard-cell power against 15% (estimate,
-typical corner). The testbench's total run time is also open (112 s
-against 40 s). The flow now splits the north band at 70% of the width
-(run 55), and no full run has been made with that split.
-
-Main is partway through a change of the clock structure for the idle
-ratio: a root cluster of the gates at the `clk` port, spines through the
-column gaps, and nine root enables registered one cycle ahead in the RTL
-(runs/24_root_cluster_run_58.rst). Its tree stage builds, with the
-ungated `clk` wire down from 1.34 pF to 0.37 pF at placement, and idle is
-16.2% of full-seg on the tree-stage netlist without wire (estimate). The
-mean `clk` arrival is 5.0 ns against the 2.5 ns aim and the root enables'
-inputs miss setup by up to 8.2 ns, so no run of it has reached routing.
-The figures above are those of release 1.2, built from commit ed666f4 with
-the earlier tree, and main does not rebuild them. The new RTL misses the
-mutant bar by one (25 of 30), listed in signoff/pending. The history of the
-runs and releases is kept in runs/README.rst.
+The block is not signed off. The figures above are those of release 1.2
+(run 49, commit ed666f4). Main now holds the RTL mends of the pilot
+products, the phase search, cut symbols, the resampler's evaluation
+spacing, the timing NCO's pending steps and the tracking mean at a mode
+change, with release 1.2's clock tree. Its full run, run 61, reached a
+final database with no router or antenna violation but misses setup by
+0.285 ns (u_pilot's operand select and multiplier) and hold by 0.007 ns in
+the flow's own extraction; sign-off, the own checks and the power ratios
+were not run on it (runs/26_defect_mends_run_61.rst). On run 61 the
+synthesized netlist has 37,519 logic cells and the bench 12 runs, all
+passing (160 s together, against 40 s). Each miss stands in
+signoff/pending with its figure and cause: setup and hold, channel B
+(68.1%), the time-domain region (60.8%) and channel C (61.6%) on run 61,
+and the idle power ratio (20.2% on run 49). The root cluster clock tree,
+which aims at the idle ratio, was built only to its tree stage (runs 58
+and 59) and is at commit 410fb89. The history of the runs and releases is
+kept in runs/README.rst.
 
 ## Release
 
