@@ -14,7 +14,10 @@ specification. Rows CR1 to CR3 come from a reading of the revised clock
 structure (specification, sections Clock structure, Latency and Idle budget)
 against the pin table, the Liberty and the constraints, and rows CR4 to CR7
 from a reading of the specification's revised sections against the
-requirements and the Liberty alone. A run named in the
+requirements and the Liberty alone. The revised clock structure of rows
+R19 to R24, R26 and CR1 to CR7 was built only to its tree stage (runs 58 and
+59, runs/24_root_cluster_run_58.rst), and the flow builds release 1.2's tree
+again (run 61), so those rows stay open. A run named in the
 last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
 
 .. list-table::
