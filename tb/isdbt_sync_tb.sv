@@ -224,6 +224,7 @@ module isdbt_sync_tb;
         real angle = 2.0 * PI * source_offset * position * table_time / FFT_SIZE;
         real plain_re, plain_im;
         if (burst_value(position, re, im)) return;
+        if (level_value(re, im)) return;
         table_value(position, plain_re, plain_im);
         re = plain_re * $cos(angle) - plain_im * $sin(angle);
         im = plain_re * $sin(angle) + plain_im * $cos(angle);
@@ -297,6 +298,9 @@ module isdbt_sync_tb;
     int  move_window [$];
     bit  smp_pending = 0;
     logic [23:0] smp_pending_value;
+    longint stall_until = -1;
+    int  stall_gap = 0;
+    longint window_index [$];
 
     // output n of the resampler lies at (n - base_out + d) * 4095/2048 + c
     // input samples after accepted sample base_acc; a tuner reset restarts it
@@ -442,6 +446,7 @@ module isdbt_sync_tb;
             output_im.push_back(int'(signed'(s_smp_q)));
             if (s_window) begin
                 windows++;
+                window_index.push_back(outputs);
                 window_moved_flag = last_window < 0;
                 if (last_window < 0 && first_window < 0) first_window = outputs;
                 if (last_window >= 0 && outputs - last_window != last_period) begin
@@ -531,6 +536,16 @@ module isdbt_sync_tb;
             burst_length = 9 + windows % 5;
             burst_growth = 1;
             stalled_window = windows;
+        end
+
+        // stalls of varied length through a search. most fill the skid buffer, and
+        // the resampler then restarts on the FIFO's backlog.
+        if (outputs < stall_until && smp_stall == 0 && burst_stalls == 0) begin
+            if (stall_gap > 0) stall_gap--;
+            else begin
+                smp_stall = $urandom_range(20, 400);
+                stall_gap = $urandom_range(1500, 4000);
+            end
         end
 
         if (smp_stall > 0) smp_stall--;
@@ -913,6 +928,7 @@ module isdbt_sync_tb;
         accepted_position.delete();
         output_re.delete();
         output_im.delete();
+        window_index.delete();
         outputs = 0;
         last_window = -1;
         capturing = 0;
@@ -1125,7 +1141,8 @@ module isdbt_sync_tb;
         int order [4] = '{1, 0, 2, 3};
         real offsets [4] = '{-0.37, 0.21, 0.43, -0.12};
         int moves_before;
-        watchdog_cycles = 2_300_000;
+        longint reacquired = 0;
+        watchdog_cycles = 3_000_000;
         load_acquire();
         acquired_mode = 1;
         freq_field_mode = 2;
@@ -1145,6 +1162,7 @@ module isdbt_sync_tb;
                 hold_jobs = 1;
                 while (symbol_active) @(posedge clk);
                 configure('{{4'h0, 17'h0, 2'(code), 1'b0}, 24'h100065});
+                reacquired = outputs;
                 hold_jobs = 0;
             end
             // the first reacquisition goes through an FFT three windows deep, so
@@ -1159,6 +1177,8 @@ module isdbt_sync_tb;
             source_position = 0.0;
             guard_length = code == 0 ? 2048 : code == 1 ? 1024 : code == 2 ? 512 : 256;
             source_on = 1;
+            guard_start(step == 0 ? 0 : reacquired + 1, step == 0 ? 0 : 3, guard_length);
+            stall_until = outputs + 2 * (FFT_SIZE + guard_length);
             if (step == 0) begin
                 check_mode = 2;
                 check_end = 3000;
@@ -1171,6 +1191,7 @@ module isdbt_sync_tb;
             field = status_log_field[status_log_field.size() - 1];
             if (field - expected_field > ACQ_FREQ_TOLERANCE / 16 || expected_field - field > ACQ_FREQ_TOLERANCE / 16)
                 fail($sformatf("guard %0d: frequency correction %0d after acquisition, model %0d", guard_length, field, expected_field));
+            check_acquisition($sformatf("guard %0d", guard_length), field);
             position_checks = 1;
             wait_windows(1);
             position_checks = 0;
@@ -1185,11 +1206,14 @@ module isdbt_sync_tb;
                      guard_length, field, expected_field, window_error_worst);
         end
         check_derotator_burst();
+        check_freq_word("four acquisitions", acquired_freq_word);
         hold_jobs = 1;
         while (symbol_active) @(posedge clk);
         serve_stop = 1;
         repeat (2) @(posedge clk);
         check_loops_off();
+        check_pending_steps();
+        check_ratio_reacquisition();
         bins_idle = 1;
         wait_drain(40000);
     endtask
@@ -1448,7 +1472,12 @@ module isdbt_sync_tb;
             check_settled("tracking", move_window[0] - 1);
         end
         $display("tracking: window error at most %0d samples", window_error_worst);
+        check_oneseg_change();
+        wait_drain(40000);
     endtask
+
+`include "guard_reference.svh"
+`include "loop_scenarios.svh"
 
     initial begin
         reference = new();

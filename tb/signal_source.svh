@@ -109,3 +109,14 @@ function automatic void fft_run();
         end
     end
 endfunction
+
+// constant input, whose derotated outputs turn by freq_word x 2 pi / 2^24 per sample
+localparam real LEVEL = 500.0;
+bit level_on = 0;
+
+function automatic bit level_value(output real re, output real im);
+    if (!level_on) return 0;
+    re = LEVEL;
+    im = 0.0;
+    return 1;
+endfunction
