@@ -64,8 +64,8 @@ final database with no router or antenna violation but misses setup by
 0.285 ns (u_pilot's operand select and multiplier) and hold by 0.007 ns in
 the flow's own extraction; sign-off, the own checks and the power ratios
 were not run on it (runs/26_defect_mends_run_61.rst). On run 61 the
-synthesized netlist has 37,519 logic cells and the bench 12 runs, all
-passing (160 s together, against 40 s). Each miss stands in
+synthesized netlist has 37,519 logic cells. The bench has 12 runs, all
+passing on main (219 s together beside other work, against 40 s). Each miss stands in
 signoff/pending with its figure and cause: setup and hold, channel B
 (68.1%), the time-domain region (60.8%) and channel C (61.6%) on run 61,
 and the idle power ratio (20.2% on run 49). The root cluster clock tree,
