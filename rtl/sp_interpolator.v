@@ -197,11 +197,6 @@ module sp_interpolator (
     wire        forward_data;
     wire        forward_pilot;
 
-    assign repeat_0 = (car_k == 13'd0);
-    assign forward_data = repeat_0 & ((valid_2 & (stage_2[12:0] == 13'd0)) | (valid_3 & (stage_3[12:0] == 13'd0)));
-    assign forward_pilot = repeat_0 & ((valid_2 & (stage_2[12:0] == 13'd0) & stage_2[25])
-                                     | (valid_3 & (stage_3[12:0] == 13'd0) & stage_3[25]));
-
     // carrier pipeline, one register group per stage
     localparam STAGE_WIDTH = 70;
 
@@ -211,6 +206,11 @@ module sp_interpolator (
     reg  [STAGE_WIDTH-1:0] stage_3;
     reg  [42:0]            stage_4;
     wire [3:0]             stage_clk;
+
+    assign repeat_0 = (car_k == 13'd0);
+    assign forward_data = repeat_0 & ((valid_2 & (stage_2[12:0] == 13'd0)) | (valid_3 & (stage_3[12:0] == 13'd0)));
+    assign forward_pilot = repeat_0 & ((valid_2 & (stage_2[12:0] == 13'd0) & stage_2[25])
+                                     | (valid_3 & (stage_3[12:0] == 13'd0) & stage_3[25]));
 
     assign stage_0 = {forward_pilot, forward_data, car_wi, car_im, car_re, car_entry,
                       car_class == CLASS_CP, car_class == CLASS_TMCC, car_fill != 4'd0,
