@@ -55,8 +55,8 @@ reason = "scan chains and lockup latches are stitched after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tuner.u_fifo.read_bin[4]", "u_tuner.u_fifo.read_gray", "u_tuner.u_fifo.u_write_sync.d"]
-reason = "FIFO pointers cross in Gray code, one bit changing per move, into sync_2ff stages (read_bin[4] is the Gray pointer's top bit, which synthesis merged with the binary copy)"
+from = ["u_tuner.u_fifo.read_gray", "u_tuner.u_fifo.u_write_sync.d"]
+reason = "FIFO pointers cross in Gray code, one bit changing per move, into sync_2ff stages"
 
 [[crossing]]
 scheme = "synchroniser"
