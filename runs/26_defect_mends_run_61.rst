@@ -79,5 +79,30 @@ proved equivalent, 5 set aside) and 14 of 20 in control, so the pending row
 for the mutants was removed. Coverage was 97.9% of lines and 96.9% of
 branches, and the 12 bench runs took 160 s together beside the layout run.
 
-Not run on run 61: sign-off, the own checks other than the floorplan check,
-the routed power ratios and the release.
+Sign-off (``signoff run signoff/isdbt_sync.toml -j 4``) on run 61's final
+database and GDS, with run 61's views built but not committed, gave these
+lines before the session ended (drc, power, ir and the netlist bench checks
+had not finished):
+
+::
+
+    FAIL  rebuilt      1 of 4 items passed (the committed views are run 49's)
+    FAIL  crossings    8 of 9 items passed
+            fail synchroniser/u_tuner.u_fifo.read_bin[4]: matches no crossing that an earlier entry has not taken
+    OPEN  slack        39 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.28443 ns, u_pilot.pilot_step[2]$_DFF_PN0_/Q to u_pilot.product[7]$_DFF_PN0_/D; 4 of 13382 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.007202 ns, u_pilot.any_pair$_DFFE_PN0P_/Q to u_pilot.cur_used$_DFF_PN0_/SCD
+            fail hold/shift/fast_1p32V_m40C: -0.00721 ns, the same path
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 166.02 ps (at most 150), u_pilot.g_entry[8].sum_im[9]$_DFF_PN0_/CLK; 7 of 6042 pins over
+    PASS  size, structure, placement, equiv, antenna, routing, parasitics,
+          electrical, corners, grid, lvs, exceptions, constrained, sdc
+
+The crossings entry named ``read_bin[4]``, which synthesis had merged with
+the Gray pointer's top bit before the FIFO's added register stage. The entry
+now names ``read_gray`` alone, and ``--only crossings`` on the same database
+then passed (9 of 9). The clock pin slew and the slack stand in
+signoff/pending.
+
+Not run on run 61: the own checks other than the floorplan check, the
+routed power ratios and the release.
