@@ -61,12 +61,14 @@ products, the phase search, cut symbols, the resampler's evaluation
 spacing, the timing NCO's pending steps and the tracking mean at a mode
 change, with release 1.2's clock tree. Its full run, run 61, reached a
 final database with no router or antenna violation but misses setup by
-0.285 ns (u_pilot's operand select and multiplier) and hold by 0.007 ns in
-the flow's own extraction; sign-off, the own checks and the power ratios
-were not run on it (runs/26_defect_mends_run_61.rst). On run 61 the
+0.285 ns (u_pilot's operand select and multiplier) and hold by 0.007 ns.
+Sign-off was run on it only in part, and the own checks and the power
+ratios were not (runs/26_defect_mends_run_61.rst). On run 61 the
 synthesized netlist has 37,519 logic cells. The bench has 12 runs, all
 passing on main (219 s together beside other work, against 40 s). Each miss stands in
-signoff/pending with its figure and cause: setup and hold, channel B
+signoff/pending with its figure and cause: setup and hold (sign-off on
+run 61: -0.284 ns and -0.007 ns), clock pin slew (166 ps against 150 ps at
+the typical corner), channel B
 (68.1%), the time-domain region (60.8%) and channel C (61.6%) on run 61,
 and the idle power ratio (20.2% on run 49). The root cluster clock tree,
 which aims at the idle ratio, was built only to its tree stage (runs 58
