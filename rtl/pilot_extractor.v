@@ -161,8 +161,8 @@ module pilot_extractor (
     reg                cur_used;
     reg                prev_used;
 
-    wire               pilot_a_new_re;
-    wire               pilot_b_old_re;
+    reg                pilot_a_new_re;
+    reg                pilot_b_old_re;
     reg                step_high;
     reg                step_a_re;
     reg                step_b_re;
@@ -172,8 +172,6 @@ module pilot_extractor (
     wire signed [11:0] mult_b;
     reg  signed [23:0] product;
 
-    assign pilot_a_new_re = (pilot_step == 3'd1) | (pilot_step == 3'd4);
-    assign pilot_b_old_re = (pilot_step == 3'd1) | (pilot_step == 3'd3);
     assign entry_b_full = step_b_re ? prev_re : prev_im;
 
     assign mult_a = step_tsum ? (step_a_re ? cur_re : cur_im)
@@ -460,6 +458,20 @@ module pilot_extractor (
             step_a_re <= (count_next == 5'd1) | (count_next == 5'd2) | (count_next == 5'd7) | (count_next == 5'd8);
             step_b_re <= (count_next == 5'd1) | (count_next == 5'd2) | (count_next == 5'd5) | (count_next == 5'd6);
             step_tsum <= (phase_next == PHASE_TSUM);
+        end
+    end
+
+    // The pilot product selects are decoded from the next pilot step and
+    // registered with it: pilot_a_new_re is high at steps 1 and 4, and
+    // pilot_b_old_re at steps 1 and 3, so the step decode is not in the
+    // multiplier's path.
+    always @(posedge root_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pilot_a_new_re <= 1'b0;
+            pilot_b_old_re <= 1'b0;
+        end else begin
+            pilot_a_new_re <= (pilot_step_load == 3'd1) | (pilot_step_load == 3'd4);
+            pilot_b_old_re <= (pilot_step_load == 3'd1) | (pilot_step_load == 3'd3);
         end
     end
 
