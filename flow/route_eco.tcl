@@ -2,12 +2,22 @@ source [file join [file dirname [info script]] common.tcl]
 
 # route repair
 # The clock target is the slow corner's view of 150 ps at the typical one.
+# Typical over slow slew is not the same on every pin: in run 61 the pin
+# u_pilot.g_entry[8].sum_im[9] had 0.213 ns in this stage's slow view and
+# 166 ps at sign-off's typical corner (a ratio of 0.78), so the target keeps
+# that pin's ratio under 150 ps with 10 ps to spare.
 set gate_reach 150.0
 set gate_buffer sg13g2_buf_8
-set clock_slew_target 0.22
+set clock_slew_target 0.18
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_rounds 2
 set hold_delay_cell sg13g2_dlygate4sd3_1
+# Nets that the repair changes are timed on their global routes and routed
+# after it. In run 61 the hold path u_pilot.any_pair to the scan input of
+# u_pilot.cur_used went from +0.030 ns in the second round's estimate to
+# -0.007 ns in the final extraction, so the repair keeps 0.02 ns more than
+# the earlier stages' hold margin.
+set eco_hold_margin [expr {$hold_margin + 0.02}]
 set hold_rounds 3
 set antenna_rounds 3
 # Routed wires come out longer than the global routes that the repair times
@@ -582,7 +592,7 @@ if {$first_round} {
 } elseif {[worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -599,7 +609,7 @@ set_propagated_clock [all_clocks]
 puts "shift hold before repair"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Endpoints that the hold repair leaves get a delay cell in front of them.
 for {set round 1} {$round <= $hold_rounds} {incr round} {
@@ -627,7 +637,7 @@ read_constraints 1
 set_propagated_clock [all_clocks]
 # The shift pass can take hold margin from functional paths that share its
 # endpoints, so functional hold is repaired once more.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # hold cells on setup paths
 # The hold repair picks its delay cell for the worst hold endpoint behind a
