@@ -1492,6 +1492,7 @@ module isdbt_sync_tb;
 `include "carrier_cases.svh"
 `include "guard_reference.svh"
 `include "loop_scenarios.svh"
+`include "carrier_checks.svh"
 
     initial begin
         reference = new();
@@ -1524,6 +1525,7 @@ module isdbt_sync_tb;
             "tuner_reset": run_tuner_reset();
             default: fail({"unknown test ", test});
         endcase
+        carrier_checks_end();
         finish_run();
     end
 
