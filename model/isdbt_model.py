@@ -616,11 +616,13 @@ def tmcc_signs(bits):
 
 
 def program_workload(rng):
+    """Symbol 9 is turned by a quarter, so that the updates of symbols 9 and 13
+    lie outside while the loops are locked."""
     program = [0x2000_0000 | word for word in packet([(0, 0xE)])]
     program.append(0x6000_0000)
     signs = tmcc_signs(tmcc_frames(rng, 1))
     for n in range(15):
-        program.append(symbol_command(n % 16, signs[n]))
+        program.append(symbol_command(n % 16, signs[n], turns=int(n == 9)))
     return program + [0]
 
 

@@ -1006,6 +1006,7 @@ module isdbt_sync_tb;
         wait_drain(60000);
         if (windows < 10) fail($sformatf("only %0d FFT windows in the workload", windows));
         if (window_moves != 0) fail("the window moved in the workload");
+        check_lock_hold("workload");
         if (expectation_next != expectation_lines) fail("fewer symbols than the model expects");
         for (int i = 0; i < status_log_acquired.size(); i++)
             if (status_log_acquired[i] && i < 4) begin
@@ -1492,6 +1493,7 @@ module isdbt_sync_tb;
 `include "carrier_cases.svh"
 `include "guard_reference.svh"
 `include "loop_scenarios.svh"
+`include "time_checks.svh"
 
     initial begin
         reference = new();
