@@ -148,6 +148,14 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 61   same                         repaired      -0.344    -0.821    +0.006               0        0.883
 61   same                         repaired 2    -0.229    -0.700    +0.030               0        0.884
 61   same                         final         -0.285    -0.885    -0.007               0        0.884
+62   registered pilot selects     placement     +0.151    0.000     -0.705                        0.777
+62   same                         clock tree    -0.103    -0.185    +0.015                        0.864
+62   same                         global route  -0.342    -1.071    -0.064     4                   0.882
+62   same                         extracted     -0.332    -1.827    -0.241               0        0.882
+62   same                         repaired      -0.093    -0.098    +0.050               0        0.889
+62   same                         extracted 2   -0.162    -0.237    +0.014               0        0.889
+62   same                         repaired 2    -0.037    -0.037    +0.050               0        0.889
+62   same                         final         -0.161    -0.234    +0.043               0        0.889
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -208,6 +216,9 @@ registered root enables, from an empty build folder, both stopped at the
 tree stage. ``26_defect_mends_run_61.rst`` records run 60 (release 1.2's
 tree on the registered root enables, through global routing) and run 61,
 the full run of the RTL mends, through the final database.
+``27_pilot_selects_run_62.rst`` records run 62, the full run with the
+registered pilot operand selects and the route repair's tighter clock slew
+target and hold margin, with its sign-off.
 
 Course of the runs
 ------------------
