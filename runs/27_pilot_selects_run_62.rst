@@ -129,9 +129,14 @@ Own checks
     FIGURE registered_root_enables 10, cone_misses 0
     FIGURE reset_unknown_outputs 0
     FIGURE oneseg_data_macros_enabled 1, oneseg_pilot_macros_enabled 1
-POWER_LINES
+    FIGURE full_stdcell_power_mw 4.0211, oneseg 2.6125, idle 1.0613 (estimates)
+    FIGURE idle_power_ratio_pct 26.4 (limit at most 15), oneseg_power_ratio_pct 65.0 (limit at most 65)
+    POWER CHECK FAIL
 
-The three regions over 60% stand in signoff/pending. The own checks' macro
+The three regions over 60% and the idle power ratio stand in
+signoff/pending. The idle ratio rose from run 49's 20.2% (0.702 of
+3.468 mW) to 26.4% (1.061 of 4.021 mW); the cause has not been traced. The
+one-segment ratio is at its limit (2.6125 of 4.0211 mW). The own checks' macro
 enable simulation was started twice in the same folder for a few minutes,
 because ``make signoff`` reached its own checks while a separate ``make
 own_checks`` was running; the second was stopped and the first one's

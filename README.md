@@ -47,8 +47,8 @@ in signoff/pending.
 | block utilization | 50 to 60% per region, 53% at freeze | block 56.0%; channel B 68.8%, the time domain 60.9% and channel C 61.8%, open; the bin interface 58.2% and channel A 53.8% | run 62, scripts/check_floorplan.tcl |
 | flip-flops behind a clock gate | at least 90% | 99.4% (routed netlist) | run 62, scripts/gating |
 | always-clocked flip-flops | at most 50 | 39 (routed netlist) | run 62, scripts/gating |
-| idle standard-cell power / full-seg | at most 15% | 20.2% (estimate, 0.702 of 3.468 mW), open | runs 49 and 54, scripts/power |
-| one-segment power / full-seg | at most 65% | 63.3% (estimate, 2.195 of 3.468 mW) | runs 49 and 54, scripts/power |
+| idle standard-cell power / full-seg | at most 15% | 26.4% (estimate, 1.061 of 4.021 mW), open | run 62, scripts/power |
+| one-segment power / full-seg | at most 65% | 65.0% (estimate, 2.613 of 4.021 mW), at the limit | run 62, scripts/power |
 | data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 62, scripts/macro_enable |
 | control outputs known after reset | no X | none | run 62, scripts/reset |
 | scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 377 to 378 flops, imbalance 1, no mismatch, no unknown | run 62, scripts/scan |
@@ -69,7 +69,7 @@ u_pilot's shared multiplier, whose capture clock arrives 0.445 ns ahead of
 the launch, and 6 slew and 2 capacitance pins of nets that the second route
 repair left are over their limits. Both stand in signoff/pending with
 their causes, as do channel B (68.8%), the time-domain region (60.9%),
-channel C (61.8%) and the idle power ratio (20.2% on run 49). The bench has
+channel C (61.8%) and the idle power ratio (26.4%, estimate). The bench has
 12 runs, all passing, which take 162 s together against 40 s. The root
 cluster clock tree, which aims at the idle ratio, was built only to its
 tree stage (runs 58 and 59) and is at commit 410fb89. The history of the
