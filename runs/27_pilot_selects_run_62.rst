@@ -135,8 +135,9 @@ Own checks
 
 The three regions over 60% and the idle power ratio stand in
 signoff/pending. The idle ratio rose from run 49's 20.2% (0.702 of
-3.468 mW) to 26.4% (1.061 of 4.021 mW). The cause has not been traced, but
-by the power check's own grouping u_cfg, u_tmcc and u_pilot draw nearly
+3.468 mW) to 26.4% (1.061 of 4.021 mW). The clock tree draws 0.893 mW of it in idle
+(run 49: 0.603 mW) and logic 0.169 mW (0.099 mW). The cause has not been
+traced, but by the power check's own grouping u_cfg, u_tmcc and u_pilot draw nearly
 their full-seg power in idle (0.146, 0.103 and 0.129 mW against 0.148,
 0.112 and 0.188 mW), which points at their clocks. The
 one-segment ratio is at its limit (2.6125 of 4.0211 mW). The own checks' macro
