@@ -1,5 +1,5 @@
 Run 62: registered pilot operand selects
-=======================================
+========================================
 
 Run 61's worst setup paths started at ``u_pilot.pilot_step`` and ran
 through the decode of the step into the pilot product's operand select and
