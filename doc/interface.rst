@@ -86,7 +86,8 @@ Bins and configuration words
 
 ``fft_bin_ready`` is low in the cycle after every take, so words are taken at
 most every second cycle. With no word offered it can still fall at the third
-edge after the last take, and from then on it holds its value. It is low while
+edge after the last take, and from then on it does not fall again before a
+take, and it rises when the output queue regains room. It is low while
 the core is in reset, while the equalizer output queue lacks room, and after
 carrier 5616 until the status word of that symbol is queued: it is high again
 259 cycles after the edge at which carrier 5616 is taken. The order of carriers is fixed. A word with ``fft_bin_tag`` high is a

@@ -704,8 +704,8 @@ high again 259 cycles after the edge at which carrier 5616 is taken, two
 cycles after ``status_done``. It is low in reset and in the first cycle after
 the release. With no word offered it can still fall at the third edge after
 the last take, when that carrier reaches u_interp and ``carrier_room`` falls.
-From then on it holds its value while no word is offered, and it stays high
-while ``carrier_room`` is high.
+From then on it does not fall again before a take, and it rises when the
+output queue regains room; it stays high while ``carrier_room`` is high.
 
 A word is taken at an edge where ``fft_bin_valid`` and ``fft_bin_ready`` are
 both high. The north capture registers (``fft_bin_re``, ``fft_bin_im``,
@@ -1142,7 +1142,7 @@ case                         settled within              overshoot
 
 The frequency detector compares pilots four symbols apart, so it is
 unambiguous only within +-1/(8 T_s), that is +-110 Hz at guard 1/8 and
-+-88 Hz at 1/4. Larger offsets must be removed at acquisition by ``acq_freq``,
++-99 Hz at 1/4. Larger offsets must be removed at acquisition by ``acq_freq``,
 which covers +-496 Hz.
 
 Lock. An update is inside when both ``timing_err`` and ``freq_err`` (before
