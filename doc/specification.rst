@@ -970,13 +970,14 @@ the product in flight at ``sym_start``. The sums cleared at ``sym_start``
 then take every pilot of the new symbol and none of the cut one, and the cut
 symbol gives no F, T or ``err_valid``, because it has no ``sym_done``.
 
-The same multiplier forms the split products of T after the F pass. Every
-operand select is registered from the next value of the counter that it is
-decoded from: the pilot products' selects (real or imaginary part of the new
-and of the old pilot) from the next pilot step, and the T pass's selects (T
-pass, real or imaginary part of each operand, high or low half of the second)
-from the next step counter and phase. The 14 by 12 bit multiply therefore
-starts at flops and no decode of a counter lies ahead of it.
+The same multiplier forms the split products of T after the F pass. Each
+multiplier input is an AND-OR of its sources with one-hot selects, one
+flip-flop for each source (four for the first operand: the real or imaginary
+part of the current entry or of the new pilot; six for the second: the high
+or low half of the previous entry's real or imaginary part, or the real or
+imaginary part of the old pilot). The selects are registered from the next
+pilot step, step counter and phase, so the 14 by 12 bit multiply starts one
+AND-OR after flops, and no decode or select fanout lies ahead of it.
 
 The entry update takes the last two of these cycles. The selected entry's sums
 are registered in ``entry_re`` and ``entry_im`` 5 cycles after ``pil_valid``,

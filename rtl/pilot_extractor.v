@@ -161,23 +161,27 @@ module pilot_extractor (
     reg                cur_used;
     reg                prev_used;
 
-    reg                pilot_a_new_re;
-    reg                pilot_b_old_re;
+    // One-hot operand selects, one flip-flop for each source, so that each
+    // multiplier input is a single AND-OR of flip-flops.
+    // sel_a: cur_re, cur_im, new_re, new_im
+    // sel_b: prev_re high, prev_im high, prev_re low, prev_im low, old_re, old_im
     reg                step_high;
-    reg                step_a_re;
-    reg                step_b_re;
-    reg                step_tsum;
-    wire        [13:0] entry_b_full;
+    reg         [3:0]  sel_a;
+    reg         [5:0]  sel_b;
     wire signed [13:0] mult_a;
     wire signed [11:0] mult_b;
     reg  signed [23:0] product;
 
-    assign entry_b_full = step_b_re ? prev_re : prev_im;
-
-    assign mult_a = step_tsum ? (step_a_re ? cur_re : cur_im)
-                  : {{2{pilot_a_new_re ? new_re[11] : new_im[11]}}, (pilot_a_new_re ? new_re : new_im)};
-    assign mult_b = step_tsum ? (step_high ? {{5{entry_b_full[13]}}, entry_b_full[13:7]} : {5'd0, entry_b_full[6:0]})
-                  : (pilot_b_old_re ? old_re : old_im);
+    assign mult_a = ({14{sel_a[0]}} & cur_re)
+                  | ({14{sel_a[1]}} & cur_im)
+                  | ({14{sel_a[2]}} & {{2{new_re[11]}}, new_re})
+                  | ({14{sel_a[3]}} & {{2{new_im[11]}}, new_im});
+    assign mult_b = ({12{sel_b[0]}} & {{5{prev_re[13]}}, prev_re[13:7]})
+                  | ({12{sel_b[1]}} & {{5{prev_im[13]}}, prev_im[13:7]})
+                  | ({12{sel_b[2]}} & {5'd0, prev_re[6:0]})
+                  | ({12{sel_b[3]}} & {5'd0, prev_im[6:0]})
+                  | ({12{sel_b[4]}} & old_re)
+                  | ({12{sel_b[5]}} & old_im);
 
     clock_gate u_product_gate (
         .clk         (root_clk),
@@ -445,33 +449,35 @@ module pilot_extractor (
     end
 
     // multiplier operand selects
-    // The selects are decoded from the next count and phase and registered
-    // with them, so that the multiplier's inputs start at flops.
+    // The selects are decoded from the next count, phase and pilot step and
+    // registered with them, so that the multiplier's inputs start at flops.
+    // The T pass uses entry sums (a from cur at counts 1, 2, 7 and 8; b from
+    // prev at counts 1, 2, 5 and 6, high half at odd counts); a pilot product
+    // uses new_re at steps 1 and 4 and old_re at steps 1 and 3.
+    wire tsum_next;
+    wire a_re_next;
+    wire b_re_next;
+    wire pilot_a_re_next;
+    wire pilot_b_re_next;
+
+    assign tsum_next = (phase_next == PHASE_TSUM);
+    assign a_re_next = (count_next == 5'd1) | (count_next == 5'd2) | (count_next == 5'd7) | (count_next == 5'd8);
+    assign b_re_next = (count_next == 5'd1) | (count_next == 5'd2) | (count_next == 5'd5) | (count_next == 5'd6);
+    assign pilot_a_re_next = (pilot_step_load == 3'd1) | (pilot_step_load == 3'd4);
+    assign pilot_b_re_next = (pilot_step_load == 3'd1) | (pilot_step_load == 3'd3);
+
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             step_high <= 1'b0;
-            step_a_re <= 1'b0;
-            step_b_re <= 1'b0;
-            step_tsum <= 1'b0;
+            sel_a <= 4'd0;
+            sel_b <= 6'd0;
         end else begin
             step_high <= count_next[0];
-            step_a_re <= (count_next == 5'd1) | (count_next == 5'd2) | (count_next == 5'd7) | (count_next == 5'd8);
-            step_b_re <= (count_next == 5'd1) | (count_next == 5'd2) | (count_next == 5'd5) | (count_next == 5'd6);
-            step_tsum <= (phase_next == PHASE_TSUM);
-        end
-    end
-
-    // The pilot product selects are decoded from the next pilot step and
-    // registered with it: pilot_a_new_re is high at steps 1 and 4, and
-    // pilot_b_old_re at steps 1 and 3, so the step decode is not in the
-    // multiplier's path.
-    always @(posedge root_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pilot_a_new_re <= 1'b0;
-            pilot_b_old_re <= 1'b0;
-        end else begin
-            pilot_a_new_re <= (pilot_step_load == 3'd1) | (pilot_step_load == 3'd4);
-            pilot_b_old_re <= (pilot_step_load == 3'd1) | (pilot_step_load == 3'd3);
+            sel_a <= {~tsum_next & ~pilot_a_re_next, ~tsum_next & pilot_a_re_next,
+                      tsum_next & ~a_re_next, tsum_next & a_re_next};
+            sel_b <= {~tsum_next & ~pilot_b_re_next, ~tsum_next & pilot_b_re_next,
+                      tsum_next & ~count_next[0] & ~b_re_next, tsum_next & ~count_next[0] & b_re_next,
+                      tsum_next & count_next[0] & ~b_re_next, tsum_next & count_next[0] & b_re_next};
         end
     end
 
