@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] common.tcl]
 # that pin's ratio under 150 ps with 10 ps to spare.
 set gate_reach 150.0
 set gate_buffer sg13g2_buf_8
+# A delay cell's leaf loads sit beside it, and its drive buffer runs in
+# every cycle where the delay cell does, so it is the smaller size.
+set delay_drive_buffer sg13g2_buf_4
 set clock_slew_target 0.18
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_rounds 2
@@ -257,10 +260,10 @@ proc buffer_gate {inst} {
 # a 168 ps edge at the typical corner).
 set output_buffers 0
 proc buffer_output {inst pin prefix} {
-    global dbu gate_buffer output_buffers
+    global dbu delay_drive_buffer output_buffers
     lassign [$inst getLocation] x y
     set name ${prefix}_$output_buffers
-    insert_buffer -buffer_cell $gate_buffer -net [get_nets -of_objects [sta::find_pin [$inst getName]/$pin]] \
+    insert_buffer -buffer_cell $delay_drive_buffer -net [get_nets -of_objects [sta::find_pin [$inst getName]/$pin]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
     incr output_buffers
@@ -575,6 +578,57 @@ proc buffer_long_drives {name} {
 # -0.236 ns.
 buffer_long_drives ${to}_long_drives
 
+# Drivers of nets over a slew or capacitance limit, each to the next drive
+# strength of its cell, up to three rounds. A resize keeps its nets' wires
+# and so their parasitics.
+proc next_drive {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master - base size]} {
+        return ""
+    }
+    set best ""
+    set best_size 1000
+    foreach cell [get_lib_cells -quiet ${base}_*] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name - other] && $other > $size && $other < $best_size} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+proc upsize_violating_drivers {name} {
+    global block
+    for {set round 1} {$round <= 3} {incr round} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators -digits 3
+        set report [sta::redirect_string_end]
+        set drivers [dict create]
+        foreach line [split $report "\n"] {
+            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line - pin]} continue
+            set pins [get_pins -quiet $pin]
+            if {[llength $pins] != 1} continue
+            set db_pin [sta::sta_to_db_pin $pins]
+            set net [$db_pin getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+        set resized 0
+        dict for {inst_name inst} $drivers {
+            set bigger [next_drive [[$inst getMaster] getName]]
+            if {$bigger ne ""} {
+                replace_cell $inst_name $bigger
+                incr resized
+            }
+        }
+        puts "$name round $round: [dict size $drivers] drivers over a limit, $resized resized"
+        if {!$resized} break
+    }
+}
+
 # repair on extracted parasitics
 # The second round repairs setup only where its extraction shows a miss,
 # and leaves design rules to the first (stale routes of the clock edits,
@@ -582,6 +636,20 @@ buffer_long_drives ${to}_long_drives
 set first_round [expr {$from eq "7_route"}]
 if {$first_round} {
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+} else {
+    # The first round's new routes and hold cells change loads that its
+    # repair timed on global routes: on run 62's final database six input
+    # pins of a sg13g2_buf_1 fanout tree in channel B missed their slew limit
+    # (2.59 ns against 2.507 ns) and two drivers their capacitance limit
+    # (316.3 fF against 300 fF). The second round repairs design rules on
+    # the first round's extraction too. Stored routes that no longer reach
+    # their pins stopped this repair in run 34 (RSZ-0074); the stale routes
+    # are now routed again above, and should it stop all the same, each
+    # driver that is still over a limit takes the next drive strength.
+    if {[catch {repair_design -slew_margin $drv_margin -cap_margin $drv_margin} message]} {
+        puts "second round repair_design stopped: $message"
+    }
+    upsize_violating_drivers ${to}_drv
 }
 # In run 42's second round the setup repair stopped on signal 11 in its
 # buffer removal move (rsz::UnbufferMove, in stitchTrees after RSZ-0075

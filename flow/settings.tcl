@@ -45,12 +45,14 @@ set column_gap 80.0
 set edge_margin 8.0
 # The outline is fixed at RTL freeze (die 2536.32 x 1583.82 um). Channel
 # heights come from the units' routed cell area at 50 to 60%, and the north
-# band takes what is left of the core.
+# band takes what is left of the core. On run 62's final database channel A
+# held 53.8% at 80 um, channel C 61.8% at 54 um and the time domain 60.9%,
+# so channel A gives 2 um to channel C and 6 um to the north band.
 set core_width 2529.60
 set core_height 1576.26
-set channel_a 80.0
+set channel_a 72.0
 set channel_b 166.0
-set channel_c 54.0
+set channel_c 56.0
 set south_margin 8.0
 # The bin interface takes the north band east of this share of the width. At
 # two thirds it held 48.5% of its free area after the tree (run 54), under
