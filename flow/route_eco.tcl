@@ -638,14 +638,11 @@ if {$first_round} {
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 } else {
     # The first round's new routes and hold cells change loads that its
-    # repair timed on global routes: on run 62's final database six input
-    # pins of a sg13g2_buf_1 fanout tree in channel B missed their slew limit
-    # (2.59 ns against 2.507 ns) and two drivers their capacitance limit
-    # (316.3 fF against 300 fF). The second round repairs design rules on
-    # the first round's extraction too. Stored routes that no longer reach
-    # their pins stopped this repair in run 34 (RSZ-0074); the stale routes
-    # are now routed again above, and should it stop all the same, each
-    # driver that is still over a limit takes the next drive strength.
+    # repair timed on global routes, so the second round repairs design
+    # rules on the first round's extraction too. Stored routes that no
+    # longer reach their pins stop this repair (RSZ-0074); the stale routes
+    # are routed again above, and should it stop all the same, each driver
+    # that is still over a limit takes the next drive strength.
     if {[catch {repair_design -slew_margin $drv_margin -cap_margin $drv_margin} message]} {
         puts "second round repair_design stopped: $message"
     }

@@ -45,9 +45,8 @@ set column_gap 80.0
 set edge_margin 8.0
 # The outline is fixed at RTL freeze (die 2536.32 x 1583.82 um). Channel
 # heights come from the units' routed cell area at 50 to 60%, and the north
-# band takes what is left of the core. On run 62's final database channel A
-# held 53.8% at 80 um, channel C 61.8% at 54 um and the time domain 60.9%,
-# so channel A gives 2 um to channel C and 6 um to the north band.
+# band takes what is left of the core. Channel A has the most room of the
+# regions, so it is the lowest share of its units' area.
 set core_width 2529.60
 set core_height 1576.26
 set channel_a 72.0
