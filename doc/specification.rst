@@ -1103,7 +1103,9 @@ E_f = ``freq_err`` and K = 432 in full-seg and 532 in one-segment reception:
 * I_t = I_t - ((e x 2^8) >>> ki_t), saturated to 26 bits. ``ratio_offset`` =
   I_t >>> 8, sign-extended to 24 bits, so it is limited to -2^17..2^17-1.
 * ``phase_step`` = c x 2^18 - ((e x 2^13) >>> kp_t), saturated to 24 bits.
-  c x 2^18 moves the sampling position by c/32 samples per symbol.
+  c x 2^18 moves the sampling position by c/32 samples per symbol. The
+  difference and its saturation test are registered at the integrators' cycle,
+  one cycle before ``phase_step`` is loaded.
 * I_f = I_f + ((E_f x 2^8) >>> ki_f), saturated to 28 bits.
   ``freq_word`` = (I_f + ((E_f x 2^8) >>> kp_f)) >>> 8, saturated to 20 bits,
   formed from the updated I_f.

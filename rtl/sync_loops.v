@@ -279,14 +279,33 @@ module sync_loops (
     end
 
     // loop outputs
+    // The phase step's difference and its saturation test are registered a
+    // cycle ahead, at update_b, from timing_prop (loaded at update_a) and
+    // pos_applied (loaded at the update), so that neither the 35-bit carry
+    // chain nor the saturation select has to reach phase_step in one cycle.
 
     wire signed [34:0] step_total;
+    reg         [23:0] step_low;
+    reg                step_saturated;
+    reg                step_negative;
     wire signed [28:0] freq_total;
     wire        [20:0] freq_acquired;
 
     assign step_total = {{12{pos_applied[4]}}, pos_applied, 18'd0} - {timing_prop[33], timing_prop};
     assign freq_total = {freq_integral[27], freq_integral} + {{5{freq_prop[23]}}, freq_prop};
     assign freq_acquired = {freq_word[19], freq_word} + {acq_freq[19], acq_freq};
+
+    always @(posedge filter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_low <= 24'd0;
+            step_saturated <= 1'b0;
+            step_negative <= 1'b0;
+        end else begin
+            step_low <= step_total[23:0];
+            step_saturated <= (step_total[34:23] != {12{step_total[23]}});
+            step_negative <= step_total[34];
+        end
+    end
 
     clock_gate u_output_gate (
         .clk         (root_clk),
@@ -308,10 +327,10 @@ module sync_loops (
             end
         end else begin
             ratio_offset <= {{6{timing_integral[25]}}, timing_integral[25:8]};
-            if (step_total[34:23] != {12{step_total[23]}}) begin
-                phase_step <= step_total[34] ? {1'b1, 23'd0} : {1'b0, {23{1'b1}}};
+            if (step_saturated) begin
+                phase_step <= step_negative ? {1'b1, 23'd0} : {1'b0, {23{1'b1}}};
             end else begin
-                phase_step <= step_total[23:0];
+                phase_step <= step_low;
             end
             if (freq_total[28:27] != {2{freq_total[27]}}) begin
                 freq_word <= freq_total[28] ? {1'b1, 19'd0} : {1'b0, {19{1'b1}}};
