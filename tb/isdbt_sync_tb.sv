@@ -355,8 +355,11 @@ module isdbt_sync_tb;
         for (int c = 0; c < 4; c++)
             for (int d = 0; d < 2; d++) begin
                 if (!aligned) begin
+                    // (n + 1) * 4095/2048 + c and n * 4095/2048 + c + 2 lie 1/2048 of a
+                    // sample apart and can match equally well; a tie goes to d = 0
                     error = candidate_error(c, d, 0, 0);
-                    if (error < best) {best, best_c, best_d, best_out, best_acc} = {error, c, d, 0, 0};
+                    if (error < best || (error == best && d == 0 && best_d != 0))
+                        {best, best_c, best_d, best_out, best_acc} = {error, c, d, 0, 0};
                     continue;
                 end
                 // after a tuner reset the position restarts at the first sample taken

@@ -221,9 +221,11 @@
 
     // one-segment reception set by a packet in mid-batch. The full-seg reports
     // summed so far (near +5) are dropped, the source is advanced so that the
-    // one-segment reports are near -12, and the mean of the first four moves the
-    // window by -8. A sum that kept the full-seg reports would give no step, and a
-    // count that ran on would take no mean for many more periods.
+    // one-segment reports are near -15 to -20, and the mean of the first four moves
+    // the window by -8. The first report taken after the change can still come
+    // from a window before the advance (near +3 at FARROW_TAPS = 6), and the mean
+    // stays beyond -8 with it. A sum that kept the full-seg reports would give no
+    // step, and a count that ran on would take no mean for many more periods.
     task automatic check_oneseg_change();
         int step_window;
         int moves_before = window_moves;
@@ -252,7 +254,7 @@
         configure('{24'h00000F});
         hold_jobs = 0;
         change_window = windows;
-        source_position += 17.0 / table_time;
+        source_position += 21.0 / table_time;
         $display("oneseg change: CONTROL bit 0 set after window %0d, %0d windows after the last mean",
                  change_window, change_window - step_window);
         while (window_moves == moves_before && windows < change_window + 19) @(posedge clk);
