@@ -970,14 +970,15 @@ the product in flight at ``sym_start``. The sums cleared at ``sym_start``
 then take every pilot of the new symbol and none of the cut one, and the cut
 symbol gives no F, T or ``err_valid``, because it has no ``sym_done``.
 
-The same multiplier forms the split products of T after the F pass. Each
-multiplier input is an AND-OR of its sources with one-hot selects, one
-flip-flop for each source (four for the first operand: the real or imaginary
-part of the current entry or of the new pilot; six for the second: the high
-or low half of the previous entry's real or imaginary part, or the real or
-imaginary part of the old pilot). The selects are registered from the next
-pilot step, step counter and phase, so the 14 by 12 bit multiply starts one
-AND-OR after flops, and no decode or select fanout lies ahead of it.
+The same multiplier forms the split products of T after the F pass. Both
+multiplier operands are registers, loaded at every edge of u_pilot's clock
+with the one-hot select of their sources' next values: for the first operand
+the real or imaginary part of the current entry or of the new pilot, for the
+second the high or low half of the previous entry's real or imaginary part,
+or the real or imaginary part of the old pilot. The selects are decoded from
+the next pilot step, step counter and phase, so each operand register holds
+what the select of the registered sources would give in that cycle, and the
+14 by 12 bit multiply starts at flip-flops.
 
 The entry update takes the last two of these cycles. The selected entry's sums
 are registered in ``entry_re`` and ``entry_im`` 5 cycles after ``pil_valid``,

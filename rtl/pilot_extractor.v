@@ -161,27 +161,12 @@ module pilot_extractor (
     reg                cur_used;
     reg                prev_used;
 
-    // One-hot operand selects, one flip-flop for each source, so that each
-    // multiplier input is a single AND-OR of flip-flops.
-    // sel_a: cur_re, cur_im, new_re, new_im
-    // sel_b: prev_re high, prev_im high, prev_re low, prev_im low, old_re, old_im
+    // The multiplier's operands are registered from the next values of their
+    // sources and selects (below), so that the multiply starts at flip-flops.
     reg                step_high;
-    reg         [3:0]  sel_a;
-    reg         [5:0]  sel_b;
-    wire signed [13:0] mult_a;
-    wire signed [11:0] mult_b;
+    reg  signed [13:0] mult_a;
+    reg  signed [11:0] mult_b;
     reg  signed [23:0] product;
-
-    assign mult_a = ({14{sel_a[0]}} & cur_re)
-                  | ({14{sel_a[1]}} & cur_im)
-                  | ({14{sel_a[2]}} & {{2{new_re[11]}}, new_re})
-                  | ({14{sel_a[3]}} & {{2{new_im[11]}}, new_im});
-    assign mult_b = ({12{sel_b[0]}} & {{5{prev_re[13]}}, prev_re[13:7]})
-                  | ({12{sel_b[1]}} & {{5{prev_im[13]}}, prev_im[13:7]})
-                  | ({12{sel_b[2]}} & {5'd0, prev_re[6:0]})
-                  | ({12{sel_b[3]}} & {5'd0, prev_im[6:0]})
-                  | ({12{sel_b[4]}} & old_re)
-                  | ({12{sel_b[5]}} & old_im);
 
     clock_gate u_product_gate (
         .clk         (root_clk),
@@ -449,11 +434,10 @@ module pilot_extractor (
     end
 
     // multiplier operand selects
-    // The selects are decoded from the next count, phase and pilot step and
-    // registered with them, so that the multiplier's inputs start at flops.
-    // The T pass uses entry sums (a from cur at counts 1, 2, 7 and 8; b from
-    // prev at counts 1, 2, 5 and 6, high half at odd counts); a pilot product
-    // uses new_re at steps 1 and 4 and old_re at steps 1 and 3.
+    // The selects are decoded from the next count, phase and pilot step. The
+    // T pass uses entry sums (a from cur at counts 1, 2, 7 and 8; b from prev
+    // at counts 1, 2, 5 and 6, high half at odd counts); a pilot product uses
+    // new_re at steps 1 and 4 and old_re at steps 1 and 3.
     wire tsum_next;
     wire a_re_next;
     wire b_re_next;
@@ -469,15 +453,8 @@ module pilot_extractor (
     always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             step_high <= 1'b0;
-            sel_a <= 4'd0;
-            sel_b <= 6'd0;
         end else begin
             step_high <= count_next[0];
-            sel_a <= {~tsum_next & ~pilot_a_re_next, ~tsum_next & pilot_a_re_next,
-                      tsum_next & ~a_re_next, tsum_next & a_re_next};
-            sel_b <= {~tsum_next & ~pilot_b_re_next, ~tsum_next & pilot_b_re_next,
-                      tsum_next & ~count_next[0] & ~b_re_next, tsum_next & ~count_next[0] & b_re_next,
-                      tsum_next & count_next[0] & ~b_re_next, tsum_next & count_next[0] & b_re_next};
         end
     end
 
@@ -541,6 +518,56 @@ module pilot_extractor (
             prev_im <= cur_im;
             cur_used <= used[sel];
             prev_used <= cur_used;
+        end
+    end
+
+    // multiplier operands
+    // Each operand takes, at every edge of root_clk, the value that the
+    // one-hot select of its sources gives from their next values: the
+    // current and previous entry operands load at a T pass load step, the
+    // pilot operands at a pilot take.
+    wire        [3:0]  sel_a_next;
+    wire        [5:0]  sel_b_next;
+    wire               entry_load;
+    wire signed [13:0] cur_re_next;
+    wire signed [13:0] cur_im_next;
+    wire signed [13:0] prev_re_next;
+    wire signed [13:0] prev_im_next;
+    wire signed [11:0] new_re_next;
+    wire signed [11:0] new_im_next;
+    wire signed [11:0] old_re_next;
+    wire signed [11:0] old_im_next;
+
+    assign sel_a_next = {~tsum_next & ~pilot_a_re_next, ~tsum_next & pilot_a_re_next,
+                         tsum_next & ~a_re_next, tsum_next & a_re_next};
+    assign sel_b_next = {~tsum_next & ~pilot_b_re_next, ~tsum_next & pilot_b_re_next,
+                         tsum_next & ~count_next[0] & ~b_re_next, tsum_next & ~count_next[0] & b_re_next,
+                         tsum_next & count_next[0] & ~b_re_next, tsum_next & count_next[0] & b_re_next};
+    assign entry_load = (phase == PHASE_TSUM) & load_step;
+    assign cur_re_next = entry_load ? read_re[21:8] : cur_re;
+    assign cur_im_next = entry_load ? read_im[21:8] : cur_im;
+    assign prev_re_next = entry_load ? cur_re : prev_re;
+    assign prev_im_next = entry_load ? cur_im : prev_im;
+    assign new_re_next = pilot_take ? pil_new_re : new_re;
+    assign new_im_next = pilot_take ? pil_new_im : new_im;
+    assign old_re_next = pilot_take ? pil_old_re : old_re;
+    assign old_im_next = pilot_take ? pil_old_im : old_im;
+
+    always @(posedge root_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mult_a <= 14'sd0;
+            mult_b <= 12'sd0;
+        end else begin
+            mult_a <= ({14{sel_a_next[0]}} & cur_re_next)
+                    | ({14{sel_a_next[1]}} & cur_im_next)
+                    | ({14{sel_a_next[2]}} & {{2{new_re_next[11]}}, new_re_next})
+                    | ({14{sel_a_next[3]}} & {{2{new_im_next[11]}}, new_im_next});
+            mult_b <= ({12{sel_b_next[0]}} & {{5{prev_re_next[13]}}, prev_re_next[13:7]})
+                    | ({12{sel_b_next[1]}} & {{5{prev_im_next[13]}}, prev_im_next[13:7]})
+                    | ({12{sel_b_next[2]}} & {5'd0, prev_re_next[6:0]})
+                    | ({12{sel_b_next[3]}} & {5'd0, prev_im_next[6:0]})
+                    | ({12{sel_b_next[4]}} & old_re_next)
+                    | ({12{sel_b_next[5]}} & old_im_next);
         end
     end
 
