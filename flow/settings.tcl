@@ -45,11 +45,11 @@ set column_gap 80.0
 set edge_margin 8.0
 # The outline is fixed at RTL freeze (die 2536.32 x 1583.82 um). Channel
 # heights come from the units' routed cell area at 50 to 60%, and the north
-# band takes what is left of the core. Channel A has the most room of the
-# regions, so it is the lowest share of its units' area.
+# band takes what is left of the core. Channel A carries the data macros'
+# buses between rows 1 and 2, and at 72 um global routing overflowed there.
 set core_width 2529.60
 set core_height 1576.26
-set channel_a 72.0
+set channel_a 80.0
 set channel_b 166.0
 set channel_c 56.0
 set south_margin 8.0
