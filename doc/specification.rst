@@ -1490,7 +1490,7 @@ grid, so the north band takes what the rounding leaves.
 =================  ============  ====================================
 from north         height (um)   faces
 =================  ============  ====================================
-north band         115.26        time domain (west 70% of the width), bin interface (east 30%)
+north band         113.58        time domain (west 70% of the width), bin interface (east 30%)
 row 1 (R0)         191.34        channel A
 channel A          80.40
 row 2 (MX)         191.34        channel A
@@ -1500,7 +1500,7 @@ channel B          166.08
 row 4 (MX)         191.34        channel B
 space              1.86
 row 5 (R0)         191.34        channel C
-channel C          54.36
+channel C          56.04
 row 6 (MX)         191.34        channel C
 south margin       8.40
 =================  ============  ====================================
@@ -1595,7 +1595,12 @@ thirds in run 54, because at 70% the north band's west part keeps more of its
 own cells. It hands cells to the bin interface only until it holds 51% of its
 own free area, and it handed 113 cells against 163.
 
-Channel C is sized from run 12's routed cell area in it. Run 49's routed
+Channel C is 56.04 um, 1.68 um more than it was sized from run 12's routed
+cell area, since run 62's routed cells filled 61.8% of it; the north band
+gives the height. The free areas are then 586,697 um2 for the time domain,
+86,194 um2 for the bin interface and 141,759 um2 for channel C (the table
+above gives them before). Channel A keeps 80.40 um: at 72 um (run 65) global
+routing overflowed 1,621 times there, on the data macros' buses. Run 49's routed
 cells fill channel B (166.08 um) to 63.8% (268,005 um2), which would need
 about 10.5 um more height, to about 176.6 um, for 60%. Height taken from the
 north band is limited by the two regions above it:
