@@ -62,16 +62,16 @@ run    inputs                                threads  stages
 =====  ====================================  =======  ==================================================
 63     one-hot selects, channel A 72 um,     8        placement -0.590 ns (u_loops.phase_step),
        channel C 56 um                                tree -0.817 ns; stopped in global routing
-64     + u_loops step register, channels     6        placement -1.057 ns (u_pilot.sel_b[1] to
+64     u_loops step register, channels       6        placement -1.057 ns (u_pilot.sel_b[1] to
        of run 62 (A 80.40, C 54.36 um)                product[23]); stopped
-65     + u_loops step register, A 72, C 56   6        placement +0.201 ns, tree +0.010 ns, global
+65     u_loops step register, A 72, C 56     6        placement +0.201 ns, tree +0.010 ns, global
                                                       route -1.856 ns with 1,621 overflows in channel
                                                       A; stopped
 66     same, A 80.40, C 56.04 um             8        placement -0.558 ns, tree -0.759 ns
                                                       (u_pilot.sel_b[1] to product[22]); stopped
 67     operand registers, A 80.40, C 56.04   8        placement -0.068 ns (u_seq square), tree
                                                       +0.134 ns, hold +0.024 ns; see below
-68     operand registers, channels of run 62 7        placement -2.632 ns (u_pilot.mult_b[7] to
+68     operand registers, run 62 channels    7        placement -2.632 ns (u_pilot.mult_b[7] to
                                                       product[22]); stopped
 =====  ====================================  =======  ==================================================
 

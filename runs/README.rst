@@ -156,6 +156,17 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 62   same                         extracted 2   -0.162    -0.237    +0.014               0        0.889
 62   same                         repaired 2    -0.037    -0.037    +0.050               0        0.889
 62   same                         final         -0.161    -0.234    +0.043               0        0.889
+63   one-hot pilot selects        placement     -0.590    -0.728    -0.715                        0.775
+63   same                         clock tree    -0.817    -2.240    -0.001                        0.860
+64   loop step register           placement     -1.057    -4.003    -0.709
+65   same, channel A 72 um        placement     +0.201    0.000     -0.707                        0.775
+65   same                         clock tree    +0.010    0.000     +0.018                        0.861
+65   same                         global route  -1.856    -41.68    -0.954     1,621               0.861
+66   same, channel A 80 um        placement     -0.558    -1.692    -0.703                        0.775
+66   same                         clock tree    -0.759    -2.645    +0.006                        0.859
+67   operand registers            placement     -0.068    -0.097    -0.708                        0.777
+67   same                         clock tree    +0.134    0.000     +0.024                        0.863
+68   same, run 62's channels      placement     -2.632
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -218,7 +229,10 @@ tree on the registered root enables, through global routing) and run 61,
 the full run of the RTL mends, through the final database.
 ``27_pilot_selects_run_62.rst`` records run 62, the full run with the
 registered pilot operand selects and the route repair's tighter clock slew
-target and hold margin, with its sign-off.
+target and hold margin, with its sign-off. ``28_operand_registers_run_67.rst`` records runs 63 to 68:
+the multiplier's one-hot selects and then its operand registers, the loop
+step register, channel A at 72 um (overflowed) and channel C at 56 um, the
+bench fixes at FARROW_TAPS = 6, and the idle power of run 62 by cell.
 
 Course of the runs
 ------------------

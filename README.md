@@ -13,7 +13,7 @@ core.
 
 ## Targets and results
 
-The figures are those of run 62, the full run of main's RTL at commit
+The figures are those of run 62, the full run of the RTL and flow at commit
 c0c1912 with the views and bench of commit b1b3686
 (runs/27_pilot_selects_run_62.rst). Its whole sign-off ended SIGNOFF
 FAIL on two checks: electrical, whose misses were then listed, and clocks,
@@ -59,18 +59,21 @@ of the final database.
 
 ## Status
 
-The block is not signed off. Main holds the RTL mends of the pilot
-products, the phase search, cut symbols, the resampler's evaluation
-spacing, the timing NCO's pending steps and the tracking mean at a mode
-change, with registered pilot operand selects and release 1.2's clock
-tree. Run 62 is its full run from an empty build folder, and its sign-off
-passes every check but two: setup misses by 0.160 ns at two endpoints of
-u_pilot's shared multiplier, whose capture clock arrives 0.445 ns ahead of
-the launch, and 6 slew and 2 capacitance pins of nets that the second route
-repair left are over their limits. Both stand in signoff/pending with
-their causes, as do channel B (68.8%), the time-domain region (60.9%),
-channel C (61.8%) and the idle power ratio (26.4%, estimate). The bench has
-12 runs, all passing, which take 162 s together against 40 s. The root
+The block is not signed off. The figures above are run 62's, the last
+layout that reached sign-off. Main has changed since: u_pilot's multiplier
+operands and u_loops' phase-step difference are registered a cycle ahead
+(the same values at the ports), the second route repair round repairs
+design rules on the first round's extraction, channel C is 56.04 um, and
+the bench's alignment search and one-segment change hold at
+FARROW_TAPS = 6. The 12 bench runs pass at FARROW_TAPS 3, 4, 5 and 6 on
+main's RTL. Run 67 lays out main's RTL and flow; at the time of writing it
+had met setup at its tree stage (+0.134 ns) and had not finished, so
+nothing of it stands in the table (runs/28_operand_registers_run_67.rst).
+Run 62's misses stand in signoff/pending with their causes and main's
+mends: setup (-0.160 ns at u_pilot's multiplier), 6 slew and 2
+capacitance pins, channel B (68.8%), the time-domain region (60.9%),
+channel C (61.8%) and the idle power ratio (26.4%, estimate, traced by cell
+in the run record). The bench takes 162 s and more against 40 s. The root
 cluster clock tree, which aims at the idle ratio, was built only to its
 tree stage (runs 58 and 59) and is at commit 410fb89. The history of the
 runs and releases is kept in runs/README.rst.
