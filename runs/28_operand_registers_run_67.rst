@@ -70,7 +70,8 @@ run    inputs                                threads  stages
 66     same, A 80.40, C 56.04 um             8        placement -0.558 ns, tree -0.759 ns
                                                       (u_pilot.sel_b[1] to product[22]); stopped
 67     operand registers, A 80.40, C 56.04   8        placement -0.068 ns (u_seq square), tree
-                                                      +0.134 ns, hold +0.024 ns; see below
+                                                      +0.134 ns, hold +0.024 ns, global route
+                                                      -0.038 ns (1 overflow); see below
 68     operand registers, run 62 channels    7        placement -2.632 ns (u_pilot.mult_b[7] to
                                                       product[22]); stopped
 =====  ====================================  =======  ==================================================
@@ -141,3 +142,25 @@ clock branches, which hold in shift needs. Placement repair buffers are
 Stitching the chains with the clock branches in view, or a lockup latch
 where neighbours' branches differ, would take most of the scan hold cells
 out; not attempted.
+
+Run 67
+------
+
+Run 67 is ``make signoff THREADS=8 SIGNOFF_JOBS=8`` from an empty build
+folder at commit c96011e. Its first global route had no overflow (one
+after the stage's repair and incremental routes, on net25133), and its first
+estimate (-0.487 ns, TNS -25.06 ns) was better than run 62's at the same
+point (-0.545 ns, TNS -40.48 ns); after the stage's repair setup read
+-0.038 ns and hold -0.007 ns. The detailed route and both route repair
+rounds had not ended at the time of this record, so no routed, sign-off or
+own-check figure of run 67 stands here or in the README.
+
+The function checks of main's RTL (sign-off ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants``, 6 jobs, folder fn67): 12 bench
+runs pass, coverage 98.4% of lines and 97.7% of branches, mutants 28 of 30
+(93.3%) and control 16 of 20 (80.0%). The survivors are those of run 62's
+record without 33 (``step_high``, whose select no longer exists as such):
+1 (``refill_start``), 15 (SRAM capture reset), 93 (``write_wait``), 101
+(``magnitude_valid`` in u_seq's next-cycle root enable term), 102
+(u_interp's root enable) and 109 (``duty``); the reasons argued there stand
+and none is proved.

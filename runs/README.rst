@@ -166,6 +166,7 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 66   same                         clock tree    -0.759    -2.645    +0.006                        0.859
 67   operand registers            placement     -0.068    -0.097    -0.708                        0.777
 67   same                         clock tree    +0.134    0.000     +0.024                        0.863
+67   same                         global route  -0.038    -0.079    -0.007     1                   0.879
 68   same, run 62's channels      placement     -2.632
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
