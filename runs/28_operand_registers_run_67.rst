@@ -151,9 +151,27 @@ folder at commit c96011e. Its first global route had no overflow (one
 after the stage's repair and incremental routes, on net25133), and its first
 estimate (-0.487 ns, TNS -25.06 ns) was better than run 62's at the same
 point (-0.545 ns, TNS -40.48 ns); after the stage's repair setup read
--0.038 ns and hold -0.007 ns. The detailed route and both route repair
-rounds had not ended at the time of this record, so no routed, sign-off or
-own-check figure of run 67 stands here or in the README.
+-0.038 ns and hold -0.007 ns. The detailed route ended with no router
+violation; extracted, setup read -0.399 ns and hold -0.287 ns. The first
+route repair round brought its estimate to +0.048 / +0.035 ns; its
+extraction read -0.261 ns, at ``u_pilot.err_valid`` into u_interp's
+combinational root enable (run 62's sign-off: +0.383 ns there). The second
+round's design-rule repair ran without RSZ-0074, buffered 38 nets and
+resized 4 drivers still over a limit, and left none; its estimate was
++0.097 / +0.035 ns, and the final database reads +0.125 / +0.034 ns.
+
+Sign-off (``make signoff``, 8 jobs) had not finished at the time of this
+record. Passed: lock, design, size, structure, antenna, grid, crossings,
+placement, parasitics, equiv and corners; slack and electrical failed only
+on their pending rows, since nothing failed under them (setup +0.125 ns at
+``u_pilot.g_entry[1]``'s gate enable from ``u_fft.sym_start``, slow
+corner, func; hold +0.034 ns, fast corner, func and shift; no electrical
+pin over its limit), and the rows were removed; rebuilt failed because run
+67's views were not yet committed, and they are now. DRC, LVS, power, IR,
+clocks, the netlist benches and the rest had not reported. The floorplan
+check on the final database: time domain 62.1%, bin interface 56.4%,
+channel A 54.3%, channel B 67.5%, channel C 61.2%, block 55.9%, 53,635
+cells. The own power check had not finished.
 
 The function checks of main's RTL (sign-off ``lock``, ``design``,
 ``bench``, ``coverage`` and ``mutants``, 6 jobs, folder fn67): 12 bench

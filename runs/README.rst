@@ -167,6 +167,12 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 67   operand registers            placement     -0.068    -0.097    -0.708                        0.777
 67   same                         clock tree    +0.134    0.000     +0.024                        0.863
 67   same                         global route  -0.038    -0.079    -0.007     1                   0.879
+67   same                         extracted     -0.399    -1.129    -0.287               0        0.887
+67   same                         repaired      +0.048    0.000     +0.035               0        0.887
+67   same                         extracted 2   -0.261    -0.825    +0.034               0        0.888
+67   same                         repaired 2    +0.097    0.000     +0.035               0        0.888
+67   same                         final         +0.125    0.000     +0.034               0        0.888
+67   same                         sign-off      +0.125              +0.034                        0.888
 68   same, run 62's channels      placement     -2.632
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 

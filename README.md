@@ -18,10 +18,8 @@ c0c1912 with the views and bench of commit b1b3686
 (runs/27_pilot_selects_run_62.rst). Its whole sign-off ended SIGNOFF
 FAIL on two checks: electrical, whose misses were then listed, and clocks,
 which failed only on a stale pending row that was then removed. With the
-pending list of main, clocks passes and electrical and slack are open
-(`--only clocks,electrical,slack` on the same build). Setup, the
-electrical limits, three floorplan regions and the idle power ratio stand
-in signoff/pending.
+pending list of that time, clocks passed and electrical and slack were open
+(`--only clocks,electrical,slack` on the same build). Run 67, main's layout, meets setup and the electrical limits (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,10 +31,10 @@ in signoff/pending.
 | testbench runs, time of all runs | under 40 s | 162 s beside other work, open | run 62, sign-off bench |
 | synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 37,449 (39,766 with buffers and ties) | run 62, sign-off size |
 | placed cells | about 31,000 (planned) | 54,252 routed | run 62, sign-off placement |
-| setup WNS, slow corner, func | at least 0 | -0.160 ns at 2 endpoints (u_pilot.product[22] and [23]), open | run 62, sign-off slack |
+| setup WNS, slow corner, func | at least 0 | -0.160 ns at 2 endpoints (u_pilot.product[22] and [23]); run 67: +0.125 ns | run 62, sign-off slack |
 | hold WNS, func and shift | at least 0 | +0.043 ns (fast corner, func); shift +0.043 ns | run 62, sign-off slack |
 | port register skew, clk | at most 0.5 ns | 0.459 ns (slow corner), none of 162 port registers over | run 62, sign-off clocks |
-| slew, capacitance and fanout | Liberty and SDC limits | 6 pins over the slew limit (worst 2.59 ns against 2.507 ns) and 2 over 300 fF (worst 316.3 fF), slow corner, open; no fanout over 8 | run 62, sign-off electrical |
+| slew, capacitance and fanout | Liberty and SDC limits | 6 pins over the slew limit (worst 2.59 ns against 2.507 ns) and 2 over 300 fF (worst 316.3 fF), slow corner; no fanout over 8; run 67: none over | run 62, sign-off electrical |
 | clock pin slew, typical corner | at most 150 ps | 123.1 ps, no pin over | run 62, sign-off clocks |
 | antenna ratio | kit rule | no net over | run 62, sign-off antenna |
 | router violations | none | none | run 62, sign-off routing |
@@ -66,15 +64,22 @@ operands and u_loops' phase-step difference are registered a cycle ahead
 design rules on the first round's extraction, channel C is 56.04 um, and
 the bench's alignment search and one-segment change hold at
 FARROW_TAPS = 6. The 12 bench runs pass at FARROW_TAPS 3, 4, 5 and 6 on
-main's RTL. Run 67 lays out main's RTL and flow; at the time of writing it
-had met setup at its tree stage (+0.134 ns) and had not finished, so
-nothing of it stands in the table (runs/28_operand_registers_run_67.rst).
-Run 62's misses stand in signoff/pending with their causes and main's
-mends: setup (-0.160 ns at u_pilot's multiplier), 6 slew and 2
-capacitance pins, channel B (68.8%), the time-domain region (60.9%),
-channel C (61.8%) and the idle power ratio (26.4%, estimate, traced by cell
-in the run record). The bench takes 162 s and more against 40 s. The root
-cluster clock tree, which aims at the idle ratio, was built only to its
+main's RTL. Run 67 lays out main's RTL and flow (commit c96011e, 8
+threads, from an empty build folder), and the views in `views/` are now
+its. In its sign-off, which had not finished at the time of writing, slack
+and electrical passed but for their stale pending rows, now removed: setup
++0.125 ns (slow corner, func), hold +0.034 ns (fast corner, func and
+shift), no slew, capacitance or fanout pin over its limit; so did lock,
+design, size, structure, antenna, grid, crossings, placement, parasitics,
+equiv and corners; rebuilt failed only until its views were committed. The
+floorplan check on its final database: channel B 67.5%, the time domain
+62.1% and channel C 61.2%, over the 60% ceiling, the bin interface 56.4%,
+channel A 54.3%, the block 55.9% (runs/28_operand_registers_run_67.rst).
+The table above stays run 62's until run 67's sign-off and own checks are
+complete.
+The open items stand in signoff/pending with their causes: channel B,
+the time-domain region, channel C and the idle power ratio (26.4% on run
+62, estimate, traced by cell in the run record). The bench takes 162 s and more against 40 s. The root cluster clock tree, which aims at the idle ratio, was built only to its
 tree stage (runs 58 and 59) and is at commit 410fb89. The history of the
 runs and releases is kept in runs/README.rst.
 
@@ -84,7 +89,7 @@ Release 1.2 is commit ed666f4, built as run 49 (SIGNOFF PASS in the
 sign-off and in the release run, not signed off as a whole for three own
 checks). Its views are at that commit. The hand-off views in `views/`
 (LEF abstract and Liberty models) and those that `make views` writes (GDS,
-netlists, SPEF, SDC) are now run 62's, which is not a release.
+netlists, SPEF, SDC) are now run 67's, which is not a release.
 
 ## Tools
 
