@@ -171,7 +171,8 @@ pin over its limit), and the rows were removed; rebuilt failed because run
 clocks, the netlist benches and the rest had not reported. The floorplan
 check on the final database: time domain 62.1%, bin interface 56.4%,
 channel A 54.3%, channel B 67.5%, channel C 61.2%, block 55.9%, 53,635
-cells. The own power check had not finished.
+cells. The own power check had not finished. The layout picture is
+``28_final.png`` (flow/image.py on the final DEF).
 
 The function checks of main's RTL (sign-off ``lock``, ``design``,
 ``bench``, ``coverage`` and ``mutants``, 6 jobs, folder fn67): 12 bench

@@ -9,7 +9,7 @@ channel estimates for the equalizer. It is one flat block of about 54,300
 placed cells and 16 single-port 512x64 SRAM macros on a 2529.6 by 1576.3 um
 core.
 
-![routed layout, run 62](runs/27_final.png)
+![routed layout, run 67](runs/28_final.png)
 
 ## Targets and results
 
