@@ -167,11 +167,17 @@ on their pending rows, since nothing failed under them (setup +0.125 ns at
 ``u_pilot.g_entry[1]``'s gate enable from ``u_fft.sym_start``, slow
 corner, func; hold +0.034 ns, fast corner, func and shift; no electrical
 pin over its limit), and the rows were removed; rebuilt failed because run
-67's views were not yet committed, and they are now. DRC, LVS, power, IR,
-clocks, the netlist benches and the rest had not reported. The floorplan
+67's views were not yet committed, and they are now. Later, before this
+record was closed: bench, routing, macros, power, exceptions, clocks,
+constrained, sdc, coverage, IR, LVS and gatesim (24 of 24) passed; DRC and
+mutants had not reported. The floorplan
 check on the final database: time domain 62.1%, bin interface 56.4%,
 channel A 54.3%, channel B 67.5%, channel C 61.2%, block 55.9%, 53,635
-cells. The own power check had not finished. The layout picture is
+cells. The own power check (scripts/power/check_power.py on the routed
+netlist and SPEF, outside the build's checks folder): idle 26.9% (1.101 of
+4.098 mW, clock tree 0.931 mW in idle) and one segment 65.3% (2.675 mW),
+over its 65% limit, estimates. The scan, gating, reset, cone and macro
+enable checks of run 67 were not run. The layout picture is
 ``28_final.png`` (flow/image.py on the final DEF).
 
 The function checks of main's RTL (sign-off ``lock``, ``design``,

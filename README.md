@@ -71,15 +71,19 @@ and electrical passed but for their stale pending rows, now removed: setup
 +0.125 ns (slow corner, func), hold +0.034 ns (fast corner, func and
 shift), no slew, capacitance or fanout pin over its limit; so did lock,
 design, size, structure, antenna, grid, crossings, placement, parasitics,
-equiv and corners; rebuilt failed only until its views were committed. The
+equiv, corners, bench, routing, macros, power, exceptions, clocks,
+constrained, sdc, coverage, IR, LVS and gatesim (24 of 24); rebuilt failed
+only until its views were committed; DRC and mutants had not reported. The
+own power check on its routed netlist gives idle 26.9% (1.101 of 4.098 mW)
+and one segment 65.3%, over its 65% limit (estimates). The
 floorplan check on its final database: channel B 67.5%, the time domain
 62.1% and channel C 61.2%, over the 60% ceiling, the bin interface 56.4%,
 channel A 54.3%, the block 55.9% (runs/28_operand_registers_run_67.rst).
 The table above stays run 62's until run 67's sign-off and own checks are
 complete.
 The open items stand in signoff/pending with their causes: channel B,
-the time-domain region, channel C and the idle power ratio (26.4% on run
-62, estimate, traced by cell in the run record). The bench takes 162 s and more against 40 s. The root cluster clock tree, which aims at the idle ratio, was built only to its
+the time-domain region, channel C, the idle power ratio (traced by cell in
+the run record) and the one-segment power ratio. The bench takes 162 s and more against 40 s. The root cluster clock tree, which aims at the idle ratio, was built only to its
 tree stage (runs 58 and 59) and is at commit 410fb89. The history of the
 runs and releases is kept in runs/README.rst.
 
