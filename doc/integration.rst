@@ -75,17 +75,17 @@ The north and east budgets count from the mean arrival of ``clk`` at the
 block's registers, not from the ``clk`` port. The chip's clock tree must
 therefore clock the FFT neighbor's and the equalizer's port registers at the
 block's mean arrival, which is the block's insertion delay after its ``clk``
-port. The same holds for the tuner and ``tuner_clk``. Run 62's sign-off gave
+port. The same holds for the tuner and ``tuner_clk``. Run 67's sign-off gave
 the following means. Every ``clk`` port register lay within the limit of
-0.5 ns of the mean, at most 0.459 ns (slow corner), 0.296 ns (typical) and
-0.233 ns (fast), and in ``shift`` the scan chains' heads and tails lay
-within 0.569 ns (slow corner, limit 1.2 ns).
+0.5 ns of the mean, at most 0.386 ns (slow corner), 0.236 ns (typical) and
+0.182 ns (fast), and in ``shift`` the scan chains' heads and tails lay
+within 0.471 ns (slow corner, limit 1.2 ns).
 
 =============  =============  =============  ============
 clock          slow (ns)      typical (ns)   fast (ns)
 =============  =============  =============  ============
-``clk``        4.499          2.802          1.857
-``tuner_clk``  4.342          2.718          1.832
+``clk``        4.695          2.934          1.950
+``tuner_clk``  4.647          2.910          1.965
 =============  =============  =============  ============
 
 In ``shift`` both clock ports carry the tester's 25 MHz clock and are timed

@@ -160,24 +160,33 @@ round's design-rule repair ran without RSZ-0074, buffered 38 nets and
 resized 4 drivers still over a limit, and left none; its estimate was
 +0.097 / +0.035 ns, and the final database reads +0.125 / +0.034 ns.
 
-Sign-off (``make signoff``, 8 jobs) had not finished at the time of this
-record. Passed: lock, design, size, structure, antenna, grid, crossings,
-placement, parasitics, equiv and corners; slack and electrical failed only
-on their pending rows, since nothing failed under them (setup +0.125 ns at
-``u_pilot.g_entry[1]``'s gate enable from ``u_fft.sym_start``, slow
-corner, func; hold +0.034 ns, fast corner, func and shift; no electrical
-pin over its limit), and the rows were removed; rebuilt failed because run
-67's views were not yet committed, and they are now. Later, before this
-record was closed: bench, routing, macros, power, exceptions, clocks,
-constrained, sdc, coverage, IR, LVS and gatesim (24 of 24) passed; DRC and
-mutants had not reported. The floorplan
-check on the final database: time domain 62.1%, bin interface 56.4%,
-channel A 54.3%, channel B 67.5%, channel C 61.2%, block 55.9%, 53,635
-cells. The own power check (scripts/power/check_power.py on the routed
-netlist and SPEF, outside the build's checks folder): idle 26.9% (1.101 of
-4.098 mW, clock tree 0.931 mW in idle) and one segment 65.3% (2.675 mW),
-over its 65% limit, estimates. The scan, gating, reset, cone and macro
-enable checks of run 67 were not run. The layout picture is
+Sign-off. The first ``make signoff`` (8 jobs) was stopped before DRC and
+mutants reported; in it slack and electrical failed only on their pending
+rows, since nothing failed under them, and the rows were removed, and
+rebuilt failed because run 67's views were not yet committed, and they now
+are. The whole sign-off was then run again on the same build at commit
+6dd9423 (``signoff run signoff/isdbt_sync.toml -D build=build -j 6
+--record``): SIGNOFF PASS, 30 checks passed (frozen, levels, faults and
+record not applicable), in 3,903 s beside other work. Setup +0.125 ns at
+``u_pilot.g_entry[1]``'s gate enable from ``u_fft.sym_start`` (slow corner,
+func); hold +0.034 ns (fast corner, func and shift); no slew, capacitance or
+fanout pin over its limit at any corner; port skew 0.386 ns of 0.5; clock
+pin slew 146.6 ps of 150; static IR drop 0.199%; workload power 5.04 mW
+(clock network 1.94 mW, macros 1.02 mW); DRC and LVS clean (macros black
+boxes, density not checked); 53,860 placed cells; 12 bench runs (191 s),
+gatesim 24 of 24, coverage 98.4% and 97.7%, mutants 28 of 30 and 16 of 20.
+runs/signoff.csv holds its figures.
+
+The own checks (``make own_checks`` on the same build): scan shift through
+16 chains of 380 to 381 flops with 2 lockup latches, no mismatch and no
+unknown, scan capture, gating (99.4% behind a gate, 39 always clocked),
+root enable cones, reset (no unknown control output), macro enables (one
+data and one pilot macro in one segment) and the view read-back passed.
+The floorplan check failed on the time domain 62.1%, channel B 67.5% and
+channel C 61.2% (bin interface 56.4%, channel A 54.3%, block 55.9%, 53,635
+cells, fill aside), and the power check on the idle ratio 26.9% (1.101 of
+4.098 mW, clock tree 0.931 mW in idle) and the one-segment ratio 65.3%
+(2.675 mW), over its 65% limit, estimates. The layout picture is
 ``28_final.png`` (flow/image.py on the final DEF).
 
 The function checks of main's RTL (sign-off ``lock``, ``design``,

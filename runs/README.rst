@@ -172,7 +172,7 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 67   same                         extracted 2   -0.261    -0.825    +0.034               0        0.888
 67   same                         repaired 2    +0.097    0.000     +0.035               0        0.888
 67   same                         final         +0.125    0.000     +0.034               0        0.888
-67   same                         sign-off      +0.125              +0.034                        0.888
+67   same                         sign-off      +0.125    0.000     +0.034     0         0        0.888       53,860
 68   same, run 62's channels      placement     -2.632
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
