@@ -174,6 +174,15 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 67   same                         final         +0.125    0.000     +0.034               0        0.888
 67   same                         sign-off      +0.125    0.000     +0.034     0         0        0.888       53,860
 68   same, run 62's channels      placement     -2.632
+69   delay line, macro lead (67)  clock tree    -0.128    -0.273    -0.038                        0.846
+69   same                         global route  -0.195    -0.557    -0.439     2                   0.861
+69   same                         extracted     -1.379    -4.317    -0.305               0        0.861
+69   same                         repaired      +0.154    0.000     +0.050               0        0.869
+69   same                         extracted 2   +0.031    0.000     +0.026               0        0.869
+69   same                         repaired 2    +0.001    0.000     +0.050               0        0.870
+69   same                         final         +0.028    0.000     +0.050               0        0.870
+69   same                         sign-off      +0.000    0.000     +0.050     0         0        0.870       52,598
+70   groups without tree (69)     clock tree    -0.128    -0.273    -0.061                        0.846
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -240,6 +249,10 @@ target and hold margin, with its sign-off. ``28_operand_registers_run_67.rst`` r
 the multiplier's one-hot selects and then its operand registers, the loop
 step register, channel A at 72 um (overflowed) and channel C at 56 um, the
 bench fixes at FARROW_TAPS = 6, and the idle power of run 62 by cell.
+``29_clock_delay_lines_run_69.rst`` records run 69, run 67's placement
+with one always-clocked delay line, a 1.2 ns macro lead and scan chains
+reordered by clock arrival (SIGNOFF FAIL on port skew, clock pin slew and
+one capacitance pin; not main's layout), and run 70, a tree-stage trial.
 
 Course of the runs
 ------------------

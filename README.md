@@ -65,7 +65,14 @@ macro enables in one segment and the view read-back. Each open item stands
 in signoff/pending with its cause; the idle ratio is traced by cell in the
 run record. Release 1.2 (run 49) had channel B at 63.8%, the time domain
 at 56.5%, channel C at 58.8% and the idle ratio at 20.2% (estimate), so run
-67 is worse on all four. The 12 bench runs pass at FARROW_TAPS 3, 4, 5 and 6 on
+67 is worse on all four. Run 69 (runs/29_clock_delay_lines_run_69.rst)
+took run 67's placement through a changed clock tree (one always-clocked
+delay line, macros clocked 1.2 ns ahead of their capture registers, scan
+chains reordered by clock arrival): channel C 56.9%, the time domain 61.2%,
+channel B 66.9%, and half the hold cells, but its sign-off failed on port
+skew (0.951 ns against 0.5), clock pin slew (271 ps against 150) and one
+capacitance pin (316 fF against 300), so main keeps run 67's tree and the
+changed script stays at commit 9e33f28. The 12 bench runs pass at FARROW_TAPS 3, 4, 5 and 6 on
 main's RTL. The bench takes 191 s against 40 s. The root cluster clock
 tree, which aims at the idle ratio, was built only to its tree stage (runs
 58 and 59) and is at commit 410fb89. The history of the runs and releases
