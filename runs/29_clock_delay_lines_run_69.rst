@@ -5,7 +5,8 @@ Run 69 takes run 67's placement (same RTL, floorplan and placement scripts,
 8 threads; the stages up to ``5_place`` are run 67's, copied with their
 stamps) through a changed clock tree stage (the script of commit 9e33f28) to its final
 database, views and sign-off. It aims at four of the open items of run 67:
-the idle power ratio, channel B, the time domain and channel C. Runs 67 and
+the idle power ratio, channel B, the time domain and channel C, and closes
+only channel C. Runs 67 and
 69 differ from the tree on, so the figures below compare the two.
 
 Causes on run 67's final database
@@ -152,4 +153,15 @@ delay line, the rest of the enable's shortfall left to timing repair), drive the
 always-clocked groups without a tree (run 70's trial above), and repair
 the clock split buffers' slew in the route repair.
 
-OWN_PLACEHOLDER
+The own checks (``make own_checks`` on run 69's build): scan shift
+through the 16 reordered chains of 380 to 381 flops (2 lockup latches, no
+mismatch, no unknown), scan capture, gating (99.4% behind a gate, 39
+always clocked), root enable cones, reset and macro enables passed; the
+floorplan check failed on channel B and the time domain (figures above).
+The power check on the routed netlist with its SPEF gives an idle ratio
+of 28.6% (1.202 of 4.199 mW) and one segment 66.0% (2.770 mW), worse than
+run 67's 26.9% and 65.3% (estimates): on routed wire the tree below
+``clock_regs_0``, whose band buffers and tree buffers reach 19 sinks across
+the die, costs more than the delay cells that the single line saves. Run
+70's form (groups without a tree) was measured only at the tree stage
+without wire.

@@ -69,7 +69,8 @@ at 56.5%, channel C at 58.8% and the idle ratio at 20.2% (estimate), so run
 took run 67's placement through a changed clock tree (one always-clocked
 delay line, macros clocked 1.2 ns ahead of their capture registers, scan
 chains reordered by clock arrival): channel C 56.9%, the time domain 61.2%,
-channel B 66.9%, and half the hold cells, but its sign-off failed on port
+channel B 66.9%, and half the hold cells, but an idle ratio of 28.6%
+(estimate, worse than run 67's), and its sign-off failed on port
 skew (0.951 ns against 0.5), clock pin slew (271 ps against 150) and one
 capacitance pin (316 fF against 300), so main keeps run 67's tree and the
 changed script stays at commit 9e33f28. The 12 bench runs pass at FARROW_TAPS 3, 4, 5 and 6 on
