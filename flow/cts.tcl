@@ -17,12 +17,27 @@ set leaf_drive_buffer sg13g2_buf_4
 set band_buffer sg13g2_buf_16
 set branch_target_quantile 0.99
 set branch_rounds 3
-# Macros are clocked this far ahead of the registers. The data, byte-mask and
-# address inputs hold for 0.386 ns at the fast corner, which a macro clocked
-# with the registers that launch into it meets only with hold buffers at every
-# input. Its read gains the same time, and its inputs have over 2.6 ns of
-# setup slack after the tree.
-set macro_clock_lead 0.4
+# Macros are clocked this far ahead of the registers, in slow-corner ns. The
+# data, byte-mask and address inputs hold for 0.386 ns at the fast corner,
+# which a macro clocked with the registers that launch into it meets only
+# with hold cells at every input. The fast corner sees about 0.4 of a
+# slow-corner clock delay (mean arrival 1.99 against 5.32 ns after the
+# tree), so 1.2 ns here is about 0.48 ns there. The read gains the same
+# time, and the inputs had over 2.6 ns of setup slack after the tree with a
+# lead of 0.4 ns.
+set macro_clock_lead 1.2
+# The north capture gates take their enables from the fft_ ports, whose input
+# budgets count from the registers' mean clock arrival, so they are clocked
+# at that latency: they hang with the always-clocked registers below the one
+# delay line that brings those to the balance target.
+set late_gates {u_fft.u_capture_gate.u_cell u_fft.u_data_gate.u_cell}
+# Scan chains are reordered after the tree, within windows of this many
+# consecutive flops, latest clock arrival first, so that a shift path seldom
+# runs from an early flop to a later one, which needs hold cells.
+set scan_window 24
+# fast-corner arrivals this close count as equal and keep their placement
+# order, in ns
+set scan_arrival_step 0.02
 
 load_stage 5_place
 read_constraints
@@ -270,20 +285,38 @@ foreach iterm [input_loads $clock_net] {
         [expr {abs($x - $old_x) + abs($y - $old_y)}] $band]
 }
 
-# always-clocked registers, one buffer a band
-set register_groups [dict create]
+# always-clocked registers and the late gates, one buffer
+# Ahead of it comes one delay line to the balance target, so that the delay
+# that runs in every cycle is paid once. Below it each band's loads are
+# grouped by x, at most the trunk fanout to a group, and each group gets one
+# trunk-size buffer at its centre and no tree: a tree across the die there
+# runs in every cycle.
+set register_loads {}
 foreach iterm [input_loads $clock_net] {
-    if {![is_clock_gate [$iterm getInst]]} {
-        dict lappend register_groups [clock_band {*}[pin_point $iterm]] [list {*}[pin_point $iterm] $iterm]
+    set inst [$iterm getInst]
+    if {![is_clock_gate $inst] || [$inst getName] in $late_gates} {
+        lappend register_loads [list {*}[pin_point $iterm] $iterm]
     }
 }
 set regs_buffers {}
-dict for {band loads} $register_groups {
-    foreach group [trunk_groups $loads] {
-        set name clock_regs_[llength $regs_buffers]
-        lappend regs_buffers [[sta::sta_to_db_pin [insert_trunk_buffer $name $group]] getInst]
+if {[llength $register_loads]} {
+    lappend regs_buffers [[sta::sta_to_db_pin [insert_trunk_buffer clock_regs_0 $register_loads]] getInst]
+}
+set regs_group_count 0
+foreach buffer $regs_buffers {
+    set regs_bands [dict create]
+    foreach iterm [input_loads [output_net $buffer]] {
+        lassign [pin_point $iterm] x y
+        dict lappend regs_bands [clock_band $x $y] [list $x $y $iterm]
+    }
+    dict for {band loads} $regs_bands {
+        foreach group [trunk_groups $loads] {
+            insert_trunk_buffer clock_regs_group_$regs_group_count $group
+            incr regs_group_count
+        }
     }
 }
+puts "always-clocked groups: $regs_group_count"
 
 # trunk
 # North band loads hang on buffers below the root. A load in a channel is
@@ -356,13 +389,10 @@ foreach iterm [input_loads [output_net [sta::sta_to_db_inst $root]]] {
 }
 
 # branch trees
-# Each gate's output, the always-clocked net and the tuner_clk tree get a
-# tree of their own. Delay buffers are off, because the builder would put
-# them ahead of the gates, where they run in every cycle.
+# Each gate's output and the tuner_clk tree get a tree of their own. Delay
+# buffers are off, because the builder would put them ahead of the gates,
+# where they run in every cycle.
 set branch_nets tuner_clk
-foreach buffer $regs_buffers {
-    lappend branch_nets [[output_net $buffer] getName]
-}
 foreach inst [$block getInsts] {
     if {[is_clock_gate $inst]} {
         lappend branch_nets [[output_net $inst] getName]
@@ -563,12 +593,15 @@ foreach clock {clk tuner_clk} {
     set root_net [$block findNet $clock]
     set target [branch_target [branch_sinks $root_net]]
     puts [format "%s: balance target %.3f ns" $clock $target]
-    set drivers [gate_levels $root_net 1]
+    # The always-clocked buffer comes first, so that its delay line is
+    # sized before the late gates below it are looked at (lsort is stable).
+    set drivers {}
     if {$clock eq "clk"} {
         foreach buffer $regs_buffers {
             lappend drivers [list 1 $buffer]
         }
     }
+    lappend drivers {*}[gate_levels $root_net 1]
     set drivers [lsort -integer -index 0 $drivers]
     foreach driver $drivers {
         lassign $driver level inst
@@ -582,9 +615,14 @@ foreach clock {clk tuner_clk} {
     for {set round 0} {$round < $branch_rounds} {incr round} {
         set inserted 0
         foreach driver $drivers {
-            set net [output_net [lindex $driver 1]]
+            set inst [lindex $driver 1]
+            set net [output_net $inst]
             set shortfall [expr {$target - [latest_arrival [branch_sinks $net]]}]
-            if {$shortfall > $branch_delay_floor} {
+            if {$shortfall <= $branch_delay_floor} continue
+            if {$inst in $regs_buffers} {
+                # ahead of the buffer, which then drives the bands
+                incr inserted [insert_delay NULL [get_pins [$inst getName]/A] $shortfall]
+            } else {
                 incr inserted [insert_delay $net {} $shortfall]
             }
         }
@@ -630,10 +668,35 @@ foreach clock {clk tuner_clk} {
         if {!$inserted} break
     }
 }
+# Buffers and delay cells whose output no longer reaches a load go, and
+# those above them that then drive nothing.
+proc remove_unloaded {nets} {
+    set removed 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[llength [input_loads $net]] || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![is_clock_buffer $inst]} continue
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend nets $above
+        incr removed
+    }
+    return $removed
+}
+
 # macros to their capture registers, less the lead
-# A macro shares its gate's net with the capture gate and is clocked a gate
-# ahead of its capture registers, which sit among the latest branches.
+# A macro shares its gate's branch with its capture gate, whose delay line
+# would clock it with its capture registers. It leaves the branch above the
+# line's first delay cell, through a drive buffer of its own, and gets its
+# own delay cells to the lead.
 set macro_delays 0
+set macro_removed 0
+set macro_index 0
 foreach inst [find_macros .] {
     set macro [$inst getName]
     set total 0.0
@@ -646,11 +709,53 @@ foreach inst [find_macros .] {
         }
     }
     if {!$count} continue
-    set shortfall [expr {$total / $count - $macro_clock_lead - [lindex [clock_arrival [get_pins $macro/A_CLK]] 0]}]
+    set capture [expr {$total / $count}]
+    set clock_iterm [$inst findITerm A_CLK]
+    if {[lindex [clock_arrival [get_pins $macro/A_CLK]] 0] > $capture - $macro_clock_lead + $branch_delay_floor} {
+        # the first delay cell on the way up to the macro's gate
+        set top ""
+        set net [$clock_iterm getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set up [$driver getInst]
+            if {![is_clock_buffer $up]} break
+            if {[string match clock_delay_* [$up getName]]} {
+                set top $up
+            }
+            set net [[$up findITerm A] getNet]
+        }
+        if {$top ne ""} {
+            set old_net [$clock_iterm getNet]
+            set hang_net [[$top findITerm A] getNet]
+            set name clock_macro_$macro_index
+            incr macro_index
+            set drive [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_drive_buffer] $name]
+            lassign [$top getLocation] x y
+            $drive setLocation $x $y
+            $drive setPlacementStatus PLACED
+            set drive_net [odb::dbNet_create $block ${name}_net]
+            $drive_net setSigType CLOCK
+            [$drive findITerm A] connect $hang_net
+            [$drive findITerm X] connect $drive_net
+            $clock_iterm disconnect
+            $clock_iterm connect $drive_net
+            incr macro_removed [remove_unloaded [list $old_net]]
+            estimate_parasitics -placement
+        }
+    }
+    set shortfall [expr {$capture - $macro_clock_lead - [lindex [clock_arrival [get_pins $macro/A_CLK]] 0]}]
     if {$shortfall > $branch_delay_floor} {
-        incr macro_delays [insert_delay NULL [get_pins $macro/A_CLK] $shortfall]
+        set clock_net [$clock_iterm getNet]
+        set driver [[$clock_net getFirstOutput] getInst]
+        if {[string match clock_macro_* [$driver getName]]} {
+            incr macro_delays [insert_delay NULL [get_pins [$driver getName]/A] $shortfall]
+        } else {
+            incr macro_delays [insert_delay NULL [get_pins $macro/A_CLK] $shortfall]
+        }
     }
 }
+puts "macros moved above their delay lines: $macro_index, cells no longer used: $macro_removed"
 estimate_parasitics -placement
 puts "macro clock delay cells: $macro_delays"
 
@@ -698,10 +803,15 @@ foreach inst [$block getInsts] {
         lappend names [$cell getName]
         set need [expr {$need - [dict get $delay_cell_ns [[$cell getMaster] getName]]}]
     }
+    # What the chain cannot give is left to the timing repair: a new delay
+    # cell would clock the gate's registers late, and those of the north
+    # capture gates are port registers.
     puts [format "gate %-50s enable slack %+.3f, %d of %d delay cells to its clock input" \
         $name $slack [llength $names] [llength $chain]]
-    if {![llength $names]} continue
-    remove_buffers {*}$names
+    if {![llength $cells]} continue
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
     foreach cell $cells {
         set buffer clock_enable_delay_$moved
         insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] -buffer_name $buffer -net_name ${buffer}_net
@@ -762,6 +872,132 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 puts "port register delay cells: $balanced"
 report_clock_arrivals 6_cts_balanced
+
+# scan order by clock arrival
+# Chains were stitched along the placement, before any clock arrival was
+# known. A shift path from a flop to a neighbour clocked later needs hold
+# cells at the fast corner. Within windows of consecutive flops of a chain
+# the flops are put in order of falling fast-corner arrival, so that such a
+# step is left only where two windows meet. Each chain keeps its first and
+# last flop, its lockup latch and its clock sections, so the chain report
+# stays true; synchronizer stages and the flop after a first stage keep
+# their places.
+proc scan_successor {net} {
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+            return [list flop $inst]
+        }
+        if {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
+            return [list lockup $inst]
+        }
+    }
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set found [scan_successor [output_net $inst]]
+            if {[llength $found]} {
+                return $found
+            }
+        }
+    }
+    return {}
+}
+
+proc scan_rising_steps {flops} {
+    set count 0
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+        set before [lindex [clock_arrival [get_pins [[lindex $flops [expr {$i - 1}]] getName]/CLK]] 1]
+        set after [lindex [clock_arrival [get_pins [[lindex $flops $i] getName]/CLK]] 1]
+        if {$after - $before > 0.05} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set scan_before 0
+set scan_after 0
+set scan_moved 0
+set scan_old_nets {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set sections {}
+    set section {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        set next [scan_successor $net]
+        if {![llength $next]} break
+        lassign $next kind inst
+        if {$kind eq "lockup"} {
+            lappend sections $section
+            set section {}
+        } else {
+            lappend section $inst
+        }
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} break
+    }
+    lappend sections $section
+    foreach flops $sections {
+        incr scan_before [scan_rising_steps $flops]
+        set count [llength $flops]
+        set fixed {}
+        for {set i 0} {$i < $count} {incr i} {
+            set name [[lindex $flops $i] getName]
+            if {$i == 0 || $i == $count - 1 || [string match *stage* $name]} {
+                dict set fixed $i 1
+            }
+            if {[string match *stage1* $name] && $i + 1 < $count} {
+                dict set fixed [expr {$i + 1}] 1
+            }
+        }
+        set order {}
+        set window {}
+        for {set i 0} {$i <= $count} {incr i} {
+            if {$i == $count || [dict exists $fixed $i] || [llength $window] == $scan_window} {
+                set keyed {}
+                foreach inst $window {
+                    set early [lindex [clock_arrival [get_pins [$inst getName]/CLK]] 1]
+                    lappend keyed [list [expr {-round($early / $scan_arrival_step)}] $inst]
+                }
+                foreach item [lsort -integer -index 0 $keyed] {
+                    lappend order [lindex $item 1]
+                }
+                set window {}
+            }
+            if {$i == $count} break
+            if {[dict exists $fixed $i]} {
+                lappend order [lindex $flops $i]
+            } else {
+                lappend window [lindex $flops $i]
+            }
+        }
+        if {[llength $order] != $count} {
+            fail "scan chain $chain: reordering kept [llength $order] of $count flops"
+        }
+        for {set i 1} {$i < $count} {incr i} {
+            set inst [lindex $order $i]
+            set source [lindex $order [expr {$i - 1}]]
+            set scan_input [$inst findITerm SCD]
+            set source_net [[$source findITerm Q] getNet]
+            if {$source_net eq "NULL"} {
+                set source_net [odb::dbNet_create $block "scan_order_${chain}_$i"]
+                [$source findITerm Q] connect $source_net
+            }
+            if {[$scan_input getNet] eq $source_net} continue
+            lappend scan_old_nets [$scan_input getNet]
+            $scan_input disconnect
+            $scan_input connect $source_net
+            incr scan_moved
+        }
+        incr scan_after [scan_rising_steps $order]
+    }
+}
+# Repair buffers that drove only a scan input before go.
+set scan_removed [remove_unloaded $scan_old_nets]
+estimate_parasitics -placement
+puts "scan order: $scan_moved scan inputs moved, steps to a later clock (over 0.05 ns fast) $scan_before before, $scan_after after; $scan_removed buffers removed"
 
 # repair, slow corner for setup and fast for hold
 # Legalizing the tree's buffers moves cells, so slew and capacitance are

@@ -13,7 +13,9 @@ set gate_buffer sg13g2_buf_8
 set delay_drive_buffer sg13g2_buf_4
 set clock_slew_target 0.18
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_slew_rounds 2
+# A split buffer that the second round adds is looked at again in a third,
+# where it takes the next size if its own pins are still slow.
+set clock_slew_rounds 3
 set hold_delay_cell sg13g2_dlygate4sd3_1
 # Nets that the repair changes are timed on their global routes and routed
 # after it. In run 61 the hold path u_pilot.any_pair to the scan input of
