@@ -212,5 +212,5 @@ last column is a testbench run (``+test=NAME``) or a flow run in ``runs/``.
    * - CR7
      - medium
      - The macro's slow Liberty gives A_DIN and A_BM a hold of 0.99 to 1.05 ns and A_ADDR 0.85 to 0.97 ns, so a write-word register clocked 0.4 ns after its macro misses hold at the slow corner by about 0.3 ns unless padded.
-     - Hold is signed off at every corner, the slow one included. Run 54's sign-off met hold at the slow corner with +0.631 ns at worst over every endpoint, the macro inputs among them, so the fault does not occur on the built design. The revised tree keeps the 0.4 ns lead and the same hold repair.
+     - Hold is signed off at every corner, the slow one included. Run 54's sign-off met hold at the slow corner with +0.631 ns at worst over every endpoint, the macro inputs among them, so the fault does not occur on the built design. The tree now clocks the macros 1.2 ns ahead of their capture registers (slow corner), which adds to the slow-corner hold margin at their inputs, and keeps the same hold repair.
      - sign-off hold at the slow corner (run 54: +0.631 ns worst, met); open for the revised clock structure

@@ -75,17 +75,17 @@ The north and east budgets count from the mean arrival of ``clk`` at the
 block's registers, not from the ``clk`` port. The chip's clock tree must
 therefore clock the FFT neighbor's and the equalizer's port registers at the
 block's mean arrival, which is the block's insertion delay after its ``clk``
-port. The same holds for the tuner and ``tuner_clk``. Run 67's sign-off gave
+port. The same holds for the tuner and ``tuner_clk``. Run 71's sign-off gave
 the following means. Every ``clk`` port register lay within the limit of
-0.5 ns of the mean, at most 0.386 ns (slow corner), 0.236 ns (typical) and
-0.182 ns (fast), and in ``shift`` the scan chains' heads and tails lay
-within 0.471 ns (slow corner, limit 1.2 ns).
+0.5 ns of the mean, at most 0.372 ns (slow corner), 0.223 ns (typical) and
+0.154 ns (fast), and in ``shift`` the scan chains' heads and tails lay
+within 0.541 ns (slow corner, limit 1.2 ns).
 
 =============  =============  =============  ============
 clock          slow (ns)      typical (ns)   fast (ns)
 =============  =============  =============  ============
-``clk``        4.695          2.934          1.950
-``tuner_clk``  4.647          2.910          1.965
+``clk``        4.543          2.852          1.907
+``tuner_clk``  4.672          2.923          1.972
 =============  =============  =============  ============
 
 In ``shift`` both clock ports carry the tester's 25 MHz clock and are timed
@@ -144,8 +144,9 @@ their chains and toggle in functional operation too.
 
 Every flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, balanced within one flop. The chains are stitched by
-placement, so their lengths and their order belong to a database, and the
-table Scan chains gives them. A chain that passes from ``tuner_clk`` flops to
+placement and reordered by clock arrival after the clock tree, so their
+lengths and their order belong to a database, and the table Scan chains
+gives them. A chain that passes from ``tuner_clk`` flops to
 ``clk`` flops does so through a ``sg13g2_dllrq_1`` lockup latch, which is
 open while ``tuner_clk`` is low.
 

@@ -1221,9 +1221,9 @@ Clock structure
 
 The clk network has a trunk, which runs in every cycle, and branches below
 the gates, which run only while their gate is open. The trunk reaches only
-the 14 gates that clk drives directly (the eleven unit root gates, u_fft's
-capture and data gates and the FIFO's synchronizer gate) and the buffers of
-the always-clocked registers, one for each group of them.
+the 12 gates that clk drives directly (the eleven unit root gates and the
+FIFO's synchronizer gate) and one buffer, ``clock_regs_0``, which drives the
+always-clocked registers and u_fft's capture and data gates.
 
 The macros block Metal1 to Metal4, so a clock net can cross a macro row only
 in a column gap or where column W is empty. The tree is therefore built by
@@ -1237,9 +1237,8 @@ the trunk is placed at the centroid of its loads in the band that holds most
 of them, and every buffer and delay cell below the gates is kept in the band
 of most of its own loads.
 
-Every gate's output, the always-clocked registers and tuner_clk get a tree
-of their own, with at most 8 sinks a buffer because the Liberty fanout limit
-of 8 binds clock nets too. A gate or buffer whose loads lie in more than one
+Every gate's output and tuner_clk get a tree of their own, with at most 8
+sinks a buffer because the Liberty fanout limit of 8 binds clock nets too. A gate or buffer whose loads lie in more than one
 band drives one band buffer a band, a gate through a buffer beside it. The
 band buffer stands at the centre of its loads in the driver's own band and
 in the column gap nearest its loads in any other band. Each band buffer gets
@@ -1247,24 +1246,37 @@ the tree, so that no tree wire crosses a macro row. Band buffers are
 ``sg13g2_buf_16``, a size that the tree builder does not use, because it
 builds no tree on a net whose driver is one of its own buffers.
 
+Always-clocked registers. ``clock_regs_0`` stands at the centroid of its
+loads. Its loads are grouped by band and, within a band, by x as the
+trunk's loads are, at most five to a group, and each group is driven by one
+``sg13g2_buf_8`` (``clock_regs_group_N``) at its centre with no tree below
+it, because a tree across the die there would switch in every cycle. One
+line of delay cells ahead of ``clock_regs_0`` brings its latest register to
+the balance target, so the always-clocked delay is paid once; a group whose
+registers then arrive early takes delay cells at its own buffer's input.
+
 Balance. Branches are balanced at the slow corner on placement parasitics to
 the latest 1% of register arrivals. Balancing delay is made of
 ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
 and ``sg13g2_buf_1`` cells. It is placed top down, first between each gate
 and its tree and then ahead of the leaf buffers, so that it stops with the
-gate above it. The always-clocked registers are balanced in the same way
-below their buffers, so their delay runs in every cycle. Macros are clocked
-0.4 ns ahead of their capture registers, so that the data, mask and address
-inputs, which hold for up to 0.39 ns at the fast corner, need fewer hold
-buffers and the read gains the same time. The inputs keep over 2.6 ns of
-setup slack after the tree (placement estimate). A macro that would arrive
-earlier gets delay at its clock pin.
+gate above it. Macros are clocked 1.2 ns (slow corner) ahead of the mean
+arrival of their capture registers, about 0.48 ns at the fast corner, so
+that the data, mask and address inputs, which hold for up to 0.39 ns at the
+fast corner, need few hold buffers, and the read gains the same time. A
+macro shares its gate's branch with its capture gate, so it leaves the
+branch above the branch's first delay cell through a ``sg13g2_buf_4`` of its
+own (``clock_macro_N``), which takes delay cells of its own to the lead.
 
 A gate whose enable keeps less than 0.05 ns of slack at its gating check
 takes delay cells from the top of the chain below it to its clock input,
-which leaves its registers' arrival as it was. u_fft's capture and data gates
-need them, because their enables come from ``fft_bin_valid`` in the same
-cycle, 5.65 ns after the mean. These cells run in every cycle.
+which leaves its registers' arrival as it was; what the chain cannot give
+is left to the timing repair of the enable's path. u_fft's capture and data
+gates hang below ``clock_regs_0``, after the always-clocked delay line, and
+take the delay cells below them, because their enables come from
+``fft_bin_valid`` in the same cycle, 5.65 ns after the mean, and their
+registers are north port registers, which stay at the mean. These cells
+run in every cycle.
 
 Root enables. The root gates of u_cfg, u_corr, u_derot, u_farrow, u_loops,
 u_pilot, u_seq, u_tmcc and u_tuner take their enable from a flip-flop
@@ -1352,6 +1364,15 @@ tied high by ``scan_lockup_N_tie``. The latch is placed at the last tuner_clk
 flip-flop of the chain and its ``GATE_N`` is on that flip-flop's clock net, so
 it is open while tuner_clk is low. Run 49 had three.
 
+The chains are stitched along the placement, before any clock arrival is
+known, and a shift step from a flip-flop into one clocked later needs hold
+cells at the fast corner. After the tree, each chain is therefore reordered
+within windows of 24 consecutive flip-flops, latest fast-corner arrival
+first, so that such a step is left mostly where two windows meet. A chain
+keeps its first and last flip-flop, its lockup latch and the order of its
+clock sections, and synchronizer stages and the flip-flop after a first
+stage keep their places.
+
 Latency
 ~~~~~~~
 
@@ -1394,26 +1415,28 @@ balanced.
 Idle budget
 ~~~~~~~~~~~
 
-In idle the trunk, the clock inputs of the 14 gates that it reaches, the
-delay cells ahead of gates, the always-clocked registers with their buffers
-and balancing delay, and the tuner_clk tree switch. Run 49's routed idle run
-gives the clock cells below, by cell name (typical corner, estimate). Run 49
-had combinational root enables, so the nine enable flip-flops are not in
-these figures.
+In idle the trunk, the clock inputs of the 12 gates that it reaches,
+``clock_regs_0`` with its delay line, its group buffers and the registers
+and two gates below it, the delay cells ahead of gates and the tuner_clk
+tree switch. Run 71's routed idle run gives the clock cells below, by cell
+name (typical corner, with the final database's SPEF, estimate).
 
-=====================================================  =====  ==========
-cells                                                  count  idle (mW)
-=====================================================  =====  ==========
-clk trunk (root, trunk and passage buffers, 1 repair)  12     0.275
-balancing delay cells                                  1,021  0.112
-delay cells ahead of gates                             22     0.090
-tuner_clk tree buffers                                 103    0.044
-clock gates and their drive buffers                    195    0.034
-port register delay cells                              145    0.014
-=====================================================  =====  ==========
+=================================================================  =====  ==========
+cells                                                              count  idle (mW)
+=================================================================  =====  ==========
+clk trunk (root, trunk and passage buffers, 2 repair buffers)      11     0.301
+always-clocked net (``clock_regs_0``, 7 group, 3 repair buffers)   11     0.292
+balancing delay cells that switch in idle (of 1,106)               29     0.118
+tuner_clk tree buffers and root delay cells                        111    0.062
+root enable flip-flops                                             9      0.045
+clock gates                                                        196    0.034
+delay cells ahead of gates                                         18     0.022
+=================================================================  =====  ==========
 
-This structure does not meet the idle limit of 15% (run 49: 20.2% of
-full-seg, estimate), and its largest idle part is the ungated trunk. A root
+This structure does not meet the idle limit of 15% (run 71: 25.4% of
+full-seg, estimate). Its largest idle parts are the ungated trunk and the
+always-clocked net, which reaches 19 loads spread over the die and whose
+long wires took three ``sg13g2_buf_16`` repair buffers. A root
 cluster structure, which cuts the ungated trunk, was built only to its tree
 stage (runs 58 and 59) and is not in the flow, because run 59's mean clk
 arrival was 5.03 ns against an aim of 2.5 ns and the inputs of the root

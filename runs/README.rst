@@ -183,6 +183,20 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 69   same                         final         +0.028    0.000     +0.050               0        0.870
 69   same                         sign-off      +0.000    0.000     +0.050     0         0        0.870       52,598
 70   groups without tree (69)     clock tree    -0.128    -0.273    -0.061                        0.846
+71   groups, clock stage (67)     clock tree    -0.128    -0.273    +0.024                        0.845
+71   same                         global route  -0.204    -0.305    -0.030     1                   0.860
+71   same                         extracted     -0.349    -0.933    -0.125               0        0.860
+71   same                         repaired      +0.065    0.000     +0.050               0        0.867
+71   same                         extracted 2   +0.069    0.000     +0.043               0        0.867
+71   same                         repaired 2    +0.069    0.000     +0.050               0        0.868
+71   same                         extracted 3   +0.020    0.000     +0.043               0        0.868
+71   same                         final         +0.023    0.000     +0.043               0        0.868
+71   same                         sign-off      +0.023    0.000     +0.043     0         0        0.868       52,515
+72   tree buffer sizes (71)       clock tree    +0.097    0.000     +0.027                        0.837
+72   same                         global route  -0.331    -1.066    -0.058     8                   0.859
+72   same                         extracted     -0.564    -9.056    -1.130               0        0.859
+72   same                         repaired      +0.038    0.000     +0.050               0        0.864
+72   same                         extracted 2   +0.012    0.000     +0.026               0        0.865
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -252,7 +266,11 @@ bench fixes at FARROW_TAPS = 6, and the idle power of run 62 by cell.
 ``29_clock_delay_lines_run_69.rst`` records run 69, run 67's placement
 with one always-clocked delay line, a 1.2 ns macro lead and scan chains
 reordered by clock arrival (SIGNOFF FAIL on port skew, clock pin slew and
-one capacitance pin; not main's layout), and run 70, a tree-stage trial.
+one capacitance pin; not main's layout), and run 70, a tree-stage trial. ``30_clock_groups_run_71.rst`` records run 71
+(run 67's placement with run 69's tree, the always-clocked groups without
+a tree and the clock stage after the route repair, through sign-off) and
+run 72 (the tree buffers at the smallest size for their loads, stopped in
+its second route repair round).
 
 Course of the runs
 ------------------

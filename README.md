@@ -5,49 +5,50 @@ SG13G2 at 115 MHz. It resamples and derotates the tuner's 16.25 MS/s samples
 for the FFT neighbor, finds symbol timing and the fractional frequency offset
 with a guard-interval correlator, tracks timing and frequency on the pilots of
 the returned bins, decodes TMCC, and time-interpolates the scattered-pilot
-channel estimates for the equalizer. It is one flat block of about 54,300
+channel estimates for the equalizer. It is one flat block of about 52,500
 placed cells and 16 single-port 512x64 SRAM macros on a 2529.6 by 1576.3 um
 core.
 
-![routed layout, run 67](runs/28_final.png)
+![routed layout, run 71](runs/30_final.png)
 
 ## Targets and results
 
-The figures are those of run 67, the full run of the RTL and flow at commit
-c96011e, 8 threads, from an empty build folder, with its views committed
-(runs/28_operand_registers_run_67.rst). Its whole sign-off (`make signoff`
-at commit 6dd9423, 6 sign-off jobs) ended SIGNOFF PASS, 30 checks passed;
-the own checks passed but for the floorplan regions and the power ratios.
+The figures are those of run 71, the full run of the RTL and flow at commit
+62c7163, 8 threads, with its views committed (runs/30_clock_groups_run_71.rst).
+Its stages up to detailed placement are run 67's, copied with their stamps,
+which hold the same inputs. Its whole sign-off (`make signoff`, 7 sign-off
+jobs) ended SIGNOFF PASS, 30 checks passed; the own checks passed but for
+two floorplan regions and the idle power ratio.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier path throughput (cycles from the take of carrier 0 to the take of carrier 5616) | at most 11,300 | 11,232 (11,492 per symbol back to back, with the gap after carrier 5616) | run 67, sign-off bench |
-| testbench runs | at most 12, all passing | 12, all passing | run 67, sign-off bench |
-| testbench on the synthesized and routed netlists | every run, four starts | 24 of 24 (12 runs each, synthesized and routed) | run 67, sign-off gatesim |
-| line and branch coverage | 90% and 90% | 98.4% and 97.7% | run 67, sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%) and 16 of 20 (80.0%) | run 67, sign-off mutants |
-| testbench runs, time of all runs | under 40 s | 191 s beside other work, open | run 67, sign-off bench |
-| synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 37,565 (39,940 with buffers and ties) | run 67, sign-off size |
-| placed cells | about 31,000 (planned) | 53,860 routed | run 67, sign-off placement |
-| setup WNS, slow corner, func | at least 0 | +0.125 ns (u_fft.sym_start to u_pilot.g_entry[1]'s entry gate) | run 67, sign-off slack |
-| hold WNS, func and shift | at least 0 | +0.034 ns (fast corner, func and shift) | run 67, sign-off slack |
-| port register skew, clk | at most 0.5 ns | 0.386 ns (slow corner), none of 164 port registers over | run 67, sign-off clocks |
-| slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner, func and shift | run 67, sign-off electrical |
-| clock pin slew, typical corner | at most 150 ps | 146.6 ps, no pin over | run 67, sign-off clocks |
-| antenna ratio | kit rule | no net over | run 67, sign-off antenna |
-| router violations | none | none | run 67, sign-off routing |
-| static IR drop | at most 1.6% | 0.199% (2.38 mV, VSS) | run 67, sign-off ir |
-| power on the workload, typical corner | none | 5.04 mW, of which the clock network 1.94 mW and the macros 1.02 mW | run 67, sign-off power |
-| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 67, sign-off drc, lvs |
-| die area | at most 4,017,100 um2 | 4,017,074 um2 | run 67, sign-off goals |
-| block utilization | 50 to 60% per region, 53% at freeze | block 55.9%; channel B 67.5%, the time domain 62.1% and channel C 61.2%, open; the bin interface 56.4% and channel A 54.3% | run 67, scripts/check_floorplan.tcl |
-| flip-flops behind a clock gate | at least 90% | 99.4% (routed netlist) | run 67, scripts/gating |
-| always-clocked flip-flops | at most 50 | 39 (routed netlist) | run 67, scripts/gating |
-| idle standard-cell power / full-seg | at most 15% | 26.9% (estimate, 1.101 of 4.098 mW), open | run 67, scripts/power |
-| one-segment power / full-seg | at most 65% | 65.3% (estimate, 2.675 of 4.098 mW), open | run 67, scripts/power |
-| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 67, scripts/macro_enable |
-| control outputs known after reset | no X | none | run 67, scripts/reset |
-| scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 380 to 381 flops, imbalance 1, no mismatch, no unknown | run 67, scripts/scan |
+| carrier path throughput (cycles from the take of carrier 0 to the take of carrier 5616) | at most 11,300 | 11,232 (11,492 per symbol back to back, with the gap after carrier 5616) | run 71, sign-off bench |
+| testbench runs | at most 12, all passing | 12, all passing | run 71, sign-off bench |
+| testbench on the synthesized and routed netlists | every run, four starts | 24 of 24 (12 runs each, synthesized and routed) | run 71, sign-off gatesim |
+| line and branch coverage | 90% and 90% | 98.4% and 97.7% | run 71, sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%) and 16 of 20 (80.0%) | run 71, sign-off mutants |
+| testbench runs, time of all runs | under 40 s | 200 s beside other work, open | run 71, sign-off bench |
+| synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 37,565 (39,940 with buffers and ties) | run 71, sign-off size |
+| placed cells | about 31,000 (planned) | 52,515 routed | run 71, sign-off placement |
+| setup WNS, slow corner, func | at least 0 | +0.023 ns (u_interp.k_3[10] to the enable of u_interp.u_data_slice_8's word gate) | run 71, sign-off slack |
+| hold WNS, func and shift | at least 0 | +0.043 ns (fast corner, func and shift) | run 71, sign-off slack |
+| port register skew, clk | at most 0.5 ns | 0.372 ns (slow corner), none of 164 port registers over | run 71, sign-off clocks |
+| slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner, func and shift | run 71, sign-off electrical |
+| clock pin slew, typical corner | at most 150 ps | 116.6 ps, no pin over | run 71, sign-off clocks |
+| antenna ratio | kit rule | no net over | run 71, sign-off antenna |
+| router violations | none | none | run 71, sign-off routing |
+| static IR drop | at most 1.6% | 0.262% (3.14 mV, VSS) | run 71, sign-off ir |
+| power on the workload, typical corner | none | 4.95 mW, of which the clock network 1.86 mW and the macros 1.02 mW | run 71, sign-off power |
+| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 71, sign-off drc, lvs |
+| die area | at most 4,017,100 um2 | 4,017,074 um2 | run 71, sign-off goals |
+| block utilization | 50 to 60% per region, 53% at freeze | block 54.7%; channel B 66.6% and the time domain 61.2%, open; channel C 57.4%, the bin interface 56.0% and channel A 51.1% | run 71, scripts/check_floorplan.tcl |
+| flip-flops behind a clock gate | at least 90% | 99.4% (routed netlist) | run 71, scripts/gating |
+| always-clocked flip-flops | at most 50 | 39 (routed netlist) | run 71, scripts/gating |
+| idle standard-cell power / full-seg | at most 15% | 25.4% (estimate, 1.017 of 4.010 mW), open | run 71, scripts/power |
+| one-segment power / full-seg | at most 65% | 64.4% (estimate, 2.583 of 4.010 mW) | run 71, scripts/power |
+| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 71, scripts/macro_enable |
+| control outputs known after reset | no X | none | run 71, scripts/reset |
+| scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 380 to 381 flops, imbalance 1, no mismatch, no unknown | run 71, scripts/scan |
 
 Power figures from scripts/power are estimates (typical corner, zero-delay
 simulation of the netlist). The routed figures use the extracted parasitics
@@ -55,29 +56,28 @@ of the final database.
 
 ## Status
 
-Run 67 ended SIGNOFF PASS and is not signed off as a whole, since the own
-checks fail on five items: channel B (67.5%), the time-domain region
-(62.1%) and channel C (61.2%) over the 60% ceiling, the idle power ratio
-(26.9% against 15%) and the one-segment power ratio (65.3% against 65%),
-estimates for the two ratios. The other own checks pass: scan shift and
-capture through all 16 chains, clock gating, root enable cones, reset,
-macro enables in one segment and the view read-back. Each open item stands
-in signoff/pending with its cause; the idle ratio is traced by cell in the
-run record. Release 1.2 (run 49) had channel B at 63.8%, the time domain
-at 56.5%, channel C at 58.8% and the idle ratio at 20.2% (estimate), so run
-67 is worse on all four. Run 69 (runs/29_clock_delay_lines_run_69.rst)
-took run 67's placement through a changed clock tree (one always-clocked
-delay line, macros clocked 1.2 ns ahead of their capture registers, scan
-chains reordered by clock arrival): channel C 56.9%, the time domain 61.2%,
-channel B 66.9%, and half the hold cells, but an idle ratio of 28.6%
-(estimate, worse than run 67's), and its sign-off failed on port
-skew (0.951 ns against 0.5), clock pin slew (271 ps against 150) and one
-capacitance pin (316 fF against 300), so main keeps run 67's tree and the
-changed script stays at commit 9e33f28. The 12 bench runs pass at FARROW_TAPS 3, 4, 5 and 6 on
-main's RTL. The bench takes 191 s against 40 s. The root cluster clock
-tree, which aims at the idle ratio, was built only to its tree stage (runs
-58 and 59) and is at commit 410fb89. The history of the runs and releases
-is kept in runs/README.rst.
+Run 71 ended SIGNOFF PASS and is not signed off as a whole, since the own
+checks fail on three items: channel B (66.6%) and the time-domain region
+(61.2%) over the 60% ceiling, and the idle power ratio (25.4% against 15%,
+estimate). The other own checks pass: scan shift and capture through all 16
+chains, clock gating, root enable cones, reset, macro enables in one
+segment, the one-segment power ratio (64.4%, estimate), channel C (57.4%)
+and the view read-back. Each open item stands in signoff/pending with its
+cause; the idle ratio is traced by cell in the specification (Clocks,
+resets and test, Idle budget). Release 1.2 (run 49) had channel B at 63.8%,
+the time domain at 56.5% and the idle ratio at 20.2% (estimate), so run 71
+is still worse on those three. Run 71 takes run 67's placement through the
+clock tree of commit ca91a8d (one always-clocked delay line with its groups
+driven without a tree, macros clocked 1.2 ns ahead of their capture
+registers, scan chains reordered by clock arrival) and through a clock
+stage after the route repair; against run 67 it halved the hold cells and
+moved channel C under the ceiling, the idle ratio from 26.9% to 25.4% and
+the one-segment ratio from 65.3% to 64.4%. A trial with smaller tree
+buffers (run 72) was stopped, since it met no open item and raised the idle
+ratio. The 12 bench runs pass at FARROW_TAPS 3, 4, 5 and 6 on main's RTL.
+The bench takes 200 s against 40 s. The root cluster clock tree, which aims
+at the idle ratio, was built only to its tree stage (runs 58 and 59) and is
+at commit 410fb89. The history of the runs and releases is kept in runs/README.rst.
 
 ## Release
 
@@ -85,7 +85,7 @@ Release 1.2 is commit ed666f4, built as run 49 (SIGNOFF PASS in the
 sign-off and in the release run, not signed off as a whole for three own
 checks). Its views are at that commit. The hand-off views in `views/`
 (LEF abstract and Liberty models) and those that `make views` writes (GDS,
-netlists, SPEF, SDC) are now run 67's, which is not a release.
+netlists, SPEF, SDC) are now run 71's, which is not a release.
 
 ## Tools
 
@@ -114,7 +114,7 @@ the own checks. The make targets:
 | `place` | repair and detailed placement, with a picture |
 | `cts` | clock tree, port register balance and repair |
 | `global_route` | global route, repair on routed parasitics, antennas and fill |
-| `route` | detailed route, then two repair rounds on extracted parasitics |
+| `route` | detailed route, two repair rounds on extracted parasitics, and a clock stage that splits clock nets whose pins the repaired routes leave slow |
 | `final` | final database, DEF, netlist, extracted timing and a picture |
 | `gds` | GDS streamed by KLayout from the final DEF |
 | `views` | hand-off views in `build/views` (GDS, LEF abstract, Liberty models, netlists, SPEF, SDC) |
