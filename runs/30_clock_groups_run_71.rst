@@ -140,6 +140,24 @@ its extraction: setup +0.012 ns, hold +0.026 ns) the time domain was at
 61.2%, 66.6%, 57.2%). It closed no item and raised the idle ratio, so it
 was stopped in its second repair round and not signed off.
 
+Trial: smaller ungated buffers (run 73, not in main)
+----------------------------------------------------
+
+Run 73 (branch run73, run 71's tree script with two changes, on run 67's
+placement, tree stage only) drives the always-clocked groups with
+``sg13g2_buf_4`` in place of ``sg13g2_buf_8``, and bars ``sg13g2_buf_16``
+from the tree builder and its clock net repair, so that the long ungated
+wires of the root and always-clocked nets take ``sg13g2_buf_8`` repair
+buffers (the nine ``sg13g2_buf_16`` of run 71's tree stage on those nets
+are gone). At the tree stage: balance target 5.194 ns, 1,098 branch delay
+cells, 324 hold buffers, setup -0.135 ns and hold +0.011 ns, time domain
+60.6% and channel B 64.6% (run 71 at that stage: 60.6% and 64.7%). Its idle
+ratio without wire is 20.4% (0.575 of 2.812 mW) against run 71's 23.2%:
+the repair buffers on the ungated nets fell from 0.099 to 0.042 mW and the
+group buffers from 0.068 to 0.039 mW. It was not routed; on routed wire run
+71 added 2.2 points to its tree-stage figure, and weaker buffers on long
+wires may need more repair there.
+
 Sign-off
 --------
 

@@ -197,6 +197,7 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 72   same                         extracted     -0.564    -9.056    -1.130               0        0.859
 72   same                         repaired      +0.038    0.000     +0.050               0        0.864
 72   same                         extracted 2   +0.012    0.000     +0.026               0        0.865
+73   ungated buffers (71)         clock tree    -0.135              +0.011
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -270,7 +271,8 @@ one capacitance pin; not main's layout), and run 70, a tree-stage trial. ``30_cl
 (run 67's placement with run 69's tree, the always-clocked groups without
 a tree and the clock stage after the route repair, through sign-off) and
 run 72 (the tree buffers at the smallest size for their loads, stopped in
-its second route repair round).
+its second route repair round) and run 73 (smaller buffers on the ungated
+clock nets, tree stage only).
 
 Course of the runs
 ------------------
