@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # clock balance on routed estimates
 set routed_tuner_skew 0.15
@@ -127,9 +128,13 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_global_route_repair_balance.rpt
-estimate_parasitics -global_routing
 
-# antennas
+# antenna diodes at the macros, then antennas on the global routes
+global_route -start_incremental
+add_macro_diodes global_route
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_global_route_diodes.rpt
+estimate_parasitics -global_routing
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $report_dir/7_global_route_antennas.rpt

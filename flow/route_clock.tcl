@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # clock pins on the routed wires
 # The route repair gives a clock net whose pins stay slow at its largest
@@ -149,6 +150,9 @@ dict for {name pins} $slow {
     }
 }
 puts "clock drivers resized: $resized, group buffers: $split"
+
+# A split buffer can put a new net between a macro clock pin and its diode.
+add_macro_diodes clock
 
 # legalize and route what changed
 # Only new and resized cells move. Every net on a cell that moved or changed

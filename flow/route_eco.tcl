@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # route repair
 # The clock target is the slow corner's view of 150 ps at the typical one.
@@ -783,6 +784,9 @@ report_worst_slack -min -digits 3
 # 0.598 ns. The macro pins are checked again on the repaired nets' estimates.
 buffer_macro_pins ${to}_macro_pins_repaired
 report_stage ${to}_repaired
+
+# The repairs can put a new net between a macro pin and its diode.
+add_macro_diodes $tag
 
 # nets to route again
 # Only new and resized cells move in legalization. Every net on a cell that
