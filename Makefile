@@ -92,7 +92,7 @@ $(PNR)/6_cts.odb: $(PNR)/6_cts.stamp
 
 # routing
 $(PNR)/7_global_route.stamp: $(PNR)/6_cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+	$(call stamp,$< flow/global_route.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/7_global_route.odb: $(PNR)/7_global_route.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/global_route.tcl > $(PNR)/7_global_route.log 2>&1 \
@@ -105,7 +105,7 @@ $(PNR)/7_route.odb: $(PNR)/7_route.stamp
 	$(OPENROAD) flow/detail_route.tcl > $(PNR)/7_route.log 2>&1 || { tail -20 $(PNR)/7_route.log; exit 1; }
 
 $(PNR)/7_route_eco.stamp: $(PNR)/7_route.odb FORCE
-	$(call stamp,$< flow/route_extract.tcl flow/route_eco.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+	$(call stamp,$< flow/route_extract.tcl flow/route_eco.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/7_route_eco.odb: $(PNR)/7_route_eco.stamp
 	EXTRACT_STAGE=7_route $(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_extract.log 2>&1 \
@@ -115,7 +115,7 @@ $(PNR)/7_route_eco.odb: $(PNR)/7_route_eco.stamp
 
 # a second repair on the extraction of the first one's routes
 $(PNR)/7_route_fix.stamp: $(PNR)/7_route_eco.odb FORCE
-	$(call stamp,$< flow/route_extract.tcl flow/route_eco.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+	$(call stamp,$< flow/route_extract.tcl flow/route_eco.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/7_route_fix.odb: $(PNR)/7_route_fix.stamp
 	EXTRACT_STAGE=7_route_eco $(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_eco_extract.log 2>&1 \
@@ -125,7 +125,7 @@ $(PNR)/7_route_fix.odb: $(PNR)/7_route_fix.stamp
 
 # clock pins that the repaired routes leave slow
 $(PNR)/7_route_clock.stamp: $(PNR)/7_route_fix.odb FORCE
-	$(call stamp,$< flow/route_extract.tcl flow/route_clock.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+	$(call stamp,$< flow/route_extract.tcl flow/route_clock.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/7_route_clock.odb: $(PNR)/7_route_clock.stamp
 	EXTRACT_STAGE=7_route_fix $(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_fix_extract.log 2>&1 \
@@ -246,8 +246,10 @@ signoff: $(SYNTH)/isdbt_sync.v $(PNR)/8_final.gds views
 
 # own checks of the final database and routed netlist
 CHECKS := $(BUILD)/checks
-own_checks: $(PNR)/8_final.odb
+own_checks: $(PNR)/8_final.odb $(PNR)/8_final.gds
 	status=0; \
+	$(MAKE) -f scripts/antenna/antenna.mk antenna_check CHECKS_DIR=$(CHECKS) PYTHON=/usr/bin/python3 \
+	    ANTENNA_GDS=$(PNR)/8_final.gds ANTENNA_DB=$(PNR)/8_final.odb || status=1; \
 	STAGE=8_final $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -f scripts/scan/scan.mk scan_check capture_check CHECKS_DIR=$(CHECKS) \
 	    SCAN_DB=$(PNR)/8_final.odb SCAN_REPORT=$(PNR)/reports/scan_chains.txt || status=1; \
@@ -285,6 +287,7 @@ cases_check:
 # the own checks use the system Python, which needs no HOME
 test: cases_check function ci
 	$(MAKE) -f scripts/reset/reset.mk reset_check reset_check_bad PYTHON=/usr/bin/python3
+	$(MAKE) -f scripts/antenna/antenna.mk antenna_check_bad PYTHON=/usr/bin/python3
 	$(MAKE) -f scripts/gating/gating.mk gating_check gating_check_bad PYTHON=/usr/bin/python3 GATING_NETLIST=$(SYNTH)/isdbt_sync.v
 	$(MAKE) -f scripts/enables/enables.mk enables_check enables_check_bad cones_check cones_check_bad \
 	    PYTHON=/usr/bin/python3 CONES_NETLIST=$(SYNTH)/isdbt_sync.v
