@@ -743,14 +743,17 @@ def program_reset(rng):
 def program_cuts():
     """Each case after a core reset: saturated pilots, then symbols cut by the next
     carrier 0 after carrier 1299, after carrier 0 alone, after an SP-now carrier 9
-    (followed by an SP-now carrier 0 two cycles later) and after every TMCC carrier,
-    the last with all TMCC decisions 0 and then all 1."""
+    (followed by an SP-now carrier 0 two cycles later), after every TMCC carrier
+    (twice, the second with all TMCC decisions 0 and then all 1), and right after
+    the last TMCC carrier, which then reaches u_tmcc after the new sym_start and
+    must be dropped: the symbol after that cut has no TMCC decision."""
     program = []
     reset = 0x7000_0000 | 16 << 13 | 8191
     control = [0x2000_0000 | word for word in packet([(0, 0xA)])]
     program += [reset] + control
     program += [symbol_command(n, saturated=True) for n in range(6)]
-    cases = [(6, 1299, 9, False), (4, 0, 4, False), (7, 9, 5, False), (4, 5600, 2, False), (4, 5600, 2, True)]
+    cases = [(6, 1299, 9, False), (4, 0, 4, False), (7, 9, 5, False), (4, 5600, 2, False), (4, 5600, 2, True),
+             (4, TMCC[-1], 2, False)]
     for before, cut, after, alternate in cases:
         program += [reset] + control
         for n in range(before + 1 + after):
@@ -780,7 +783,7 @@ def check_outcome(name, lines):
             assert count == (CARRIERS if n >= 3 else 0), f"qpsk symbol {i}: {count} carrier words"
     if name == "cuts":
         cuts = [i for i, line in enumerate(lines) if line[3] == 0]
-        assert len(cuts) == 5
+        assert len(cuts) == 6
         for i in cuts:
             assert all(line[1] == 0 for line in lines[i + 1:i + 4]), f"cuts: words within the fill after line {i}"
         for i in cuts[3:]:

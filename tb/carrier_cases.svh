@@ -39,6 +39,6 @@
     endtask
 
     task automatic run_cuts();
-        watchdog_cycles = 800000;
+        watchdog_cycles = 900000;
         run_bank_program("cuts");
     endtask
