@@ -69,8 +69,9 @@ def strict_deck(out):
 
 
 def run_deck(deck, gds, top, out, threads, timeout):
-    report = os.path.join(out, "antenna.lyrdb")
-    log = os.path.join(out, "klayout.log")
+    # the deck takes a relative path from its own folder
+    report = os.path.abspath(os.path.join(out, "antenna.lyrdb"))
+    log = os.path.abspath(os.path.join(out, "klayout.log"))
     if os.path.exists(report):
         os.remove(report)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(gds)}", "-rd", f"topcell={top}",
