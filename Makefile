@@ -28,7 +28,7 @@ global_place: $(PNR)/4_global_place.odb
 place: $(PNR)/5_place.odb $(PNR)/5_place.png
 cts: $(PNR)/6_cts.odb
 global_route: $(PNR)/7_global_route.odb
-route: $(PNR)/7_route_clock.odb
+route: $(PNR)/7_route_clock_fix.odb
 final: $(PNR)/8_final.odb $(PNR)/8_final.png
 gds: $(PNR)/8_final.gds
 
@@ -132,8 +132,20 @@ $(PNR)/7_route_clock.odb: $(PNR)/7_route_clock.stamp
 	    || { tail -20 $(PNR)/7_route_fix_extract.log; exit 1; }
 	$(OPENROAD) flow/route_clock.tcl > $(PNR)/7_route_clock.log 2>&1 || { tail -20 $(PNR)/7_route_clock.log; exit 1; }
 
+# A third repair on the extraction of the clock stage's routes: a group
+# buffer of the clock stage clocks its loads later, which can take hold
+# from their short paths.
+$(PNR)/7_route_clock_fix.stamp: $(PNR)/7_route_clock.odb FORCE
+	$(call stamp,$< flow/route_extract.tcl flow/route_eco.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+
+$(PNR)/7_route_clock_fix.odb: $(PNR)/7_route_clock_fix.stamp
+	EXTRACT_STAGE=7_route_clock $(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_clock_extract.log 2>&1 \
+	    || { tail -20 $(PNR)/7_route_clock_extract.log; exit 1; }
+	ECO_FROM=7_route_clock ECO_TO=7_route_clock_fix $(OPENROAD) flow/route_eco.tcl > $(PNR)/7_route_clock_fix.log 2>&1 \
+	    || { tail -20 $(PNR)/7_route_clock_fix.log; exit 1; }
+
 # final database, extracted timing and GDS
-$(PNR)/8_final.stamp: $(PNR)/7_route_clock.odb FORCE
+$(PNR)/8_final.stamp: $(PNR)/7_route_clock_fix.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/8_final.odb: $(PNR)/8_final.stamp
