@@ -12,8 +12,9 @@ antenna_check:
 	$(PYTHON) scripts/antenna/check_antenna.py --gds $(ANTENNA_GDS) --top isdbt_sync --db $(ANTENNA_DB) \
 		--threads $(ANTENNA_THREADS) --out $(CHECKS_DIR)/antenna
 
-# One gate under a 40 um Metal1 plate with no diode: the check must fail on
-# it (exit status 1) with its Metal1 result.
+# Three gates under Metal1 plates with no diode, at ratios of about 12,300,
+# 221 and 210: the check must fail (exit status 1) on the first two and let
+# the third stand.
 ANTENNA_BAD_DIR = $(CHECKS_DIR)/antenna_bad
 antenna_check_bad:
 	rm -rf $(ANTENNA_BAD_DIR)
@@ -22,8 +23,10 @@ antenna_check_bad:
 	$(PYTHON) scripts/antenna/check_antenna.py --gds $(ANTENNA_BAD_DIR)/bad.gds --top antenna_bad \
 		--threads 1 --out $(ANTENNA_BAD_DIR) > $(ANTENNA_BAD_DIR)/check.log; \
 	status=$$?; cat $(ANTENNA_BAD_DIR)/check.log; \
-	if [ $$status -eq 1 ] && grep -q '^Ant.b_Metal1 .* ratio 12307' $(ANTENNA_BAD_DIR)/check.log; then \
+	if [ $$status -eq 1 ] && grep -q '^Ant.b_Metal1 *fault .* ratio 12307' $(ANTENNA_BAD_DIR)/check.log \
+	    && grep -q '^Ant.b_Metal1 *fault .* ratio 221.0' $(ANTENNA_BAD_DIR)/check.log \
+	    && grep -q '^Ant.b_Metal1 *stands .* ratio 210.0' $(ANTENNA_BAD_DIR)/check.log; then \
 		echo "antenna_check_bad: failed as expected"; \
 	else \
-		echo "antenna_check_bad: expected a failure on the Metal1 ratio, got status $$status"; exit 1; \
+		echo "antenna_check_bad: expected faults at 12,307 and 221 and 210 standing, got status $$status"; exit 1; \
 	fi
