@@ -28,7 +28,7 @@ global_place: $(PNR)/4_global_place.odb
 place: $(PNR)/5_place.odb $(PNR)/5_place.png
 cts: $(PNR)/6_cts.odb
 global_route: $(PNR)/7_global_route.odb
-route: $(PNR)/7_route_clock_fix.odb
+route: $(PNR)/7_route_drv.odb
 final: $(PNR)/8_final.odb $(PNR)/8_final.png
 gds: $(PNR)/8_final.gds
 
@@ -144,8 +144,18 @@ $(PNR)/7_route_clock_fix.odb: $(PNR)/7_route_clock_fix.stamp
 	ECO_FROM=7_route_clock ECO_TO=7_route_clock_fix $(OPENROAD) flow/route_eco.tcl > $(PNR)/7_route_clock_fix.log 2>&1 \
 	    || { tail -20 $(PNR)/7_route_clock_fix.log; exit 1; }
 
+# drivers that the third round's routes leave over a slew or capacitance
+# limit, on the extraction of those routes
+$(PNR)/7_route_drv.stamp: $(PNR)/7_route_clock_fix.odb FORCE
+	$(call stamp,$< flow/route_extract.tcl flow/route_drv.tcl flow/diodes.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+
+$(PNR)/7_route_drv.odb: $(PNR)/7_route_drv.stamp
+	EXTRACT_STAGE=7_route_clock_fix $(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_clock_fix_extract.log 2>&1 \
+	    || { tail -20 $(PNR)/7_route_clock_fix_extract.log; exit 1; }
+	$(OPENROAD) flow/route_drv.tcl > $(PNR)/7_route_drv.log 2>&1 || { tail -20 $(PNR)/7_route_drv.log; exit 1; }
+
 # final database, extracted timing and GDS
-$(PNR)/8_final.stamp: $(PNR)/7_route_clock_fix.odb FORCE
+$(PNR)/8_final.stamp: $(PNR)/7_route_drv.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/8_final.odb: $(PNR)/8_final.stamp

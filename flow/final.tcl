@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_route_clock_fix
+load_stage 7_route_drv
 read_constraints 1
 set_propagated_clock [all_clocks]
 
