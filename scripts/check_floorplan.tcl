@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-    } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
         lappend cells $inst
     }
 }
