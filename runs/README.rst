@@ -198,6 +198,17 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 72   same                         repaired      +0.038    0.000     +0.050               0        0.864
 72   same                         extracted 2   +0.012    0.000     +0.026               0        0.865
 73   ungated buffers (71)         clock tree    -0.135              +0.011
+74   macro diodes (main, empty)   clock tree    -0.128    -0.273    +0.024                        0.845
+74   same                         global route  -0.262    -0.567    -0.059     1                   0.871
+74   same                         extracted     -0.823    -1.929    -0.113               0        0.871
+74   same                         repaired      +0.096    0.000     +0.050               0        0.879
+74   same                         extracted 2   +0.074    0.000     -0.119               0        0.880
+74   same                         repaired 2    +0.074    0.000     +0.050               0        0.881
+74   same                         extracted 3   +0.068    0.000     -0.013               0        0.882
+74   same                         clock stage   +0.069    0.000     -0.076               0        0.882
+74   same                         repaired 3    +0.069    0.000     +0.050               0        0.882
+74   same                         final         +0.069    0.000     +0.050               0        0.883
+74   same                         sign-off      +0.069    0.000     +0.050     0         0        0.883       55,016
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -272,7 +283,10 @@ one capacitance pin; not main's layout), and run 70, a tree-stage trial. ``30_cl
 a tree and the clock stage after the route repair, through sign-off) and
 run 72 (the tree buffers at the smallest size for their loads, stopped in
 its second route repair round) and run 73 (smaller buffers on the ungated
-clock nets, tree stage only).
+clock nets, tree stage only). ``31_antenna_diodes_run_74.rst`` records run
+74 (main's flow from an empty build folder, with antenna diodes at the
+macros, a third route repair after the clock stage and a last drive stage;
+SIGNOFF PASS, and the strict antenna count of its GDS as an own check).
 
 Course of the runs
 ------------------

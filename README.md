@@ -5,50 +5,52 @@ SG13G2 at 115 MHz. It resamples and derotates the tuner's 16.25 MS/s samples
 for the FFT neighbor, finds symbol timing and the fractional frequency offset
 with a guard-interval correlator, tracks timing and frequency on the pilots of
 the returned bins, decodes TMCC, and time-interpolates the scattered-pilot
-channel estimates for the equalizer. It is one flat block of about 52,500
+channel estimates for the equalizer. It is one flat block of about 55,000
 placed cells and 16 single-port 512x64 SRAM macros on a 2529.6 by 1576.3 um
 core.
 
-![routed layout, run 71](runs/30_final.png)
+![routed layout, run 74](runs/31_final.png)
 
 ## Targets and results
 
-The figures are those of run 71, the full run of the RTL and flow at commit
-62c7163, 8 threads, with its views committed (runs/30_clock_groups_run_71.rst).
-Its stages up to detailed placement are run 67's, copied with their stamps,
-which hold the same inputs. Its whole sign-off (`make signoff`, 7 sign-off
-jobs) ended SIGNOFF PASS, 30 checks passed; the own checks passed but for
-two floorplan regions and the idle power ratio.
+The figures are those of run 74, the full run of the RTL and flow at commit
+93286b1 from an empty build folder, 8 threads, with its views committed
+(runs/31_antenna_diodes_run_74.rst). Its sign-off (the command of
+`make signoff` with 7 sign-off jobs and `--record`) ended SIGNOFF PASS, 30
+checks passed; `make own_checks` on the same database passed but for
+three floorplan regions and the idle power ratio (the floorplan check
+counted antenna cells from commit a6e2735 on, and was run again with it).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier path throughput (cycles from the take of carrier 0 to the take of carrier 5616) | at most 11,300 | 11,232 (11,492 per symbol back to back, with the gap after carrier 5616) | run 71, sign-off bench |
-| testbench runs | at most 12, all passing | 12, all passing | run 71, sign-off bench |
-| testbench on the synthesized and routed netlists | every run, four starts | 24 of 24 (12 runs each, synthesized and routed) | run 71, sign-off gatesim |
-| line and branch coverage | 90% and 90% | 98.4% and 97.7% | run 71, sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%) and 16 of 20 (80.0%) | run 71, sign-off mutants |
-| testbench runs, time of all runs | under 40 s | 200 s beside other work, open | run 71, sign-off bench |
-| synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 37,565 (39,940 with buffers and ties) | run 71, sign-off size |
-| placed cells | about 31,000 (planned) | 52,515 routed | run 71, sign-off placement |
-| setup WNS, slow corner, func | at least 0 | +0.023 ns (u_interp.k_3[10] to the enable of u_interp.u_data_slice_8's word gate) | run 71, sign-off slack |
-| hold WNS, func and shift | at least 0 | +0.043 ns (fast corner, func and shift) | run 71, sign-off slack |
-| port register skew, clk | at most 0.5 ns | 0.372 ns (slow corner), none of 164 port registers over | run 71, sign-off clocks |
-| slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner, func and shift | run 71, sign-off electrical |
-| clock pin slew, typical corner | at most 150 ps | 116.6 ps, no pin over | run 71, sign-off clocks |
-| antenna ratio | kit rule | no net over | run 71, sign-off antenna |
-| router violations | none | none | run 71, sign-off routing |
-| static IR drop | at most 1.6% | 0.262% (3.14 mV, VSS) | run 71, sign-off ir |
-| power on the workload, typical corner | none | 4.95 mW, of which the clock network 1.86 mW and the macros 1.02 mW | run 71, sign-off power |
-| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 71, sign-off drc, lvs |
-| die area | at most 4,017,100 um2 | 4,017,074 um2 | run 71, sign-off goals |
-| block utilization | 50 to 60% per region, 53% at freeze | block 54.7%; channel B 66.6% and the time domain 61.2%, open; channel C 57.4%, the bin interface 56.0% and channel A 51.1% | run 71, scripts/check_floorplan.tcl |
-| flip-flops behind a clock gate | at least 90% | 99.4% (routed netlist) | run 71, scripts/gating |
-| always-clocked flip-flops | at most 50 | 39 (routed netlist) | run 71, scripts/gating |
-| idle standard-cell power / full-seg | at most 15% | 25.4% (estimate, 1.017 of 4.010 mW), open | run 71, scripts/power |
-| one-segment power / full-seg | at most 65% | 64.4% (estimate, 2.583 of 4.010 mW) | run 71, scripts/power |
-| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 71, scripts/macro_enable |
-| control outputs known after reset | no X | none | run 71, scripts/reset |
-| scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 380 to 381 flops, imbalance 1, no mismatch, no unknown | run 71, scripts/scan |
+| carrier path throughput (cycles from the take of carrier 0 to the take of carrier 5616) | at most 11,300 | 11,232 (11,492 per symbol back to back, with the gap after carrier 5616) | run 74, sign-off bench |
+| testbench runs | at most 12, all passing | 12, all passing | run 74, sign-off bench |
+| testbench on the synthesized and routed netlists | every run, four starts | 24 of 24 (12 runs each, synthesized and routed) | run 74, sign-off gatesim |
+| line and branch coverage | 90% and 90% | 98.4% and 97.7% | run 74, sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%) and 16 of 20 (80.0%) | run 74, sign-off mutants |
+| testbench runs, time of all runs | under 40 s | 85 s beside other work, open | run 74, sign-off bench |
+| synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 37,565 (39,940 with buffers and ties) | run 74, sign-off size |
+| placed cells | about 31,000 (planned) | 55,016 routed, 2,629 antenna diodes among them | run 74, sign-off placement |
+| setup WNS, slow corner, func | at least 0 | +0.069 ns (u_interp.stage_4[26] to u_interp.u_queue.entries[290]) | run 74, sign-off slack |
+| hold WNS, func and shift | at least 0 | +0.050 ns (fast corner, func and shift) | run 74, sign-off slack |
+| port register skew, clk | at most 0.5 ns | 0.391 ns (slow corner), none of 164 port registers over | run 74, sign-off clocks |
+| slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner, func and shift | run 74, sign-off electrical |
+| clock pin slew, typical corner | at most 150 ps | 139.5 ps (u_interp.u_data_mem_4.read), no pin over | run 74, sign-off clocks |
+| antenna ratio | kit rule | no net over | run 74, sign-off antenna |
+| antenna ratio on the GDS with the macros' own wires and gates, a diode or driver counted from the layer that joins it | 200 (technology LEF); up to 220 may stand with this count | 2 nets over 200, both standing: u_corr.mem_rdata[20] at 201.3 and the nor2 `_54682_` at 200.1; none over 220 | run 74, scripts/antenna |
+| router violations | none | none | run 74, sign-off routing |
+| static IR drop | at most 1.6% | 0.261% (3.14 mV, VSS) | run 74, sign-off ir |
+| power on the workload, typical corner | none | 4.97 mW, of which the clock network 1.87 mW and the macros 1.02 mW | run 74, sign-off power |
+| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 74, sign-off drc, lvs |
+| die area | at most 4,017,100 um2 | 4,017,074 um2 | run 74, sign-off goals |
+| block utilization | 50 to 60% per region, 53% at freeze | block 55.7%; channel B 67.7%, channel C 61.9% and the time domain 61.4%, open; the bin interface 56.1% and channel A 53.0% (antenna diodes counted) | run 74, scripts/check_floorplan.tcl |
+| flip-flops behind a clock gate | at least 90% | 99.4% (routed netlist) | run 74, scripts/gating |
+| always-clocked flip-flops | at most 50 | 39 (routed netlist) | run 74, scripts/gating |
+| idle standard-cell power / full-seg | at most 15% | 25.2% (estimate, 1.015 of 4.025 mW), open | run 74, scripts/power |
+| one-segment power / full-seg | at most 65% | 64.2% (estimate, 2.583 of 4.025 mW) | run 74, scripts/power |
+| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 74, scripts/macro_enable |
+| control outputs known after reset | no X | none | run 74, scripts/reset |
+| scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 380 to 381 flops, imbalance 1, no mismatch, no unknown | run 74, scripts/scan |
 
 Power figures from scripts/power are estimates (typical corner, zero-delay
 simulation of the netlist). The routed figures use the extracted parasitics
@@ -56,26 +58,30 @@ of the final database.
 
 ## Status
 
-Run 71 ended SIGNOFF PASS and is not signed off as a whole, since the own
-checks fail on three items: channel B (66.6%) and the time-domain region
-(61.2%) over the 60% ceiling, and the idle power ratio (25.4% against 15%,
-estimate). The other own checks pass: scan shift and capture through all 16
-chains, clock gating, root enable cones, reset, macro enables in one
-segment, the one-segment power ratio (64.4%, estimate), channel C (57.4%)
-and the view read-back. Each open item stands in signoff/pending with its
-cause; the idle ratio is traced by cell in the specification (Clocks,
-resets and test, Idle budget). Release 1.2 (run 49) had channel B at 63.8%,
-the time domain at 56.5% and the idle ratio at 20.2% (estimate), so run 71
-is still worse on those three. Run 71 takes run 67's placement through the
-clock tree of commit ca91a8d (one always-clocked delay line with its groups
-driven without a tree, macros clocked 1.2 ns ahead of their capture
-registers, scan chains reordered by clock arrival) and through a clock
-stage after the route repair; against run 67 it halved the hold cells and
-moved channel C under the ceiling, the idle ratio from 26.9% to 25.4% and
-the one-segment ratio from 65.3% to 64.4%. A trial with smaller tree
-buffers (run 72) was stopped, since it met no open item and raised the idle
-ratio. The 12 bench runs pass at FARROW_TAPS 3, 4, 5 and 6 on main's RTL.
-The bench takes 200 s against 40 s. The root cluster clock tree, which aims
+Run 74 ended SIGNOFF PASS and is not signed off as a whole, since the own
+checks fail on four items: channel B (67.7%), channel C (61.9%) and the
+time-domain region (61.4%) over the 60% ceiling, and the idle power ratio
+(25.2% against 15%, estimate). The other own checks pass: the antenna count
+of the GDS with the macros' own wires and gates (two nets between 200 and
+220, which may stand), scan shift and capture through all 16 chains, clock
+gating, root enable cones, reset, macro enables in one segment, the
+one-segment power ratio (64.2%, estimate) and the view read-back. Each open
+item stands in signoff/pending with its cause; the idle ratio is traced by
+cell in the specification (Clocks, resets and test, Idle budget, from run
+71). Release 1.2 (run 49) had channel B at 63.8%, the time domain at 56.5%
+and the idle ratio at 20.2% (estimate), so run 74 is still worse on those
+three. Run 74 is run 71's flow from an empty build folder, with an antenna diode
+beside each driven macro input and each cell input that a macro output
+drives (2,440 diodes, about 13,300 um2), a third route repair after the
+clock stage and a last stage that upsizes drivers over a slew or
+capacitance limit; its placement and clock tree stage equal run 71's. The
+floorplan check now counts antenna cells, as the specification's
+utilization does: the diodes put channel C over the ceiling (57.8% without
+them, run 71 57.4%) and add 0.9 points to channel B. A trial with smaller tree buffers (run 72) was stopped, since it met
+no open item and raised the idle ratio. The 12 bench runs pass at
+FARROW_TAPS 3 on main's RTL, and the cuts run, the one changed since, at 4,
+5 and 6 as well; the other runs last passed at 4, 5 and 6 on run 71's bench.
+The bench takes 85 s against 40 s. The root cluster clock tree, which aims
 at the idle ratio, was built only to its tree stage (runs 58 and 59) and is
 at commit 410fb89. The history of the runs and releases is kept in runs/README.rst.
 
@@ -85,7 +91,7 @@ Release 1.2 is commit ed666f4, built as run 49 (SIGNOFF PASS in the
 sign-off and in the release run, not signed off as a whole for three own
 checks). Its views are at that commit. The hand-off views in `views/`
 (LEF abstract and Liberty models) and those that `make views` writes (GDS,
-netlists, SPEF, SDC) are now run 71's, which is not a release.
+netlists, SPEF, SDC) are now run 74's, which is not a release.
 
 ## Tools
 
@@ -119,7 +125,7 @@ the own checks. The make targets:
 | `gds` | GDS streamed by KLayout from the final DEF |
 | `views` | hand-off views in `build/views` (GDS, LEF abstract, Liberty models, netlists, SPEF, SDC) |
 | `signoff` | the whole sign-off on the final database and GDS, then `own_checks` |
-| `own_checks` | utilization, scan, gating, reset, macro enables, root enable cones and power of the final database and routed netlist |
+| `own_checks` | antenna count of the GDS with the macros' own wires and gates, utilization, scan, gating, reset, macro enables, root enable cones and power of the final database and routed netlist |
 | `enables` | proofs of the registered root enables, and their input cones in the synthesized netlist |
 | `congestion` | global route of the placed design, for overflow and timing |
 | `check`, `check_damaged` | floorplan and scan check of the placed design, and of a damaged copy, which must fail |
