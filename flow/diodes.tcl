@@ -4,8 +4,8 @@
 # output on every layer, though that joins the net only on the pin's layer.
 # Each macro input on a driven net, and each cell input that a macro output
 # drives, therefore gets an sg13g2_antennanp on its net beside it. Inputs tied
-# to a constant take no diode: their net joins the tie cell on Metal1 and the
-# gates of every pin that it ties. A pin whose net already has a diode within
+# to a constant take no diode: each has a tie cell of its own near the pin,
+# whose diffusion joins the net on Metal1. A pin whose net already has a diode within
 # macro_diode_reach keeps that one. New diodes are placed at the pin, outside
 # the macro's halo, and left to the stage's legalization, routing and
 # global_connect.
