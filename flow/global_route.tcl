@@ -132,6 +132,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # antenna diodes at the macros, then antennas on the global routes
 global_route -start_incremental
 add_macro_diodes global_route
+remove_stray_diodes
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_global_route_diodes.rpt
 estimate_parasitics -global_routing

@@ -798,8 +798,8 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-puts "cells changed by the repair: $changed"
-if {$changed} {
+puts "cells changed by the repair: $changed, stray diodes: [llength $stray_macro_diodes]"
+if {$changed || [llength $stray_macro_diodes]} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -810,12 +810,13 @@ if {$changed} {
         }
     }
     global_route -start_incremental
+    set stray_nets [remove_stray_diodes]
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     set rerouted [dict create]
-    foreach name [concat $failing $stale_routed] {
+    foreach name [concat $failing $stale_routed $stray_nets] {
         dict set rerouted $name 1
     }
     foreach inst [$block getInsts] {
