@@ -13,12 +13,18 @@ foreach {layer adjustment} $layer_adjustments {
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 
-# Tie cells of macro pins go beside their pin, outside the keep-out on the
-# pin edge. repair_tie_fanout leaves them at one end of the macro, and the
-# slowest pins at the fast corner were tied from 400 um away.
+# Tie cells of macro pins go beside their pins, outside the keep-out on the
+# pin edge. repair_tie_fanout gives each load a cell of its own, at one end of
+# the macro, and the slowest pins at the fast corner were then tied from
+# 400 um away. Pins of one macro edge that take the same constant share a
+# cell where they lie within tie_span of the first, up to the cells' fanout
+# limit: a macro has about 210 tied pins (BIST, bit mask, delay), 11.2 um a
+# data bit apart, and a cell each filled the channels along the pin edges.
+set tie_span 40.0
+set tie_fanout 8
 set dbu [$block getDbUnitsPerMicron]
 set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
-set moved_ties 0
+set tie_groups [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $tie_masters} continue
     set net [[lindex [$inst getITerms] 0] getNet]
@@ -34,17 +40,52 @@ foreach inst [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set pin [$load getBBox]
     set box [$macro getBBox]
+    set side [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax] ? "south" : "north"}]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+    dict lappend tie_groups [list [$macro getName] $side [[$inst getMaster] getName]] [list $x $inst $load]
+}
+set span [expr {round($tie_span * $dbu)}]
+set kept_ties 0
+set removed_ties 0
+dict for {key entries} $tie_groups {
+    lassign $key macro_name side
+    set box [[$block findInst $macro_name] getBBox]
+    if {$side eq "south"} {
         set y [expr {[$box yMin] - round(($halo_y + 3.78) * $dbu)}]
     } else {
         set y [expr {[$box yMax] + round($halo_y * $dbu)}]
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr moved_ties
+    set entries [lsort -integer -index 0 $entries]
+    while {[llength $entries]} {
+        set first [lindex $entries 0 0]
+        set group {}
+        foreach entry $entries {
+            if {[llength $group] == $tie_fanout || [lindex $entry 0] - $first > $span} break
+            lappend group $entry
+        }
+        set entries [lrange $entries [llength $group] end]
+        set tie [lindex $group 0 1]
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        foreach entry [lrange $group 1 end] {
+            lassign $entry - other load
+            set old [$load getNet]
+            $load disconnect
+            $load connect $net
+            odb::dbInst_destroy $other
+            odb::dbNet_destroy $old
+            incr removed_ties
+        }
+        set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr kept_ties
+    }
 }
-puts "macro tie cells beside their pins: $moved_ties"
+puts "macro tie cells beside their pins: $kept_ties, $removed_ties merged into them"
 
 report_row_crossings global_place
 refine_rows global_place
