@@ -1099,8 +1099,11 @@ Update. With E_t = ``timing_err`` (times 16 in one-segment reception),
 E_f = ``freq_err`` and K = 432 in full-seg and 532 in one-segment reception:
 
 * e = E_t - K x c. The term K x c is the timing error that the slow
-  correction itself causes over four symbols, so the integrator does not work
-  against it.
+  correction causes over four symbols once E_t holds it, so the integrator
+  does not work against a c that stays. When c is renewed, E_t holds the new
+  value only after the measurement's four symbols and its delay, and until
+  then, for about five updates (four to six at delays 1 to 3), the
+  integrator does work against the change of c (see Default gains).
 * I_t = I_t - ((e x 2^8) >>> ki_t), saturated to 26 bits. ``ratio_offset`` =
   I_t >>> 8, sign-extended to 24 bits, so it is limited to -2^17..2^17-1.
 * ``phase_step`` = c x 2^18 - ((e x 2^13) >>> kp_t), saturated to 24 bits.
@@ -1133,7 +1136,9 @@ and 144 x 2^-10 = 0.14 for frequency at guard 1/8. They are kept this low
 because an update reaches the samples one to three symbols later and the
 detector averages over four symbols. A symbol-level model of both loops with
 those delays gives the following pull-in, counted from the first symbol after
-acquisition including the four symbols before the first update:
+acquisition including the four symbols before the first update. The figures
+hold between renewals of c: a renewal moves ``ratio_offset`` as given below
+the table, and the settling starts again from it.
 
 ===========================  ==========================  ==================
 case                         settled within              overshoot
@@ -1143,6 +1148,12 @@ case                         settled within              overshoot
 20 ppm, delay 3              20 to 37 symbols            6 to 43%
 80 Hz, delay 1 to 3          2 Hz in 15 to 28 symbols    under 3%
 ===========================  ==========================  ==================
+
+A renewal that changes c by dc moves ``ratio_offset`` by up to about
+12 |dc| LSB in full-seg and 14 |dc| LSB in one-segment reception at delay 1,
+19 and 22 |dc| at delay 2, and 25 and 30 |dc| at delay 3, largest two to four
+updates after the renewal (model/loop_model.py, the timing loop with c at
+guard 1/8, an estimate without detector noise).
 
 The frequency detector compares pilots four symbols apart, so it is
 unambiguous only within +-1/(8 T_s), that is +-110 Hz at guard 1/8 and
