@@ -72,7 +72,7 @@ $(PNR)/4_global_place.odb: $(PNR)/4_global_place.stamp
 	    || { tail -20 $(PNR)/4_global_place.log; exit 1; }
 
 $(PNR)/5_place.stamp: $(PNR)/4_global_place.odb FORCE
-	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+	$(call stamp,$< flow/place.tcl flow/row_refine.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/5_place.odb: $(PNR)/5_place.stamp
 	$(OPENROAD) flow/place.tcl > $(PNR)/5_place.log 2>&1 || { tail -20 $(PNR)/5_place.log; exit 1; }
@@ -85,7 +85,7 @@ $(PNR)/5_place.png: $(PNR)/5_place.odb flow/image.tcl flow/image.py
 
 # clock tree
 $(PNR)/6_cts.stamp: $(PNR)/5_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+	$(call stamp,$< flow/cts.tcl flow/row_refine.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/6_cts.odb: $(PNR)/6_cts.stamp
 	$(OPENROAD) flow/cts.tcl > $(PNR)/6_cts.log 2>&1 || { tail -20 $(PNR)/6_cts.log; exit 1; }

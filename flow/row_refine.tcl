@@ -203,6 +203,41 @@ proc is_clock_net {net} {
     return 0
 }
 
+# Names of the clock network's nets: those that is_clock_net finds, and every
+# net above them through the buffers, inverters, delay cells and clock gates
+# that drive them. A buffer inserted on a clock net (a band drive, a delay
+# line) gets a net that no sink pin marks.
+proc clock_network_nets {block} {
+    set clocks [dict create]
+    set queue {}
+    foreach net [$block getNets] {
+        if {[is_clock_net $net]} {
+            dict set clocks [$net getName] 1
+            lappend queue $net
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} {
+            set pin [expr {[regexp {gcp} $master] ? "CLK" : "A"}]
+        } else {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set up [$iterm getNet]
+        if {$up eq "NULL" || [dict exists $clocks [$up getName]]} continue
+        dict set clocks [$up getName] 1
+        lappend queue $up
+    }
+    return $clocks
+}
+
 # nets across bands, per row group and nearest passage
 proc report_row_crossings {name} {
     set block [ord::get_db_block]
@@ -341,6 +376,10 @@ proc refine_rows {name} {
         }
     }
 
+    # A cell that drives a net of the clock network stays, and those nets
+    # do not count: moving a band drive buffer away from its clock gate
+    # (refine_rows cts_repair_design, 8 cells) left the gate driving 450 um.
+    set clocks [clock_network_nets $block]
     array unset ::row_refine_position
     array unset ::row_refine_net_pins
     array unset ::row_refine_cell_nets
@@ -358,7 +397,7 @@ proc refine_rows {name} {
         set movable 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$iterm isOutputSignal] && [is_clock_net $net]} {
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [dict exists $clocks [$net getName]]} {
                 set movable 0
             }
         }
@@ -372,7 +411,7 @@ proc refine_rows {name} {
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL}} continue
         set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-        if {$count < 2 || $count > $row_refine_max_pins || [is_clock_net $net]} continue
+        if {$count < 2 || $count > $row_refine_max_pins || [dict exists $clocks [$net getName]]} continue
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
