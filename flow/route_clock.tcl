@@ -164,8 +164,8 @@ foreach inst [$block getInsts] {
         lappend changed $name
     }
 }
-puts "cells changed: [llength $changed], stray diodes: [llength $stray_macro_diodes]"
-if {[llength $changed] || [llength $stray_macro_diodes]} {
+puts "cells changed: [llength $changed]"
+if {[llength $changed]} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -175,15 +175,11 @@ if {[llength $changed] || [llength $stray_macro_diodes]} {
         }
     }
     global_route -start_incremental
-    set stray_nets [remove_stray_diodes]
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     set rerouted [dict create]
-    foreach name $stray_nets {
-        dict set rerouted $name 1
-    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue

@@ -785,7 +785,9 @@ report_worst_slack -min -digits 3
 buffer_macro_pins ${to}_macro_pins_repaired
 report_stage ${to}_repaired
 
-# The repairs can put a new net between a macro pin and its diode.
+# The repairs can put a new net between a macro pin and its diode. A diode
+# that then serves no pin stays on its net: removing instances here stopped
+# the router's run after the antenna repair (DRT-0297, run 77).
 add_macro_diodes $tag
 
 # nets to route again
@@ -798,8 +800,8 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-puts "cells changed by the repair: $changed, stray diodes: [llength $stray_macro_diodes]"
-if {$changed || [llength $stray_macro_diodes]} {
+puts "cells changed by the repair: $changed"
+if {$changed} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -810,13 +812,12 @@ if {$changed || [llength $stray_macro_diodes]} {
         }
     }
     global_route -start_incremental
-    set stray_nets [remove_stray_diodes]
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     set rerouted [dict create]
-    foreach name [concat $failing $stale_routed $stray_nets] {
+    foreach name [concat $failing $stale_routed] {
         dict set rerouted $name 1
     }
     foreach inst [$block getInsts] {
