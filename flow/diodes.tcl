@@ -7,11 +7,12 @@
 # of the net that lie together share. Inputs tied to a constant take no
 # diode: their tie cell stands beside them (flow/place.tcl), and its
 # diffusion joins the net on Metal1. A pin whose net already has a diode
-# within macro_diode_reach keeps that one. A diode of the flow that serves no
-# pin goes to a pin of its net that has none, and is removed where there is
-# none: each stage leaves one diode for each group of pins. Diodes are placed
-# at their pins, outside the macro's halo, and left to the stage's
-# legalization, routing and global_connect.
+# within macro_diode_reach keeps that one, and a diode of the flow that
+# serves none of its net's pins goes to one of them that has none. The
+# global-route stage removes the diodes left serving no pin; the route repair
+# stages keep them (flow/route_eco.tcl). Diodes are placed at their pins,
+# outside the macro's halo, and left to the stage's legalization, routing and
+# global_connect.
 
 # A pin's diode stands outside the halo, and the legalizer moves a diode a few
 # rows in the full channels (um). Pins of one net share a diode where each
@@ -197,8 +198,8 @@ proc add_macro_diodes {name} {
 }
 
 # Removes the diodes that add_macro_diodes found serving no pin, and returns
-# the names of their nets, whose wires must be routed again. It runs inside
-# the incremental global route, which then reroutes those nets.
+# the names of their nets. The global-route stage calls it inside its
+# incremental global route, before any detailed routing.
 proc remove_stray_diodes {} {
     global stray_macro_diodes
     set block [ord::get_db_block]
