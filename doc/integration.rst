@@ -61,13 +61,15 @@ Inside the block, each macro input on a driven net and each cell input that
 a macro output drives has an ``sg13g2_antennanp`` diode on its net beside
 it (``flow/diodes.tcl``), since the router's antenna check counts neither a
 macro's own wire behind an input nor that a macro output joins its net only
-on the pin layer. Macro inputs tied to a constant have a tie cell each and no
-diode. The final GDS, with the macros' and cells' layouts merged in, is
-checked by ``scripts/antenna`` with a copy of the kit's antenna deck in which
-a diode or driver counts only from the layer that joins it. On run 74, two
-nets of the block lay over the limit of 200, u_corr.mem_rdata[20] (a scan
-flop) at 201.3 and the nor2 ``_54682_`` at 200.1, within the 220 that may
-stand with this count, and no macro pin was over.
+on the pin layer. Pins of one net that lie together share a diode, as do
+the inputs of two macros that face each other across channel C. Macro
+inputs tied to a constant have no diode: the tied pins of one macro edge
+that take the same constant share a tie cell beside them, within 40 um and
+at most eight pins to a cell (``flow/place.tcl``). The final GDS, with the
+macros' and cells' layouts merged in, is checked by ``scripts/antenna`` with
+a copy of the kit's antenna deck in which a diode or driver counts only from
+the layer that joins it. On run 77 it found no net of the block over the
+limit of 200.
 
 The LEF abstract carries no antenna values for the block's pins, so the
 chip's own antenna check sees neither the gates behind the block's inputs nor
@@ -97,17 +99,17 @@ The north and east budgets count from the mean arrival of ``clk`` at the
 block's registers, not from the ``clk`` port. The chip's clock tree must
 therefore clock the FFT neighbor's and the equalizer's port registers at the
 block's mean arrival, which is the block's insertion delay after its ``clk``
-port. The same holds for the tuner and ``tuner_clk``. Run 74's sign-off gave
+port. The same holds for the tuner and ``tuner_clk``. Run 77's sign-off gave
 the following means. Every ``clk`` port register lay within the limit of
-0.5 ns of the mean, at most 0.391 ns (slow corner), 0.237 ns (typical) and
-0.164 ns (fast), and in ``shift`` the scan chains' heads and tails lay
-within 0.724 ns (slow corner, limit 1.2 ns).
+0.5 ns of the mean, at most 0.344 ns (slow corner), 0.201 ns (typical) and
+0.136 ns (fast), and in ``shift`` the scan chains' heads and tails lay
+within 0.516 ns (slow corner, limit 1.2 ns).
 
 =============  =============  =============  ============
 clock          slow (ns)      typical (ns)   fast (ns)
 =============  =============  =============  ============
-``clk``        4.529          2.841          1.897
-``tuner_clk``  4.677          2.926          1.974
+``clk``        4.579          2.877          1.925
+``tuner_clk``  4.372          2.735          1.842
 =============  =============  =============  ============
 
 In ``shift`` both clock ports carry the tester's 25 MHz clock and are timed

@@ -1585,8 +1585,9 @@ macros' NWell and Metal4 reach their outlines. Every macro carries a Metal4
 routing obstruction over its outline, since its abstract leaves Metal4 open
 between its supply pins, and an 8 by 4 um keep-out for cells. Each macro
 input on a driven net, and each cell input that a macro output drives, has
-an antenna diode on its net beside it (isdbt_sync integration notes,
-Antennas).
+an antenna diode on its net beside it, which pins of the net that lie
+together share; the tied inputs of a macro edge share tie cells beside them
+(isdbt_sync integration notes, Antennas).
 
 Utilization is the area of every standard cell after scan, the clock tree,
 repair and hold padding, without fill, over the core area less the macros

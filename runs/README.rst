@@ -209,6 +209,20 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 74   same                         repaired 3    +0.069    0.000     +0.050               0        0.882
 74   same                         final         +0.069    0.000     +0.050               0        0.883
 74   same                         sign-off      +0.069    0.000     +0.050     0         0        0.883       55,016
+75   shared diodes (74)           global route  -0.204    -0.305    -0.030     1                  0.870
+76   shared ties (75)             clock tree    -0.131    -0.250    +0.026                        0.827
+76   same                         global route  -0.272    -0.550    -0.030     3                  0.858
+77   clock refine (76)            clock tree    -0.131    -0.250    +0.029                        0.824
+77   same                         global route  -0.017    -0.057    -0.076     2                  0.850
+77   same                         extracted     -0.366    -1.407    -0.208               0        0.850
+77   same                         repaired      +0.011    0.000     +0.050               0        0.858
+77   same                         extracted 2   -0.068    -0.068    +0.037               0        0.858
+77   same                         repaired 2    +0.102    0.000     +0.050               0        0.859
+77   same                         extracted 3   -0.013    -0.035    +0.014               0        0.859
+77   same                         clock stage   -0.012    -0.032    -0.074               0        0.859
+77   same                         repaired 3    +0.198    0.000     +0.051               0        0.860
+77   same                         final         +0.198    0.000     +0.051               0        0.860
+77   same                         sign-off      +0.198    0.000     +0.051     0         0        0.860       51,807
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -287,6 +301,11 @@ clock nets, tree stage only). ``31_antenna_diodes_run_74.rst`` records run
 74 (main's flow from an empty build folder, with antenna diodes at the
 macros, a third route repair after the clock stage and a last drive stage;
 SIGNOFF PASS, and the strict antenna count of its GDS as an own check).
+``32_shared_ties_run_77.rst`` records run 75 (antenna diodes shared by the
+pins of a net, on run 74's tree, stopped in its first route repair), run 76
+(tie cells shared along the macro edges, stopped when the tree stage's row
+refinement moved a clock drive buffer) and run 77 (both, with the
+refinement kept off the clock network, through sign-off; channel C 55.6%).
 
 Course of the runs
 ------------------

@@ -9,48 +9,51 @@ channel estimates for the equalizer. It is one flat block of about 55,000
 placed cells and 16 single-port 512x64 SRAM macros on a 2529.6 by 1576.3 um
 core.
 
-![routed layout, run 74](runs/31_final.png)
+![routed layout, run 77](runs/32_final.png)
 
 ## Targets and results
 
-The figures are those of run 74, the full run of the RTL and flow at commit
-93286b1 from an empty build folder, 8 threads, with its views committed
-(runs/31_antenna_diodes_run_74.rst). Its sign-off (the command of
-`make signoff` with 7 sign-off jobs and `--record`) ended SIGNOFF PASS, 30
-checks passed; `make own_checks` on the same database passed but for
-three floorplan regions and the idle power ratio (the floorplan check
-counted antenna cells from commit a6e2735 on, and was run again with it).
+The figures are those of run 77, the run of the RTL and flow at commit
+4c2ef54 with 8 threads, with its views committed
+(runs/32_shared_ties_run_77.rst). It reused the synthesis, floorplan and
+global placement of run 74, whose inputs had not changed, and rebuilt every
+stage from placement on. Its sign-off (the command of `make signoff` with 7
+sign-off jobs and `--record`) ended SIGNOFF PASS, 30 checks passed. The own
+checks of `make own_checks`, run on the same database, passed but for two
+floorplan regions and the idle power ratio. Of the later commits, 7e86737
+changes only comments in flow/diodes.tcl, which the stages from global
+routing on read, and the rest change views and documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier path throughput (cycles from the take of carrier 0 to the take of carrier 5616) | at most 11,300 | 11,232 (11,492 per symbol back to back, with the gap after carrier 5616) | run 74, sign-off bench |
-| testbench runs | at most 12, all passing | 12, all passing | run 74, sign-off bench |
-| testbench on the synthesized and routed netlists | every run, four starts | 24 of 24 (12 runs each, synthesized and routed) | run 74, sign-off gatesim |
-| line and branch coverage | 90% and 90% | 98.4% and 97.7% | run 74, sign-off coverage |
-| mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%) and 16 of 20 (80.0%) | run 74, sign-off mutants |
-| testbench runs, time of all runs | under 40 s | 85 s beside other work, open | run 74, sign-off bench |
-| synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 37,565 (39,940 with buffers and ties) | run 74, sign-off size |
-| placed cells | about 31,000 (planned) | 55,016 routed, 2,629 antenna diodes among them | run 74, sign-off placement |
-| setup WNS, slow corner, func | at least 0 | +0.069 ns (u_interp.stage_4[26] to u_interp.u_queue.entries[290]) | run 74, sign-off slack |
-| hold WNS, func and shift | at least 0 | +0.050 ns (fast corner, func and shift) | run 74, sign-off slack |
-| port register skew, clk | at most 0.5 ns | 0.391 ns (slow corner), none of 164 port registers over | run 74, sign-off clocks |
-| slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner, func and shift | run 74, sign-off electrical |
-| clock pin slew, typical corner | at most 150 ps | 139.5 ps (u_interp.u_data_mem_4.read), no pin over | run 74, sign-off clocks |
-| antenna ratio | kit rule | no net over | run 74, sign-off antenna |
-| antenna ratio on the GDS with the macros' own wires and gates, a diode or driver counted from the layer that joins it | 200 (technology LEF); up to 220 may stand with this count | 2 nets over 200, both standing: u_corr.mem_rdata[20] at 201.3 and the nor2 `_54682_` at 200.1; none over 220 | run 74, scripts/antenna |
-| router violations | none | none | run 74, sign-off routing |
-| static IR drop | at most 1.6% | 0.261% (3.14 mV, VSS) | run 74, sign-off ir |
-| power on the workload, typical corner | none | 4.97 mW, of which the clock network 1.87 mW and the macros 1.02 mW | run 74, sign-off power |
-| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 74, sign-off drc, lvs |
-| die area | at most 4,017,100 um2 | 4,017,074 um2 | run 74, sign-off goals |
-| block utilization | 50 to 60% per region, 53% at freeze | block 55.7%; channel B 67.7%, channel C 61.9% and the time domain 61.4%, open; the bin interface 56.1% and channel A 53.0% (antenna diodes counted) | run 74, scripts/check_floorplan.tcl |
-| flip-flops behind a clock gate | at least 90% | 99.4% (routed netlist) | run 74, scripts/gating |
-| always-clocked flip-flops | at most 50 | 39 (routed netlist) | run 74, scripts/gating |
-| idle standard-cell power / full-seg | at most 15% | 25.2% (estimate, 1.015 of 4.025 mW), open | run 74, scripts/power |
-| one-segment power / full-seg | at most 65% | 64.2% (estimate, 2.583 of 4.025 mW) | run 74, scripts/power |
-| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 74, scripts/macro_enable |
-| control outputs known after reset | no X | none | run 74, scripts/reset |
-| scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 380 to 381 flops, imbalance 1, no mismatch, no unknown | run 74, scripts/scan |
+| carrier path throughput (cycles from the take of carrier 0 to the take of carrier 5616) | at most 11,300 | 11,232 (11,492 per symbol back to back, with the gap after carrier 5616) | run 77, sign-off bench |
+| testbench runs | at most 12, all passing | 12, all passing | run 77, sign-off bench |
+| testbench on the synthesized and routed netlists | every run, four starts | 24 of 24 (12 runs each, synthesized and routed) | run 77, sign-off gatesim |
+| line and branch coverage | 90% and 90% | 98.4% and 97.7% | run 77, sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%) and 16 of 20 (80.0%) | run 77, sign-off mutants |
+| testbench runs, time of all runs | under 40 s | 79 s beside other work, open | run 77, sign-off bench |
+| synthesized logic cells, buffers and ties aside (FARROW_TAPS = 3, the smallest) | at most 46,500, 1.5 times the planned 31,000 | 37,565 (39,940 with buffers and ties) | run 77, sign-off size |
+| placed cells | about 31,000 (planned) | 51,807 routed, 2,326 antenna diodes and 585 tie cells among them | run 77, sign-off placement |
+| setup WNS, slow corner, func | at least 0 | +0.198 ns (u_interp.stage_4[27] to u_interp.u_queue.entries[107]) | run 77, sign-off slack |
+| hold WNS, func and shift | at least 0 | +0.051 ns (fast corner, func and shift) | run 77, sign-off slack |
+| port register skew, clk | at most 0.5 ns | 0.344 ns (slow corner), none of 164 port registers over | run 77, sign-off clocks |
+| slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner, func and shift | run 77, sign-off electrical |
+| clock pin slew, typical corner | at most 150 ps | 131.3 ps (u_interp.u_data_mem_10.read), no pin over | run 77, sign-off clocks |
+| antenna ratio | kit rule | no net over | run 77, sign-off antenna |
+| antenna ratio on the GDS with the macros' own wires and gates, a diode or driver counted from the layer that joins it | 200 (technology LEF); up to 220 may stand with this count | no net over 200 | run 77, scripts/antenna |
+| router violations | none | none | run 77, sign-off routing |
+| static IR drop | at most 1.6% | 0.262% (3.15 mV, VSS) | run 77, sign-off ir |
+| power on the workload, typical corner | none | 4.96 mW, of which the clock network 1.87 mW and the macros 1.02 mW | run 77, sign-off power |
+| DRC and LVS | no violation | none; the macros are black boxes in LVS, and density was not checked | run 77, sign-off drc, lvs |
+| die area | at most 4,017,100 um2 | 4,017,074 um2 | run 77, sign-off goals |
+| block utilization | 50 to 60% per region, 53% at freeze | block 54.2%; channel B 65.9% and the time domain 61.2%, open; channel C 55.6%, the bin interface 55.9% and channel A 50.3% (antenna diodes counted) | run 77, scripts/check_floorplan.tcl |
+| flip-flops behind a clock gate | at least 90% | 99.4% (routed netlist) | run 77, scripts/gating |
+| always-clocked flip-flops | at most 50 | 39 (routed netlist) | run 77, scripts/gating |
+| idle standard-cell power / full-seg | at most 15% | 25.6% (estimate, 1.029 of 4.022 mW), open | run 77, scripts/power |
+| one-segment power / full-seg | at most 65% | 64.5% (estimate, 2.595 of 4.022 mW) | run 77, scripts/power |
+| data and pilot macros enabled in one segment | at most 2 and 1 | 1 and 1 | run 77, scripts/macro_enable |
+| control outputs known after reset | no X | none | run 77, scripts/reset |
+| scan chains, shift through every chain | 16, balanced within one flop | 16 chains of 380 to 381 flops, imbalance 1, no mismatch, no unknown | run 77, scripts/scan |
 
 Power figures from scripts/power are estimates (typical corner, zero-delay
 simulation of the netlist). The routed figures use the extracted parasitics
@@ -58,32 +61,67 @@ of the final database.
 
 ## Status
 
-Run 74 ended SIGNOFF PASS and is not signed off as a whole, since the own
-checks fail on four items: channel B (67.7%), channel C (61.9%) and the
-time-domain region (61.4%) over the 60% ceiling, and the idle power ratio
-(25.2% against 15%, estimate). The other own checks pass: the antenna count
-of the GDS with the macros' own wires and gates (two nets between 200 and
-220, which may stand), scan shift and capture through all 16 chains, clock
-gating, root enable cones, reset, macro enables in one segment, the
-one-segment power ratio (64.2%, estimate) and the view read-back. Each open
-item stands in signoff/pending with its cause; the idle ratio is traced by
-cell in the specification (Clocks, resets and test, Idle budget, from run
-71). Release 1.2 (run 49) had channel B at 63.8%, the time domain at 56.5%
-and the idle ratio at 20.2% (estimate), so run 74 is still worse on those
-three. Run 74 is run 71's flow from an empty build folder, with an antenna diode
-beside each driven macro input and each cell input that a macro output
-drives (2,440 diodes, about 13,300 um2), a third route repair after the
-clock stage and a last stage that upsizes drivers over a slew or
-capacitance limit; its placement and clock tree stage equal run 71's. The
-floorplan check now counts antenna cells, as the specification's
-utilization does: the diodes put channel C over the ceiling (57.8% without
-them, run 71 57.4%) and add 0.9 points to channel B. A trial with smaller tree buffers (run 72) was stopped, since it met
-no open item and raised the idle ratio. The 12 bench runs pass at
-FARROW_TAPS 3 on main's RTL, and the cuts run, the one changed since, at 4,
-5 and 6 as well; the other runs last passed at 4, 5 and 6 on run 71's bench.
-The bench takes 85 s against 40 s. The root cluster clock tree, which aims
-at the idle ratio, was built only to its tree stage (runs 58 and 59) and is
-at commit 410fb89. The history of the runs and releases is kept in runs/README.rst.
+Run 77 ended SIGNOFF PASS, but the block is not signed off as a whole,
+since the own checks fail on three items:
+
+* channel B at 65.9%, over the 60% ceiling;
+* the time-domain region at 61.2%, over the 60% ceiling;
+* the idle power ratio at 25.6% against 15% (estimate).
+
+The other own checks pass:
+
+* the antenna count of the GDS with the macros' own wires and gates, with
+  no net over 200;
+* scan shift and capture through all 16 chains;
+* clock gating, root enable cones and reset;
+* macro enables in one segment;
+* the one-segment power ratio, 64.5% (estimate);
+* the view read-back.
+
+Each open item stands in signoff/pending with its cause. The idle ratio is
+traced by cell in the specification (Clocks, resets and test, Idle budget,
+from run 71).
+
+Against run 74, the layout before it:
+
+* Channel C is back under its ceiling, 55.6% against 61.9%.
+* Channel B is 65.9% against 67.7%, and the time domain 61.2% against
+  61.4%.
+* The idle ratio is worse, 25.6% against 25.2% (estimate). The extra
+  0.014 mW is on the ungated clk trunk, whose routes changed with the
+  placement. This misses the aim that it get no worse.
+* Release 1.2 (run 49) had channel B at 63.8%, the time domain at 56.5% and
+  the idle ratio at 20.2% (estimate), so run 77 is still worse on those
+  three.
+
+What run 77 changes:
+
+* Tie cells at the macros are shared: the tied pins of one macro edge that
+  take the same constant share one cell within 40 um, up to eight pins.
+  This gives 579 cells for 3,420 pins, where there was one cell a pin.
+* Antenna diodes at the macros are shared by pins of a net that lie
+  together, so each group of pins has one. A diode that legalization takes
+  out of reach goes back to its pin, and a new one is added only where none
+  can. This gives 2,131 diodes from the flow, against 2,440, and 195 from
+  the router's repair.
+* The row refinement no longer moves cells that drive the clock network.
+
+No stage of the flow became unused, so no ECO script was set aside. Run 75
+(the diodes alone, estimated at 60.7% in channel C from its global route,
+stopped in its first route repair) and run 76 (the first full try, stopped
+when its tree stage's refinement moved a clock drive buffer) are recorded
+with run 77.
+
+The bench:
+
+* The 12 bench runs pass at FARROW_TAPS 3 in run 77's sign-off.
+* They also pass at 4, 5 and 6, in runs of the sign-off command's bench
+  check on copies of the tree with the parameter changed.
+* The bench takes 79 s against 40 s.
+
+The root cluster clock tree, which aims at the idle ratio, was built only to
+its tree stage (runs 58 and 59) and is at commit 410fb89. The history of the
+runs and releases is kept in runs/README.rst.
 
 ## Release
 
@@ -91,7 +129,7 @@ Release 1.2 is commit ed666f4, built as run 49 (SIGNOFF PASS in the
 sign-off and in the release run, not signed off as a whole for three own
 checks). Its views are at that commit. The hand-off views in `views/`
 (LEF abstract and Liberty models) and those that `make views` writes (GDS,
-netlists, SPEF, SDC) are now run 74's, which is not a release.
+netlists, SPEF, SDC) are now run 77's, which is not a release.
 
 ## Tools
 
