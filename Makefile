@@ -28,7 +28,7 @@ global_place: $(PNR)/4_global_place.odb
 place: $(PNR)/5_place.odb $(PNR)/5_place.png
 cts: $(PNR)/6_cts.odb
 global_route: $(PNR)/7_global_route.odb
-route: $(PNR)/7_route_drv.odb
+route: $(PNR)/7_route_idle.odb
 final: $(PNR)/8_final.odb $(PNR)/8_final.png
 gds: $(PNR)/8_final.gds
 
@@ -154,8 +154,18 @@ $(PNR)/7_route_drv.odb: $(PNR)/7_route_drv.stamp
 	    || { tail -20 $(PNR)/7_route_clock_fix_extract.log; exit 1; }
 	$(OPENROAD) flow/route_drv.tcl > $(PNR)/7_route_drv.log 2>&1 || { tail -20 $(PNR)/7_route_drv.log; exit 1; }
 
+# smaller buffers on the ungated clock nets, on the extraction of the drive
+# stage's routes
+$(PNR)/7_route_idle.stamp: $(PNR)/7_route_drv.odb FORCE
+	$(call stamp,$< flow/route_extract.tcl flow/route_idle.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
+
+$(PNR)/7_route_idle.odb: $(PNR)/7_route_idle.stamp
+	EXTRACT_STAGE=7_route_drv $(OPENROAD) flow/route_extract.tcl > $(PNR)/7_route_drv_extract.log 2>&1 \
+	    || { tail -20 $(PNR)/7_route_drv_extract.log; exit 1; }
+	$(OPENROAD) flow/route_idle.tcl > $(PNR)/7_route_idle.log 2>&1 || { tail -20 $(PNR)/7_route_idle.log; exit 1; }
+
 # final database, extracted timing and GDS
-$(PNR)/8_final.stamp: $(PNR)/7_route_drv.odb FORCE
+$(PNR)/8_final.stamp: $(PNR)/7_route_idle.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(SDC),$(OPENROAD_VERSION))
 
 $(PNR)/8_final.odb: $(PNR)/8_final.stamp

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_route_drv
+load_stage 7_route_idle
 read_constraints 1
 set_propagated_clock [all_clocks]
 
