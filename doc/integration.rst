@@ -68,7 +68,7 @@ that take the same constant share a tie cell beside them, within 40 um and
 at most eight pins to a cell (``flow/place.tcl``). The final GDS, with the
 macros' and cells' layouts merged in, is checked by ``scripts/antenna`` with
 a copy of the kit's antenna deck in which a diode or driver counts only from
-the layer that joins it. On run 77 it found no net of the block over the
+the layer that joins it. On run 78 it found no net of the block over the
 limit of 200.
 
 The LEF abstract carries no antenna values for the block's pins, so the
@@ -99,16 +99,16 @@ The north and east budgets count from the mean arrival of ``clk`` at the
 block's registers, not from the ``clk`` port. The chip's clock tree must
 therefore clock the FFT neighbor's and the equalizer's port registers at the
 block's mean arrival, which is the block's insertion delay after its ``clk``
-port. The same holds for the tuner and ``tuner_clk``. Run 77's sign-off gave
+port. The same holds for the tuner and ``tuner_clk``. Run 78's sign-off gave
 the following means. Every ``clk`` port register lay within the limit of
-0.5 ns of the mean, at most 0.344 ns (slow corner), 0.201 ns (typical) and
-0.136 ns (fast), and in ``shift`` the scan chains' heads and tails lay
-within 0.516 ns (slow corner, limit 1.2 ns).
+0.5 ns of the mean, at most 0.354 ns (slow corner), 0.207 ns (typical) and
+0.141 ns (fast), and in ``shift`` the scan chains' heads and tails lay
+within 0.517 ns (slow corner, limit 1.2 ns).
 
 =============  =============  =============  ============
 clock          slow (ns)      typical (ns)   fast (ns)
 =============  =============  =============  ============
-``clk``        4.579          2.877          1.925
+``clk``        4.641          2.904          1.939
 ``tuner_clk``  4.372          2.735          1.842
 =============  =============  =============  ============
 

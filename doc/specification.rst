@@ -1444,10 +1444,12 @@ clock gates                                                        196    0.034
 delay cells ahead of gates                                         18     0.022
 =================================================================  =====  ==========
 
-This structure does not meet the idle limit of 15% (run 71: 25.4% of
+This structure does not meet the idle limit of 15% (run 78: 24.7% of
 full-seg, estimate). Its largest idle parts are the ungated trunk and the
-always-clocked net, which reaches 19 loads spread over the die and whose
-long wires took three ``sg13g2_buf_16`` repair buffers. A root
+always-clocked net, which reaches 19 loads spread over the die. Repair puts
+``sg13g2_buf_16`` buffers on the long wires of both, and the last route
+stage gives them ``sg13g2_buf_8`` within the slew limit and the hold margin
+(run 78: five buffers, 0.048 mW less in idle). A root
 cluster structure, which cuts the ungated trunk, was built only to its tree
 stage (runs 58 and 59) and is not in the flow, because run 59's mean clk
 arrival was 5.03 ns against an aim of 2.5 ns and the inputs of the root

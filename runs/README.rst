@@ -223,6 +223,9 @@ run  netlist                      stage         WNS (ns)  TNS (ns)  hold (ns)  o
 77   same                         repaired 3    +0.198    0.000     +0.051               0        0.860
 77   same                         final         +0.198    0.000     +0.051               0        0.860
 77   same                         sign-off      +0.198    0.000     +0.051     0         0        0.860       51,807
+78   ungated buffers (77)         idle stage    +0.198    0.000     +0.047               0        0.859
+78   same                         final         +0.198    0.000     +0.043               0        0.859
+78   same                         sign-off      +0.198    0.000     +0.043     0         0        0.859       51,807
 ===  ===========================  ============  ========  ========  =========  ========  =======  ==========  ======
 
 Records: ``01_first_placement.rst`` (run 1), ``03_clock_tree.rst`` (runs 3
@@ -301,11 +304,13 @@ clock nets, tree stage only). ``31_antenna_diodes_run_74.rst`` records run
 74 (main's flow from an empty build folder, with antenna diodes at the
 macros, a third route repair after the clock stage and a last drive stage;
 SIGNOFF PASS, and the strict antenna count of its GDS as an own check).
-``32_shared_ties_run_77.rst`` records run 75 (antenna diodes shared by the
+``32_shared_ties_runs_77_78.rst`` records run 75 (antenna diodes shared by the
 pins of a net, on run 74's tree, stopped in its first route repair), run 76
 (tie cells shared along the macro edges, stopped when the tree stage's row
 refinement moved a clock drive buffer) and run 77 (both, with the
-refinement kept off the clock network, through sign-off; channel C 55.6%).
+refinement kept off the clock network, through sign-off; channel C 55.6%)
+and run 78 (run 77 with smaller buffers on the ungated clock nets, through
+sign-off; idle ratio 24.7%, estimate).
 
 Course of the runs
 ------------------

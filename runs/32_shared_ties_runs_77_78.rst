@@ -1,5 +1,5 @@
-Run 77: shared tie cells and antenna diodes at the macros
-=========================================================
+Runs 77 and 78: shared tie cells and antenna diodes at the macros, smaller ungated clock buffers
+==================================================================================================
 
 Run 77 builds main's RTL and flow at commit 4c2ef54 (8 threads). The
 synthesis, floorplan and global placement of run 74 are reused: their
@@ -10,7 +10,8 @@ run 74 it changes three things:
 * It keeps the row refinement off the clock network.
 * It keeps diodes that a route repair leaves serving no pin.
 
-Runs 75 and 76 were the attempts before it.
+Runs 75 and 76 were the attempts before it, and run 78 adds one stage
+to it. Run 78's layout is the one handed off.
 
 Channel C
 ---------
@@ -188,3 +189,60 @@ The bench passes at FARROW_TAPS 4, 5 and 6. Each was run with the sign-off
 command's bench check (``--only bench``) on a copy of the tree at commit
 97a9f74, with the parameter set in rtl/isdbt_sync.v and
 tb/signal_source.svh. The runs took 105, 100 and 103 s.
+
+Run 78
+------
+
+Run 77's idle ratio, 25.6%, was worse than run 74's 25.2%. Run 78 adds one
+stage to run 77's flow: 7_route_idle, commit 33d98d2 (flow/route_idle.tcl),
+after the drive stage. Everything up to the drive stage is run 77's.
+
+What the stage does:
+
+* It reads the extraction of the drive stage's routes.
+* It finds the buffers on the ungated clock nets: from the clk and
+  tuner_clk ports down to the first gate or register.
+* Each sg13g2_buf_16 among them becomes sg13g2_buf_8, unless that breaks
+  the slew limit at its output or takes the worst setup or hold slack
+  below its value before or below the flow's margins (0 ns and 0.03 ns).
+
+It resized all five such buffers:
+
+* max_length22145 and wire22144, on the root net;
+* max_length22148, wire22147 and max_length22146, on the always-clocked
+  net.
+
+The stage's worst hold went from +0.051 ns to +0.047 ns, and setup stayed
+at +0.198 ns. It routed 7 nets again, with no router violation and no
+antenna violation.
+
+Sign-off of run 78 (the command of ``make signoff``, 7 jobs,
+``--record``): SIGNOFF PASS, 30 checks passed.
+
+* Setup: +0.198 ns (the same path as run 77).
+* Hold: +0.043 ns at the fast corner, in func from u_loops.win_step[3] to
+  u_fft.step_value[3], and in shift from u_tuner.u_fifo.storage[152] to
+  u_farrow.u_path_i.doubled[12].
+* Port register skew of clk: 0.354 ns (slow), 0.207 ns (typical) and
+  0.141 ns (fast); in shift, 0.517 ns.
+* clk mean latency: 4.641 ns at the slow corner, against 4.579 ns in
+  run 77.
+* Clock pin slew: 131.3 ps.
+* IR drop: 0.262% (3.14 mV).
+* Power: 4.92 mW, with the clock network at 1.82 mW.
+* 51,807 placed cells. Mutants and coverage as in run 77.
+* The bench runs took 122 s beside the rehearsal of CI.
+
+Own checks of run 78, run by hand with the commands of
+``make own_checks``:
+
+* The strict antenna count gave no result.
+* The floorplan is as in run 77 (the time domain at 61.2%, 359,059 um2).
+* Idle power: 24.7% of full-seg (0.981 of 3.973 mW, estimate), down from
+  run 77's 25.6% and run 74's 25.2%.
+* One-segment power: 64.1%.
+* Everything else passes as in run 77.
+
+By instance name, the five resized buffers take 0.0427 mW less in idle.
+The clock root buffer and clock_regs_0, which drive them, take 0.0055 mW
+less.
