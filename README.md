@@ -167,7 +167,7 @@ the own checks. The make targets:
 | `place` | repair and detailed placement, with a picture |
 | `cts` | clock tree, port register balance and repair |
 | `global_route` | global route, repair on routed parasitics, antennas and fill |
-| `route` | detailed route, two repair rounds on extracted parasitics, a clock stage that splits clock nets whose pins the repaired routes leave slow, a third repair round on its extraction, and a larger drive for each driver that the last routes leave over a slew or capacitance limit |
+| `route` | detailed route, two repair rounds on extracted parasitics, a clock stage that splits clock nets whose pins the repaired routes leave slow, a third repair round on its extraction, a larger drive for each driver that the last routes leave over a slew or capacitance limit, and sg13g2_buf_8 for the sg13g2_buf_16 buffers on the ungated clock nets |
 | `final` | final database, DEF, netlist, extracted timing and a picture |
 | `gds` | GDS streamed by KLayout from the final DEF |
 | `views` | hand-off views in `build/views` (GDS, LEF abstract, Liberty models, netlists, SPEF, SDC) |
